@@ -1,0 +1,229 @@
+=====================================
+guanabana-dpd specification
+=====================================
+
+guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection filter of one output channel of a bandwidth-interleaved arbitrary waveform generator. The generator splits its output into a low band and a high band, each with its own DAC on a shared sample clock, and an analog crossover sums them. Every cycle of core_clk the block takes one sample pair of each band on the west edge, adds to each band a cross-band FIR of the other band, and sends both bands east to the DAC interface. Beside that path a trainer records both input bands and the loopback ADC, measures the cross-band error in 64 frequency bins and updates the FIR coefficients, which swap in on one edge.
+
+The block is built flat, as one level named ``guanabana_dpd``, in the ASAP7 PDK at 1.41 GHz. Ports, registers and the outcome of colliding requests are given in the interface description (``doc/interface.rst``). The design review table is ``doc/design_review.rst``.
+
+Sizing parameter
+================
+
+``TAPS`` is the number of taps of each cross-band term, 4 to 12. We write ``F = floor(TAPS / 2)`` and ``P = TAPS - 1 - F``, so the taps of band b cover lags ``j = -P .. F`` of the other band. Coefficient index ``i = j + P`` runs from 0 (lag -P, the oldest sample) to TAPS - 1 (lag +F, the newest). The set value is given in the sizing section below.
+
+Number formats
+==============
+
+* A data word holds two 12-bit two's-complement samples. The earlier sample is in bits 11:0 and the later one in bits 23:12. Samples are numbered at 2.82 GS/s, so the word of cycle c holds samples 2c and 2c + 1.
+* Coefficients are 16-bit two's complement with 15 fraction bits (Q1.15).
+* ``sat(x, n)`` clips x to the n-bit two's-complement range. ``x >>> k`` is an arithmetic right shift.
+* ``rnd(x, k)`` is ``(x + 2^(k-1)) >>> k`` for k > 0 and x for k = 0 (round half up).
+* ``bitrev(t)`` reverses the six bits of t.
+
+Precorrection filter
+====================
+
+For band b, with o the other band::
+
+    acc     = x_b[m] * 2^15 + sum over i = 0 .. TAPS-1 of h_b[i] * x_o[m + i - P]
+    y_b[m]  = sat((acc + 2^14 - (acc < 0 ? 1 : 0)) >>> 15, 12)
+
+The sum is formed at full width, so the only rounding is the final one, to nearest with ties away from zero, followed by saturation to 12 bits.
+
+* A west word whose valid is low enters the filter as zero. Each east valid is its west valid delayed by exactly 10 cycles, and east data is zero while its valid is low.
+* The own-band path is exactly 10 cycles from the west input register to the east output register, for every TAPS and across coefficient swaps. A word registered at the west edge at rising edge n leaves the east register at rising edge n + 10.
+* The newest operand ``x_o[m + F]`` of the odd sample ``m = 2c + 1`` is in the word of cycle c + 3, so that path has 7 register stages after the west register: operand register, two multiplier stages, two sum stages, round and saturate, east register.
+* The filter is direct form. All products of one output pair are formed in the same cycle from the operand delay line and one coefficient set, so every output uses wholly the old or wholly the new set. The filter never stalls.
+* Two coefficient sets are held: active (used by the multipliers) and shadow (written by the trainer and by software). A swap copies every shadow coefficient into the active set on one edge. A restore copies every active coefficient into the shadow set on one edge. A core reset clears both sets to zero.
+
+Trainer
+=======
+
+A record is 1,024 samples (512 words) of each of three streams: the low band and the high band as they leave the west register (zero where invalid), and the loopback ADC. Records alternate between two banks. Each bank has two 256 x 32 macros per stream, one word in bits 23:0 of each macro word, word address ``a`` in macro ``a[8]`` at row ``a[7:0]``.
+
+Record sequence
+---------------
+
+1. Software writes STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT, sets CTRL.enable and writes TRIGGER.
+2. TRIGGER reaches the core as a one-cycle arm. It is accepted only when the trainer is idle, CTRL.enable is set and the core is out of reset. Otherwise it is ignored and TRIGGER_IGNORED counts it. An accepted arm in core cycle a samples STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT for this record, selects the bank after the last one used, and starts capture.
+3. Capture cycle k is core cycle a + 1 + k. In capture cycles 0 to 511 the band words in the west register are written to band addresses 0 to 511. The ADC stream is recorded from ``q = floor(TRIGGER_OFFSET / 2)`` cycles later: ADC record word k (k = 0 .. 511) is the ADC stream word of capture cycle q + k when TRIGGER_OFFSET is even. When it is odd, ADC record word k takes its earlier sample from the later sample of stream word q + k and its later sample from the earlier sample of stream word q + k + 1, which shifts the pairs by one sample. ADC_STAMP holds the cap count of stream word q.
+4. A record is rejected when any ADC stream word it uses is missing (see the capture FIFO below). A rejected record sets STATUS.fifo_error, is counted in RECORD_COUNT.rejected, and is neither trained on nor swapped.
+5. The transform engine then reads the bank in overlap-save blocks, the correlator accumulates the gradients, the gradients are inverse transformed and the shadow coefficients updated, and the active set takes the shadow set on one edge (the swap).
+6. With CTRL.continuous and CTRL.enable set, the next capture starts in the cycle after the swap, or after the rejection of a record. So every record is played wholly with the newest coefficient set, and a rejected record does not stop continuous training.
+
+The update of band b is skipped, and STATUS.lo_skipped or STATUS.hi_skipped is set, when band b's west valid was low in any of the 512 capture cycles. The cross term of that band then never reached the DAC, so its gradient says nothing about its coefficients.
+
+Clearing CTRL.enable, by software or by a cfg reset, while the trainer is busy aborts the record. The trainer restores the shadow set from the active set in one cycle, sets STATUS.aborted and returns to idle. An aborted record therefore has no effect on either coefficient set, even when the update had started. No swap follows an abort.
+
+Blocks
+------
+
+The error segment of a block has ``L = 65 - TAPS`` samples, and the record gives ``B = floor((1024 - (TAPS - 1)) / L)`` blocks (16 at TAPS = 4, 18 at 10, 19 at 12). Block b has the reference window of samples ``n = b L + w``, w = 0 .. 63. For each block the engine transforms three frames, in this order:
+
+* X_lo: input ``4 * lo[n]``, imaginary part zero.
+* X_hi: input ``4 * hi[n]``.
+* E: input ``4 * (adc[n] - lo[n] - hi[n])`` at window positions P to 63 - F, and zero elsewhere.
+
+The inputs are 16-bit. Placing the error segment at positions P to 63 - F makes the circular correlation exact at lags -F to P.
+
+Transform
+---------
+
+The engine computes a 64-point radix-2 decimation-in-frequency FFT with scaling by one half in every stage, one point per cycle, in a single-path delay-feedback pipeline. Its result is defined by this array algorithm, which the reference model implements, on complex values with 16-bit parts::
+
+    for s = 1 .. 6:   h = 64 / 2^s
+      for every group base = 0, 2h, 4h, ..:   for k = 0 .. h-1:
+        u = a[base + k];  v = a[base + k + h]
+        a[base + k]     = rnd(u + v, 1)            (real and imaginary parts)
+        a[base + k + h] = twiddle(rnd(u - v, 1), k, h)
+
+``twiddle(d, k, h)`` multiplies d by ``W = exp(-j 2 pi k / (2h))``. It is exact for k = 0 (d) and for k = h / 2 (``(d.im, sat(-d.re, 16))``). Otherwise, with ``wr = sat(round(32768 cos(2 pi k / 2h)), 16)`` and ``wi = sat(round(-32768 sin(2 pi k / 2h)), 16)`` (round to nearest, ties away from zero)::
+
+    re = sat(rnd(d.re * wr - d.im * wi, 15), 16)
+    im = sat(rnd(d.re * wi + d.im * wr, 15), 16)
+
+The engine emits the results in position order t = 0 .. 63. Position t holds bin ``k = bitrev(t)`` and approximates ``X[k] / 64``. The inverse transform is the same engine fed with conjugated bins.
+
+Bin correlator
+--------------
+
+As X_lo and X_hi of a block leave the engine, position t is written to word t of the reference macro, X_lo in bits 31:0 and X_hi in bits 63:32 (real part in the lower 16 bits of each half), each half by write mask. As E leaves the engine, the correlator reads reference word t and both accumulators at word t and forms, with X_lo and X_hi from that word::
+
+    f       = min(k, 64 - k)                   k = bitrev(t)
+    lane_lo = f <  edge + width
+    lane_hi = f >= edge - width                (signed comparison)
+    p_lo    = E * conj(X_hi)                   33-bit real and imaginary parts
+    p_hi    = E * conj(X_lo)
+    s       = rnd(p, 5)                         real and imaginary parts
+    acc_lo[t] = first block ? (lane_lo ? s_lo : 0) : sat(acc_lo[t] + (lane_lo ? s_lo : 0), 32)
+
+and the same for acc_hi with lane_hi and s_hi. Negative-frequency bins are classed with their positive twins because f uses min(k, 64 - k). The shift by 5 keeps a record of up to 32 blocks of full-scale bins within 32 bits (``2 * 2^30 * 32 / 2^5 = 2^31``), and the accumulate saturates. An accumulator word holds the real part in bits 31:0 and the imaginary part in bits 63:32.
+
+Gradient and update
+-------------------
+
+After the last block, each accumulator is inverse transformed, the low band's first. The engine input for bin k is read from accumulator word bitrev(k)::
+
+    in.re = sat(rnd(acc.re, GRAD_SHIFT), 16)
+    in.im = sat(-sat(rnd(acc.im, GRAD_SHIFT), 16), 16)
+
+The real part of engine output at position t is the correlation at index ``n = bitrev(t)``. Coefficient i of band b (lag j = i - P) takes the output at index ``n = (P - i) mod 64``, because the gradient of h_b[j] is the sum of ``e[m] x_o[m + j]``, which is correlation index -j (design review finding DR-1)::
+
+    delta   = (STEP * grad + 2^15) >>> 16     STEP unsigned 16-bit, grad signed 16-bit
+    h_b[i]  = sat(h_b[i] - delta, 16)          in the shadow set, one coefficient per cycle
+
+The low-band accumulator holds E conj(X_hi), which is the gradient of h_lo, and the high-band accumulator that of h_hi.
+
+Cycle budget
+------------
+
+At TAPS = 12 the engine takes 3 x 64 x 19 = 3,648 input cycles for the blocks, about 70 cycles of engine latency to drain, 2 x 64 input cycles and about 70 cycles of latency for the two inverse transforms, and a few cycles for the correlator, the update and the swap: about 3,950 core cycles from the last ADC word written to the swap, against 7,000. The testbench figure ``train_cycles`` counts from the last ADC sample at cap_in_data to the first east output that uses the new set. That adds the FIFO depth (about 20 cycles) and the 10-cycle playback latency.
+
+Capture FIFO
+============
+
+The cap_clk side keeps a 22-bit count of cap_clk cycles since its reset ended. In every cap_clk cycle with cap_in_valid high it writes the word ``{count, cap_in_data}`` (46 bits, data in bits 23:0) into the 32-word FIFO, unless the FIFO is full, in which case the word is lost. The write and read pointers cross as Gray codes through two-stage synchronizers.
+
+The core side waits after any reset until it sees 16 words, then pops the first one and takes its count as the expected count. From then on the expected count rises by one every core cycle, and each core cycle gives one ADC stream word:
+
+* the head word, popped, when its count equals the expected count,
+* a missing word (data zero) when the FIFO is empty, or when the head word's count is ahead of the expected count (the head word stays),
+* a missing word when the head word's count is behind the expected count (the head word is popped and dropped).
+
+A cap_in_valid low cycle, a word lost to a full FIFO and an empty FIFO all show as missing stream words at the place where the sample belongs, so the alignment of the stream to core cycles never moves, and a record that uses a missing word is rejected. A reset of either side holds both sides' pointers until both are out of reset, and the core side then waits for 16 words again.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - logic
+   * - core_clk
+     - 709.2 ps
+     - chip PLL
+     - filter, trainer, FIFO read side
+   * - cfg_clk
+     - 1,418.4 ps
+     - chip divider, rising edges aligned with core_clk
+     - AXI4-Lite register port, bridge
+   * - cap_clk
+     - 709.2 ps nominal, asynchronous
+     - forwarded with the capture data
+     - FIFO write side
+   * - scan_clk
+     - 5,000 ps
+     - tester
+     - every register in shift mode
+
+* Transfers between cfg_clk and core_clk are timed at one core period in both directions, with no synchronizer. cfg commands reach the core as a toggle that the core turns into a one-cycle pulse, and core responses return as a toggle. Both ends of every toggle pair are reset while either domain is in reset.
+* The only asynchronous crossings are the FIFO's Gray pointers and the reset status between cap_clk and core_clk, each through a two-stage ``sync_cell``.
+* Each reset input has its own ``reset_sync`` (asynchronous assertion, two-stage synchronous release). All other registers use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Every clock-gate enable is ORed with its domain's reset, so reset reaches the registers behind a closed gate.
+
+Reset of one domain alone
+-------------------------
+
+* core reset: the filter clears its pipeline and both coefficient sets, playback inputs are ignored, the trainer returns to idle, and the FIFO is flushed. On the cfg side, every register access that needs the core is answered with SLVERR while the core is in reset, including an access that was waiting for the core when the reset began.
+* cfg reset: the registers return to their defaults, so CTRL.enable clears and a running record is aborted without a swap. The AXI ready and valid outputs are low during the reset. The filter keeps its active coefficients.
+* cap reset: the FIFO is flushed and the core side waits for 16 words again. A record that was using the ADC stream is rejected.
+
+Test and clock gating
+=====================
+
+* Full scan in eight balanced chains. The flow swaps the registers for scan flip-flops after the floorplan and stitches the chains by placement. A chain that crosses clock domains gets a lockup latch at each change. No chain ends on the first stage of a synchronizer.
+* In shift mode ``scan_mode`` selects scan_clk at a ``clock_mux`` in front of each functional clock, and ``scan_en`` enables every clock gate. The RTL has the scan ports, with ``scan_out`` tied low until the flow stitches the chains.
+* Unit-level clock gates (``clock_gate``, the kit's integrated clock gate) stop the transform engine, the correlator, the update, the capture logic and the register file when idle. Synthesis infers further gates for enable registers.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - u_filter
+     - precorrection_filter (cross_band_fir, coefficient_bank)
+     - core
+     - west and east registers, own-band delay, two cross-band FIR lanes, shadow and active coefficients
+   * - u_capture
+     - record_capture
+     - core
+     - the 12 record macros, capture of three streams, ADC pair shift, record reads
+   * - u_fifo
+     - capture_fifo
+     - cap, core
+     - 32 x 46 two-clock FIFO, cap count, elastic start, ADC stream alignment
+   * - u_engine
+     - transform_engine
+     - core
+     - 64-point FFT pipeline
+   * - u_correlator
+     - bin_correlator
+     - core
+     - reference and accumulator macros, bin classing, multiply-accumulate, gradient read
+   * - u_update
+     - coefficient_update
+     - core
+     - lag selection, STEP multiply, saturating update of the shadow set
+   * - u_control
+     - training_control
+     - core
+     - record sequencer, engine input, core register accesses, status and counters
+   * - u_registers
+     - axil_registers
+     - cfg
+     - AXI4-Lite slave and cfg registers
+   * - u_bridge
+     - cfg_core_bridge
+     - cfg, core
+     - toggle handshake of core register accesses
+
+Wrappers: ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``, ``record_ram`` (fakeram7_256x32), ``bin_ram`` (fakeregfile_64x64), ``fifo_ram`` (fakeregfile_32x46). The macro inside each memory wrapper is named ``u_macro``. The record macros are ``u_capture/u_record_<lo|hi|adc>_<bank>_<half>/u_macro``, the correlator's are ``u_reference``, ``u_accumulator_lo`` and ``u_accumulator_hi``, and the FIFO's is ``u_fifo/u_storage``. The platform's fakeregfile models have the wrong ports, so the project keeps its own models of all three macros in ``models/``, written from the LEF and Liberty pins. Every macro reads synchronously and returns the old word when one port reads the row that is written in the same cycle.
+
+The unit boundaries and their handshakes are given in ``doc/microarchitecture.rst``.
