@@ -1,0 +1,327 @@
+// Two-clock FIFO that carries the loopback ADC stream from cap_clk to core_clk.
+module capture_fifo (
+  input  logic        cap_clk,
+  input  logic        cap_rst,
+  input  logic        cap_in_valid,
+  input  logic [23:0] cap_in_data,
+
+  input  logic        clk,
+  input  logic        rst,
+  output logic        adc_valid,
+  output logic        adc_missing,
+  output logic [21:0] adc_count,
+  output logic [23:0] adc_data
+);
+
+  localparam int START_WORDS = 16;
+  localparam int QUEUE_DEPTH = 3;
+
+  function automatic logic [5:0] to_gray(input logic [5:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [5:0] from_gray(input logic [5:0] value);
+    logic [5:0] result;
+    result[5] = value[5];
+    for (int i = 4; i >= 0; i--)
+      result[i] = result[i + 1] ^ value[i];
+    return result;
+  endfunction
+
+  // CAP SIDE
+  logic [21:0] word_count;        // count of the word in the input register
+  logic [7:0]  count_low;
+  logic [6:0]  count_mid;
+  logic [6:0]  count_high;
+  logic        carry_low;         // count_low is all ones
+  logic        carry_mid;         // count_low and count_mid are all ones
+  logic        input_valid;
+  logic [23:0] input_data;
+  logic [5:0]  write_pointer;
+  logic [5:0]  write_gray;
+  logic        cap_flush;         // cap reset not yet seen by the core side
+  logic        cap_cleared;
+  logic        cap_acknowledge;   // write pointer held at zero for a core flush
+  logic [1:0]  core_status_seen;
+  logic [5:0]  read_gray_seen;
+  logic        core_flush_seen;
+  logic        core_acknowledge_seen;
+  logic [5:0]  free_read_pointer;
+  logic        full;
+  logic        write_enable;
+
+  // CORE SIDE
+  logic        core_flush;        // core reset not yet seen by the cap side
+  logic        core_cleared;
+  logic        core_acknowledge;  // read side held empty for a cap flush
+  logic [1:0]  cap_status_seen;
+  logic [5:0]  write_gray_seen;
+  logic        cap_flush_seen;
+  logic        cap_acknowledge_seen;
+  logic        hold;
+  logic [5:0]  write_pointer_seen;
+  logic [5:0]  read_pointer;
+  logic [5:0]  read_gray;
+  logic [5:0]  fetch_pointer;
+  logic [5:0]  fetch_gray;
+  logic        fetch;
+  logic        fetch_pending;
+  logic [45:0] read_data;
+  logic [1:0]  queue_count;
+  logic [45:0] queue [QUEUE_DEPTH];
+  logic        head_valid;
+  logic [21:0] head_count;
+  logic [23:0] head_data;
+  logic [21:0] expected_count;
+  logic        head_matches;
+  logic        head_due;          // head count not ahead of the expected count
+  logic [5:0]  stored_words;
+  logic        filled;            // the elastic start level is reached
+  logic        started;
+  logic        start;
+  logic        pop;
+
+  // STORAGE
+  fifo_ram u_storage (
+    .write_clk     (cap_clk),
+    .write_enable  (write_enable),
+    .write_address (write_pointer[4:0]),
+    .write_data    ({word_count, input_data}),
+    .read_clk      (clk),
+    .read_enable   (fetch),
+    .read_address  (fetch_pointer[4:0]),
+    .read_data     (read_data)
+  );
+
+  // CROSSINGS
+  sync_cell #(.WIDTH(2)) u_sync_core_status (
+    .clk      (cap_clk),
+    .rst      (cap_rst),
+    .data_in  ({core_acknowledge, core_flush}),
+    .data_out (core_status_seen)
+  );
+
+  sync_cell #(.WIDTH(6)) u_sync_read_pointer (
+    .clk      (cap_clk),
+    .rst      (cap_rst),
+    .data_in  (read_gray),
+    .data_out (read_gray_seen)
+  );
+
+  sync_cell #(.WIDTH(2)) u_sync_cap_status (
+    .clk      (clk),
+    .rst      (rst),
+    .data_in  ({cap_acknowledge, cap_flush}),
+    .data_out (cap_status_seen)
+  );
+
+  sync_cell #(.WIDTH(6)) u_sync_write_pointer (
+    .clk      (clk),
+    .rst      (rst),
+    .data_in  (write_gray),
+    .data_out (write_gray_seen)
+  );
+
+  assign core_flush_seen       = core_status_seen[0];
+  assign core_acknowledge_seen = core_status_seen[1];
+  assign cap_flush_seen        = cap_status_seen[0];
+  assign cap_acknowledge_seen  = cap_status_seen[1];
+
+  // CAP INPUT REGISTER
+  // The count runs in three parts with registered carries, so no cap cycle
+  // holds a 22-bit increment. It starts at all ones, so the first word after
+  // reset counts as zero.
+  always_ff @(posedge cap_clk) begin
+    if (cap_rst) begin
+      count_low   <= '1;
+      count_mid   <= '1;
+      count_high  <= '1;
+      carry_low   <= 1'b1;
+      carry_mid   <= 1'b1;
+      input_valid <= 1'b0;
+    end else begin
+      count_low <= count_low + 8'd1;
+      carry_low <= count_low == 8'hFE;
+      carry_mid <= count_low == 8'hFE && count_mid == 7'h7F;
+      if (carry_low) begin
+        count_mid <= count_mid + 7'd1;
+      end
+      if (carry_mid) begin
+        count_high <= count_high + 7'd1;
+      end
+      input_valid <= cap_in_valid;
+    end
+  end
+
+  assign word_count = {count_high, count_mid, count_low};
+
+  always_ff @(posedge cap_clk) begin
+    input_data <= cap_in_data;
+  end
+
+  // CAP RESET HANDSHAKE
+  // A reset of one side stays flagged until the other side has answered, so a
+  // reset pulse shorter than a synchronizer delay still flushes both sides.
+  always_ff @(posedge cap_clk) begin
+    if (cap_rst) begin
+      cap_flush <= 1'b1;
+    end else if (core_acknowledge_seen) begin
+      cap_flush <= 1'b0;
+    end
+  end
+
+  // A cap reset clears the write pointer, so it answers a core flush as well.
+  // The acknowledge trails the cleared pointer by a cycle, so the core side
+  // never sees it first.
+  always_ff @(posedge cap_clk) begin
+    cap_cleared     <= cap_rst || core_flush_seen;
+    cap_acknowledge <= cap_cleared;
+  end
+
+  // CAP WRITE
+  // Writing resumes in the first cycle after a cap reset, before the core side
+  // has cleared its read pointer. Until then the read pointer is taken as zero.
+  assign free_read_pointer = cap_flush ? 6'd0 : from_gray(read_gray_seen);
+  assign full              = (write_pointer ^ free_read_pointer) == 6'b100000;
+  assign write_enable      = input_valid && !full && !core_flush_seen;
+
+  always_ff @(posedge cap_clk) begin
+    if (cap_rst || core_flush_seen) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else if (write_enable) begin
+      write_pointer <= write_pointer + 6'd1;
+      write_gray    <= to_gray(write_pointer + 6'd1);
+    end
+  end
+
+  // CORE RESET HANDSHAKE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_flush <= 1'b1;
+    end else if (cap_acknowledge_seen) begin
+      core_flush <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_cleared     <= rst || cap_flush_seen;
+    core_acknowledge <= core_cleared;
+  end
+
+  assign hold = core_flush || cap_flush_seen;
+
+  // CORE FETCH
+  // Words are read ahead into a three-word queue, so the decision on the head
+  // word never waits on the macro's read delay.
+  assign fetch = !hold
+              && fetch_gray != write_gray_seen
+              && {1'b0, queue_count} + {2'b00, fetch_pending} < 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst || hold) begin
+      fetch_pointer <= '0;
+      fetch_gray    <= '0;
+      fetch_pending <= 1'b0;
+      queue_count   <= '0;
+    end else begin
+      if (fetch) begin
+        fetch_pointer <= fetch_pointer + 6'd1;
+        fetch_gray    <= to_gray(fetch_pointer + 6'd1);
+      end
+      fetch_pending <= fetch;
+      queue_count   <= queue_count + {1'b0, fetch_pending} - {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (fetch_pending && 2'(i) == queue_count - {1'b0, pop}) begin
+        queue[i] <= read_data;
+      end else if (pop && i < QUEUE_DEPTH - 1) begin
+        queue[i] <= queue[i + 1];
+      end
+    end
+  end
+
+  // HEAD DECISION
+  assign head_valid   = queue_count != 2'd0;
+  assign head_count   = queue[0][45:24];
+  assign head_data    = queue[0][23:0];
+  assign head_matches = head_count == expected_count;
+  assign head_due     = $signed(expected_count - head_count) >= 22'sd0;
+  assign start        = !started && head_valid && filled;
+
+  always_comb begin
+    if (hold || !head_valid) begin
+      pop = 1'b0;
+    end else if (started) begin
+      pop = head_due;
+    end else begin
+      pop = start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || hold) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else if (pop) begin
+      read_pointer <= read_pointer + 6'd1;
+      read_gray    <= to_gray(read_pointer + 6'd1);
+    end
+  end
+
+  // ELASTIC START
+  // The fill level is registered, which delays the start by a cycle and keeps
+  // the pointer arithmetic off the pop path. Nothing is popped before the start.
+  assign write_pointer_seen = from_gray(write_gray_seen);
+  assign stored_words       = write_pointer_seen - read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst || hold) begin
+      filled <= 1'b0;
+    end else begin
+      filled <= stored_words >= 6'(START_WORDS);
+    end
+  end
+
+  // STREAM OUTPUT
+  always_ff @(posedge clk) begin
+    if (rst || hold) begin
+      started     <= 1'b0;
+      adc_valid   <= 1'b0;
+      adc_missing <= 1'b0;
+      adc_count   <= '0;
+      adc_data    <= '0;
+    end else if (started) begin
+      adc_valid   <= 1'b1;
+      adc_missing <= !(head_valid && head_matches);
+      adc_count   <= expected_count;
+      adc_data    <= head_valid && head_matches ? head_data : 24'd0;
+    end else if (start) begin
+      started     <= 1'b1;
+      adc_valid   <= 1'b1;
+      adc_missing <= 1'b0;
+      adc_count   <= head_count;
+      adc_data    <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      expected_count <= head_count + 22'd1;
+    end else begin
+      expected_count <= expected_count + 22'd1;
+    end
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(fetch_pending && !pop && queue_count == 2'(QUEUE_DEPTH)));
+      assert (!(pop && !head_valid));
+    end
+  end
+
+endmodule
