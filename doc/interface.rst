@@ -123,7 +123,7 @@ Playback ports are sampled on every rising edge of core_clk. A word registered a
 Capture
 =======
 
-cap_in_valid and cap_in_data are sampled on every rising edge of cap_clk. The block counts cap_clk cycles from the end of cap reset, and a sample pair belongs to the count of the cycle in which it was sampled. A cycle with cap_in_valid low leaves a gap, and a record that needs the gap's word is rejected. cap_clk must be within a few hundred ppm of core_clk. Otherwise the FIFO overflows or underflows, and the records that see it are rejected.
+cap_in_valid and cap_in_data are sampled on every rising edge of cap_clk. The block counts cap_clk cycles from the end of cap reset, and a sample pair belongs to the count of the cycle in which it was sampled. A cycle with cap_in_valid low leaves a gap, and a record that needs the gap's word is rejected. cap_clk must have the same frequency as core_clk, with any phase. A lasting frequency offset overflows or underflows the FIFO, and the records that see it are rejected. The alignment of the ADC stream to the band records is fixed between resets, and can move by one pair after a core or cap reset.
 
 Register map
 ============
@@ -244,7 +244,9 @@ Register accesses
 * TRIGGER written while the trainer is not idle, or with CTRL.enable clear, is answered with OKAY, has no other effect and increments TRIGGER_IGNORED.
 * Shadow writes and COEF_SWAP are answered with SLVERR, with no effect, while the trainer is capturing, transforming or updating. Software therefore never meets the update engine on a shadow coefficient.
 * Register writes during a record apply to the next record, because the trainer samples STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT when capture starts. Clearing CTRL.enable during a record aborts it (see below).
-* A RECORD_DATA read of a busy bank is answered with SLVERR and data zero.
+* A RECORD_DATA read of a busy bank is answered with SLVERR and data zero. An aborted record does not end a record for this rule, so RECORD_DATA answers SLVERR until a record has been swapped or rejected since core reset.
+* A status bit that the trainer sets in the same core cycle as a STATUS write clears it stays set.
+* A read of a write-only register returns zero, and a write to a read-only register is ignored, both with OKAY.
 
 Resets
 ======

@@ -76,7 +76,9 @@ precorrection_filter
      - 2 x TAPS x 16
      - both sets, flattened
 
-A shadow write and a restore in the same cycle: restore wins. A shadow write and a swap in the same cycle: the swap copies the old shadow value, the write then lands in shadow. The trainer never issues these pairs, and software writes only while the trainer is idle.
+A shadow write and a restore in the same cycle: restore wins. A shadow write and a swap in the same cycle: the swap copies the old shadow value, the write then lands in shadow. A swap and a restore in the same cycle exchange the two sets. Writes to an index of TAPS or above are ignored. The trainer never issues these pairs, and software writes only while the trainer is idle.
+
+The word registered at the west edge n is multiplied with the active set present after edge n + 4, so the first east output computed with a new set leaves 6 edges after the swap edge. The sample delay line has no reset. After core reset its old samples meet only zero coefficients, because the reset clears both sets.
 
 transform_engine
 ================
@@ -101,7 +103,7 @@ transform_engine
      - 1, 3, 6, 16, 16
      - one output point, position t holds bin bitrev(t)
 
-The engine's position counter is cleared while run is low and counts every cycle while run is high. A frame is 64 consecutive cycles whose first cycle is a multiple of 64 after run rose, and in_valid is the same in all 64 cycles of a slot. A slot with in_valid low feeds zeros, which drains the pipeline. The output of a valid frame leaves in 64 consecutive cycles with out_valid high, out_position 0 to 63 and the frame's tag, a fixed number of cycles after its first input (at most 100). The sequencer does not need that number: it keeps run high until it has seen the last output frame leave.
+The engine's position counter is cleared while run is low and counts every cycle while run is high. A frame is 64 consecutive cycles whose first cycle is a multiple of 64 after run rose, and in_valid is the same in all 64 cycles of a slot. A slot with in_valid low feeds zeros, which drains the pipeline. The output of a valid frame leaves in 64 consecutive cycles with out_valid high, out_position 0 to 63 and the frame's tag, a fixed number of cycles after its first input (at most 100). The sequencer does not need that number: it keeps run high until it has seen the last output frame leave. The engine built has a latency of 79 cycles from the input ports to the output register. Its position counter, slot registers and output tags run on the ungated clock and clear while run is low.
 
 bin_correlator
 ==============
@@ -138,7 +140,7 @@ bin_correlator
      - 1
      - an accumulate is still in the pipeline
 
-bin_ram writes complete at most ``CORRELATOR_DEPTH`` cycles after the E point that causes them, and busy is high until then. The sequencer issues gradient reads only when busy is low.
+bin_ram writes complete at most 5 cycles after the E point that causes them, and busy is high until then. The sequencer issues gradient reads only when busy is low. The correlator's clock gate opens on run, rst, a gradient read or a point still in its pipeline. Every E point writes both accumulators, and a bin outside its lane adds zero. A first-block point (tag 3) does not read the accumulators.
 
 coefficient_update
 ==================
@@ -171,7 +173,7 @@ coefficient_update
      - 1
      - an update is still in the pipeline
 
-The update works on the engine output as it streams. For an output with tag 4 or 5 at position t, ``n = bitrev(t)``, and the coefficient is ``i = P - n`` when n is at most P, or ``i = P + 64 - n`` when n is at least 64 - F. Other positions are not used.
+The update has a clock gate of its own, opened by an accepted point, its busy or rst, and a ``scan_enable`` input like the other gated units. Its write leaves 4 cycles after the engine output. The sequencer passes update writes to the shadow set only during the update phase, so results still in the update pipeline after an abort are dropped. The update works on the engine output as it streams. For an output with tag 4 or 5 at position t, ``n = bitrev(t)``, and the coefficient is ``i = P - n`` when n is at most P, or ``i = P + 64 - n`` when n is at least 64 - F. Other positions are not used.
 
 record_capture
 ==============
@@ -250,7 +252,17 @@ adc_valid is low from any reset until the elastic start. While adc_valid is high
 training_control
 ================
 
-The sequencer and the core side of the register port. It drives the engine input, the correlator's gradient reads, record_capture's start and reads, the filter's swap and restore and the shadow writes from software. It receives the bridge's commands.
+The sequencer and the core side of the register port. It drives the engine input, the correlator's gradient reads, record_capture's start and reads, the filter's swap and restore and the shadow writes from software. It receives the bridge's commands, and merges software shadow writes and update writes onto the filter's single shadow write port.
+
+* A TRIGGER command in cycle c is accepted in c, samples the record parameters there, and raises the capture start in c + 1, which is the arm cycle a. GRAD_SHIFT is clamped to 16 when it is sampled.
+* Band word k of a capture is written one cycle after capture cycle k. The capture ends (done) in cycle a + q + 514, plus one for an odd TRIGGER_OFFSET, and the block frames start 4 cycles later.
+* After a swap the next capture starts in the swap cycle, so capture cycle 0 is the cycle after the swap. After a rejection it starts one cycle after done.
+* STATUS.lo_skipped and hi_skipped are set when a record that is trained ends its capture. ADC_STAMP is written at every done, rejected records included. TRAIN_CYCLES is the swap cycle less the done cycle.
+* The first record after core reset goes to bank 0, and the bank changes at every start, aborted starts included.
+* On an abort STATUS shows idle at once. The engine frame in progress runs out as flush frames with zero data, and run stays high until every frame has left the engine.
+* Gradient reads go out 3 cycles ahead of their engine slot, because the engine input is registered in the sequencer.
+* STATUS.phase is 2 for the block frames and the wait for the correlator, and 3 for the gradient frames, the wait for the update and the swap.
+* Core register accesses answer one cycle after the command, or three for RECORD_DATA. A software COEF_SWAP changes neither the counters nor the readable bank.
 
 .. list-table::
    :header-rows: 1
@@ -275,4 +287,11 @@ The sequencer and the core side of the register port. It drives the engine input
 cfg_core_bridge and axil_registers
 ==================================
 
-axil_registers handles one AXI transaction at a time. Addresses 0x000 to 0x01F are its own registers. Every other mapped address is a core access: it asks the bridge with ``request`` (a one-cfg-cycle pulse with write, address and data) and answers the AXI master when the bridge gives ``reply`` (with error and data). The bridge flips a request toggle in the cfg domain, the core turns the change into ``command_valid``, and training_control's response flips the reply toggle. When the core is in reset, the bridge replies at once with an error, both to a new request and to one that was waiting when the reset began.
+axil_registers handles one AXI transaction at a time. Addresses 0x000 to 0x01F are its own registers. Every other mapped address is a core access: it asks the bridge with ``request`` (a one-cfg-cycle pulse with write, address and data) and answers the AXI master when the bridge gives ``reply`` (with error and data). The bridge flips a request toggle in the cfg domain, the core turns the change into ``command_valid``, and training_control's response flips the reply toggle. When the core is in reset, the bridge replies at once with an error, both to a new request and to one that was waiting when the reset began. Each side of the bridge uses its own two-stage synchronized copy of the other domain's reset.
+
+* The register port registers its ready outputs, so a write waits until AW and W are both valid. A cfg register access answers in 2 cfg cycles and a core access in about 5.
+* Address bits 1:0 are ignored. Addresses 0x020 to 0x03F and 0x100 to 0x1FF go to the core, which answers indices of TAPS and above itself.
+* Ready and valid outputs are gated with the cfg reset, so they fall as the reset asserts.
+* The command payload is held in the register port from request to reply. A response that arrives for a command that a cfg reset cut off is discarded, and no new command is sent until it has arrived.
+
+The capture FIFO registers the cap inputs, and its cap count starts at all ones so that the first word after reset has count 0. The core side reads ahead into a three-word queue. Missing words carry zero data, and adc_count is zero while adc_valid is low. During a core flush the cap side keeps its pointer at zero and drops words, so the first words after a reset of both sides are lost. The four reset-status bits cross in ``u_sync_core_status`` and ``u_sync_cap_status``, and the pointers in ``u_sync_read_pointer`` and ``u_sync_write_pointer``.

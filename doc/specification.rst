@@ -9,7 +9,9 @@ The block is built flat, as one level named ``guanabana_dpd``, in the ASAP7 PDK 
 Sizing parameter
 ================
 
-``TAPS`` is the number of taps of each cross-band term, 4 to 12. We write ``F = floor(TAPS / 2)`` and ``P = TAPS - 1 - F``, so the taps of band b cover lags ``j = -P .. F`` of the other band. Coefficient index ``i = j + P`` runs from 0 (lag -P, the oldest sample) to TAPS - 1 (lag +F, the newest). The set value is given in the sizing section below.
+``TAPS`` is the number of taps of each cross-band term, 4 to 12. We write ``F = floor(TAPS / 2)`` and ``P = TAPS - 1 - F``, so the taps of band b cover lags ``j = -P .. F`` of the other band. Coefficient index ``i = j + P`` runs from 0 (lag -P, the oldest sample) to TAPS - 1 (lag +F, the newest).
+
+TAPS is set to 12 (F = 6, P = 5, 3.8 ns of leakage span at 2.82 GS/s). Trial syntheses of the whole block gave 59,306 cells at TAPS 8 and 70,519 at TAPS 12, so a tap costs about 2,800 cells (``runs/trial_synthesis.rst``). Even at the top of the range the block stays below the 85,000 cells first planned, so the planned size is corrected to 70,500 cells and nothing is added to reach the old figure.
 
 Number formats
 ==============
@@ -53,7 +55,7 @@ Record sequence
 
 The update of band b is skipped, and STATUS.lo_skipped or STATUS.hi_skipped is set, when band b's west valid was low in any of the 512 capture cycles. The cross term of that band then never reached the DAC, so its gradient says nothing about its coefficients.
 
-Clearing CTRL.enable, by software or by a cfg reset, while the trainer is busy aborts the record. The trainer restores the shadow set from the active set in one cycle, sets STATUS.aborted and returns to idle. An aborted record therefore has no effect on either coefficient set, even when the update had started. No swap follows an abort.
+Clearing CTRL.enable, by software or by a cfg reset, while the trainer is busy aborts the record. The trainer stops the capture, restores the shadow set from the active set in one cycle, sets STATUS.aborted and returns to idle. Frames already inside the transform engine drain out with the engine running, and update results that leave its pipeline after the abort are never written, because the trainer passes update writes to the shadow set only during the update phase. An aborted record therefore leaves the active set unchanged and the shadow set equal to the active set, even when the update had started. Shadow coefficients that software wrote without a swap before the record are discarded with it. No swap follows an abort, and an aborted record does not count as ended for the record window.
 
 Blocks
 ------
@@ -75,14 +77,14 @@ The engine computes a 64-point radix-2 decimation-in-frequency FFT with scaling 
       for every group base = 0, 2h, 4h, ..:   for k = 0 .. h-1:
         u = a[base + k];  v = a[base + k + h]
         a[base + k]     = rnd(u + v, 1)            (real and imaginary parts)
-        a[base + k + h] = twiddle(rnd(u - v, 1), k, h)
+        a[base + k + h] = twiddle(sat(rnd(u - v, 1), 16), k, h)
 
 ``twiddle(d, k, h)`` multiplies d by ``W = exp(-j 2 pi k / (2h))``. It is exact for k = 0 (d) and for k = h / 2 (``(d.im, sat(-d.re, 16))``). Otherwise, with ``wr = sat(round(32768 cos(2 pi k / 2h)), 16)`` and ``wi = sat(round(-32768 sin(2 pi k / 2h)), 16)`` (round to nearest, ties away from zero)::
 
     re = sat(rnd(d.re * wr - d.im * wi, 15), 16)
     im = sat(rnd(d.re * wi + d.im * wr, 15), 16)
 
-The engine emits the results in position order t = 0 .. 63. Position t holds bin ``k = bitrev(t)`` and approximates ``X[k] / 64``. The inverse transform is the same engine fed with conjugated bins.
+The sum ``rnd(u + v, 1)`` always fits 16 bits. The difference reaches +32768 only when u and v are full scale with opposite signs, which the inverse transform can meet at a small GRAD_SHIFT, so it is saturated. The engine emits the results in position order t = 0 .. 63. Position t holds bin ``k = bitrev(t)`` and approximates ``X[k] / 64``. The inverse transform is the same engine fed with conjugated bins.
 
 Bin correlator
 --------------
@@ -124,13 +126,15 @@ Capture FIFO
 
 The cap_clk side keeps a 22-bit count of cap_clk cycles since its reset ended. In every cap_clk cycle with cap_in_valid high it writes the word ``{count, cap_in_data}`` (46 bits, data in bits 23:0) into the 32-word FIFO, unless the FIFO is full, in which case the word is lost. The write and read pointers cross as Gray codes through two-stage synchronizers.
 
-The core side waits after any reset until it sees 16 words, then pops the first one and takes its count as the expected count. From then on the expected count rises by one every core cycle, and each core cycle gives one ADC stream word:
+The core side waits after any reset until it sees 16 words. It then takes the count of the newest word it sees, less 15, as the expected count, and drops the older words. Starting by count rather than by occupancy keeps the distance between the two sides the same when cap_in_valid has gaps during the start. From then on the expected count rises by one every core cycle, and each core cycle gives one ADC stream word:
 
 * the head word, popped, when its count equals the expected count,
 * a missing word (data zero) when the FIFO is empty, or when the head word's count is ahead of the expected count (the head word stays),
 * a missing word when the head word's count is behind the expected count (the head word is popped and dropped).
 
-A cap_in_valid low cycle, a word lost to a full FIFO and an empty FIFO all show as missing stream words at the place where the sample belongs, so the alignment of the stream to core cycles never moves, and a record that uses a missing word is rejected. A reset of either side holds both sides' pointers until both are out of reset, and the core side then waits for 16 words again.
+Ahead and behind are decided by the sign of ``(head count - expected count) mod 2^22`` read as a 22-bit signed number, so the comparison holds across the wrap of the count. A cap_in_valid low cycle, a word lost to a full FIFO and an empty FIFO all show as missing stream words at the place where the sample belongs, so the alignment of the stream to core cycles never moves, and a record that uses a missing word is rejected. A reset of either side flushes both sides. Each side raises a flush request on its own reset and holds it until the other side acknowledges through the reset-status synchronizers, so even a reset shorter than a synchronizer delay flushes both pointers. The core side then waits for 16 words again.
+
+cap_clk is forwarded from the loopback ADC, which runs from the same reference as core_clk, so the two clocks have the same frequency and an unknown, slowly wandering phase. The FIFO absorbs the phase. A lasting frequency offset is a fault: it fills or empties the FIFO, and the records that meet missing words are rejected. The distance between the two sides is set at the elastic start and can differ by one word from one start to the next, depending on the phase at which the pointers cross, so the ADC stream can move by one pair after a core or cap reset. Software calibrates TRIGGER_OFFSET after such a reset.
 
 Clocks and resets
 =================
@@ -160,13 +164,13 @@ Clocks and resets
      - every register in shift mode
 
 * Transfers between cfg_clk and core_clk are timed at one core period in both directions, with no synchronizer. cfg commands reach the core as a toggle that the core turns into a one-cycle pulse, and core responses return as a toggle. Both ends of every toggle pair are reset while either domain is in reset.
-* The only asynchronous crossings are the FIFO's Gray pointers and the reset status between cap_clk and core_clk, each through a two-stage ``sync_cell``.
+* The asynchronous crossings are the FIFO's Gray pointers, the reset status between cap_clk and core_clk, and the reset status between cfg_clk and core_clk, each through a two-stage ``sync_cell``. A reset asserts asynchronously, so the bridge uses only its own clock's synchronized copy of the other domain's reset. Otherwise two registers of the bridge could see the assertion on different edges and answer one access twice or never.
 * Each reset input has its own ``reset_sync`` (asynchronous assertion, two-stage synchronous release). All other registers use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Every clock-gate enable is ORed with its domain's reset, so reset reaches the registers behind a closed gate.
 
 Reset of one domain alone
 -------------------------
 
-* core reset: the filter clears its pipeline and both coefficient sets, playback inputs are ignored, the trainer returns to idle, and the FIFO is flushed. On the cfg side, every register access that needs the core is answered with SLVERR while the core is in reset, including an access that was waiting for the core when the reset began.
+* core reset: the filter clears its valid pipeline, its west and east registers and both coefficient sets, playback inputs are ignored, the trainer returns to idle, and the FIFO is flushed. On the cfg side, every register access that needs the core is answered with SLVERR while the core is in reset, including an access that was waiting for the core when the reset began.
 * cfg reset: the registers return to their defaults, so CTRL.enable clears and a running record is aborted without a swap. The AXI ready and valid outputs are low during the reset. The filter keeps its active coefficients.
 * cap reset: the FIFO is flushed and the core side waits for 16 words again. A record that was using the ADC stream is rejected.
 

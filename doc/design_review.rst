@@ -1,0 +1,90 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began, by reading only, in three directions: ordinary operation, limits and mode changes, and budgets. A second reading of the plan added four cases (R2-1 to R2-4). Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it. The test names are runs of the top-level testbench (``tb/README.rst``) and cases of the reference model (``model/study.py``, ``tests/test_model.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 4 30 30 28
+
+   * - name
+     - sev
+     - failing case
+     - fix
+     - test or run
+   * - DR-1 gradient lag order
+     - S
+     - TAPS 10 with a leak of 0.1 x_hi[m+3] into the low band. The inverse transform of E conj(X_hi) peaks at index -3, but index k fed h[k], so h[-3] moved and h[+3] did not, and the loop diverged. Lag -F was never kept.
+     - h_b[j] takes inverse-transform index (-j mod 64), and the error segment sits at window positions P to 63 - F, so lags -F to P are exact.
+     - Model study DR-1 (single-lag leak at +F and at -P: only that tap moves, against the leak, and the loop converges). Bench run ``train`` compares the coefficients bit for bit with the model.
+   * - DR-2 TRIGGER during training
+     - S
+     - A TRIGGER just after a record was accepted, so the next record waited for the engine and swapped 7,500 cycles after its last sample, and a third TRIGGER refilled the bank the engine was reading.
+     - A TRIGGER is accepted only while the trainer is idle, and is otherwise ignored and counted in TRIGGER_IGNORED.
+     - Bench run ``train``: TRIGGER 10 and 600 cycles after a record ends. TRIGGER_IGNORED rises by 2, the coefficients equal the model's, and train_cycles stays within 7,000.
+   * - DR-3 stale continuous training
+     - S
+     - Continuous mode overlapped the next capture with training, so each update rested on a gradient measured with the set before last, which rings at mu lambda = 1.
+     - The next capture starts at the swap. Banks alternate so the last record stays readable.
+     - Model study DR-3 at mu lambda near 1. Bench run ``workload``: an assertion that no capture starts before the previous swap, and the leak residue falls record by record.
+   * - DR-4 accumulator overflow
+     - S
+     - 16-bit bins give products up to 2^31, and 19 blocks need 37 bits. A full-scale crossover tone wrapped the sum near block 11 and reversed the gradient.
+     - Products are scaled by 2^-5 with rounding, so 32 blocks of full-scale bins fit 32 bits, and the accumulate saturates.
+     - Model test of the accumulator against a 64-bit sum on a full-scale tone with h = 0.
+   * - DR-5 idle band drift
+     - S
+     - With play_in_lo_valid low the low band's cross term never reaches the DAC, yet each record gave the same gradient and h_lo ramped to saturation.
+     - The update of band b is skipped, with a sticky status bit, when band b's valid was low in any capture cycle.
+     - Model study DR-5. Bench run ``skip``: continuous run with one valid low. That band's coefficients stay and its skip bit is set.
+   * - DR-6 toggle replay after a lone reset
+     - S
+     - After one TRIGGER, a core reset alone cleared the core's copy of the toggle, and on release the core armed with no TRIGGER. A cfg reset alone after a swap command swapped mid-playback.
+     - Both ends of every toggle pair are reset while either domain is in reset.
+     - Bench runs ``reset_core`` and ``reset_cfg``: an odd number of commands before each lone reset, then 10,000 cycles with no capture, swap or STATUS change.
+   * - DR-7 reset behind closed clock gates
+     - S
+     - With synchronous reset behind a register-file gate opened only by writes, CTRL.enable kept 1 through a cfg reset and a record was not aborted. At power-up the engine's state behind its closed gate stayed unknown.
+     - Every clock-gate enable is ORed with its domain's reset.
+     - Four-state simulation from unknown state (no control output unknown after reset). Bench run ``reset_cfg``: cfg_rst_n alone mid-capture, after which CTRL reads its default and no swap follows.
+   * - DR-8 negative-frequency bins
+     - M
+     - BAND_EDGE 16 by natural bin index put bins 49 to 63, the mirror of low bins 1 to 15, in the high lane, and a low-path gain error drove h_hi to saturation.
+     - Bins are classed by min(k, 64 - k) after the bit-reversed position is undone.
+     - Model study DR-8: a low-band gain error with no leak leaves h_hi at zero.
+   * - DR-9 max-delay bound
+     - M
+     - Bounding the Gray pointers at one core period, 709.2 ps, fails the locked bound of 0.709 ns by 0.2 ps.
+     - set_max_delay of 700 ps.
+     - ``signoff run --early`` (sdc check) in CI.
+   * - DR-10 cell estimates
+     - M
+     - Two estimates of the filter disagreed by about 20,000 cells, which moves TAPS and the outline.
+     - The per-tap cost is taken from trial syntheses at two TAPS values.
+     - Trial syntheses recorded in ``runs/``.
+   * - DR-11 cells ceiling
+     - M
+     - The locked cells value of 170,000 lets the size check pass up to 255,000, above what sign-off fits on this machine.
+     - No change to the locked value. The planned 85,000 cells and the machine's 110,000 are tracked in the project's own size figure.
+     - Size figure of every synthesis in ``runs/``.
+   * - R2-1 AXI access hung by a lone core reset
+     - S
+     - A RECORD_DATA read is forwarded to the core and core_rst_n falls before the core answers. Both toggles are cleared, no answer comes, and the master hangs. A read during core reset meets the same end.
+     - While the core is in reset the bridge answers every core access with SLVERR at once, including one that was waiting when the reset began. Every accepted access gets exactly one response.
+     - Bench run ``reset_core``: a core access pending at the reset and one during it, each answered once with SLVERR.
+   * - R2-2 a missing ADC word shifts the alignment
+     - S
+     - One cap cycle with cap_in_valid low writes nothing, the FIFO level drops by one without underflow, and every later ADC word is recorded one pair early, for good. A word lost to a full FIFO does the same, and only the cap side knows of it.
+     - The FIFO word carries the count of cap_clk cycles, not of words. The core side expects one count per core cycle from its elastic start, so a gap, a lost word or an empty FIFO gives a missing word in its own place, and a record that uses one is rejected. The alignment never moves.
+     - Bench run ``fifo``: a cap_in_valid gap and cap_clk a few ps fast and slow. The records that see it are rejected, later records train, and ADC_STAMP keeps its relation to the band records.
+   * - R2-3 continuous training stops after a rejected record
+     - S
+     - With CTRL.continuous set, one FIFO error rejects a record, no swap follows, and re-arming only after a swap stops training for good.
+     - In continuous mode the next capture starts after a swap or after a rejection.
+     - Bench run ``fifo``: continuous mode with one rejected record, after which RECORD_COUNT.swapped keeps rising.
+   * - R2-4 partial update applied after an abort
+     - S
+     - CTRL.enable is cleared after 7 of 20 shadow coefficients were updated. The record is aborted without a swap, the next record updates from the mixed shadow set, and its swap applies two steps to 7 coefficients.
+     - On an abort the shadow set is restored from the active set in one cycle before the trainer reports idle.
+     - Bench run ``abort``: CTRL.enable cleared while STATUS shows the update phase, after which every SHADOW_* equals its ACTIVE_*.
