@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reading only, in three directions: ordinary operation, limits and mode changes, and budgets. A second reading of the plan added four cases (R2-1 to R2-4). Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it. The test names are runs of the top-level testbench (``tb/README.rst``) and cases of the reference model (``model/study.py``, ``tests/test_model.py``).
+The plan was reviewed against the statement of work before design work began, by reading only, in three directions: ordinary operation, limits and mode changes, and budgets. A second reading of the plan added four cases (R2-1 to R2-4). The specification departs from the plan in its transform (radix 2), its capture alignment (by cap count), its re-arming and its abort, so it was reviewed again in the same way, which added the cases R3-1 to R3-11. Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it. The test names are runs of the top-level testbench (``tb/README.rst``) and cases of the reference model (``model/study.py``, ``tests/test_model.py``).
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ The plan was reviewed against the statement of work before design work began, by
      - S
      - TAPS 10 with a leak of 0.1 x_hi[m+3] into the low band. The inverse transform of E conj(X_hi) peaks at index -3, but index k fed h[k], so h[-3] moved and h[+3] did not, and the loop diverged. Lag -F was never kept.
      - h_b[j] takes inverse-transform index (-j mod 64), and the error segment sits at window positions P to 63 - F, so lags -F to P are exact.
-     - Model study DR-1 (single-lag leak at +F and at -P: only that tap moves, against the leak, and the loop converges). Bench run ``train`` compares the coefficients bit for bit with the model.
+     - Model study DR-1 (single-lag leak at +F and at -P: after one record that tap moves most, against the leak, and the loop converges over eight records). With the bin lanes the neighbouring taps move by about 60% of it, so the review's wording, that only that tap moves, does not hold. Bench run ``train`` compares the coefficients bit for bit with the model.
    * - DR-2 TRIGGER during training
      - S
      - A TRIGGER just after a record was accepted, so the next record waited for the engine and swapped 7,500 cycles after its last sample, and a third TRIGGER refilled the bank the engine was reading.
@@ -88,3 +88,58 @@ The plan was reviewed against the statement of work before design work began, by
      - CTRL.enable is cleared after 7 of 20 shadow coefficients were updated. The record is aborted without a swap, the next record updates from the mixed shadow set, and its swap applies two steps to 7 coefficients.
      - On an abort the shadow set is restored from the active set in one cycle before the trainer reports idle.
      - Bench run ``abort``: CTRL.enable cleared while STATUS shows the update phase, after which every SHADOW_* equals its ACTIVE_*.
+   * - R3-1 elastic start by occupancy
+     - S
+     - After cap reset cap_in_valid alternates for 40 cycles. The 16th word carries count 30, so the sides start 34 words apart, more than the 32 entries, and about 16% of stream words stay missing until the next reset, so every record is rejected.
+     - The start takes the newest visible count less 15 as the expected count and drops older words, so the distance is the same whatever the gaps.
+     - Unit test of the capture FIFO with gaps during the start. Bench run ``fifo``.
+   * - R3-2 abort with frames in the pipeline
+     - S
+     - CTRL.enable cleared while the high-band gradient frame is inside the engine. Its remaining points could leave after the restore and write shadow coefficients from the aborted gradient.
+     - The engine drains with run high after an abort, and update writes reach the shadow set only in the update phase.
+     - Bench run ``abort``: abort in the update phase, then SHADOW equals ACTIVE and a second record trains normally.
+   * - R3-3 abort against software shadow writes
+     - M
+     - Software writes a shadow coefficient without a swap, triggers, and aborts. The restore overwrites the written value, which the text called no effect.
+     - The specification states that an abort leaves the shadow set equal to the active set and discards unswapped shadow writes.
+     - Bench run ``abort``.
+   * - R3-4 clock tolerance of the FIFO
+     - M
+     - With no re-centring, a cap_clk 200 ppm off fills the FIFO after 50,000 cycles and then loses a word every 5,000, so the text's promise of a few hundred ppm is false.
+     - cap_clk is stated to be frequency-locked to core_clk with any phase. A frequency offset is a fault that rejects records.
+     - Bench run ``fifo`` with cap_clk a few ps fast and slow: the records that meet missing words are rejected.
+   * - R3-5 count wrap
+     - M
+     - Expected count 0x3FFFFF missing and head 0x000000: a plain comparison calls the head behind and drops a good word.
+     - Ahead and behind are decided by the sign of the 22-bit difference.
+     - Unit test of the capture FIFO with a gap at the wrap.
+   * - R3-6 short reset between cap and core
+     - M
+     - A core reset of 20 ps is missed by the cap-side synchronizer, so the read pointer clears and the write pointer does not.
+     - Each side holds a flush request until the other side acknowledges it through the reset-status synchronizers.
+     - Unit test of the capture FIFO with short resets of each side.
+   * - R3-7 asynchronous reset assertion at the bridge
+     - M
+     - core_rst_n falls just before a cfg_clk edge while a core write waits. One bridge register sees the reset and another does not, so the write gets two responses or none.
+     - Each side of the bridge uses its own synchronized copy of the other domain's reset, listed as an asynchronous crossing.
+     - Unit test of the bridge with resets at random phases. Bench run ``reset_core``.
+   * - R3-8 elastic start latency
+     - M
+     - The distance set at the start can differ by one word after a reset, depending on the phase of the crossing, so a TRIGGER_OFFSET measured before the reset moves the gradient by two lags.
+     - None in the logic, because the phase of an asynchronous crossing decides it. The specification tells software to calibrate TRIGGER_OFFSET after a core or cap reset.
+     - None.
+   * - R3-9 difference overflow in the transform
+     - M
+     - In the inverse transform full-scale bins of opposite sign give rnd(u - v, 1) = 32768, which 16-bit logic wraps.
+     - The halved difference is saturated to 16 bits in the specification, the model and the engine.
+     - Engine unit test with the clipping case. Model test.
+   * - R3-10 STATUS write against a hardware set
+     - M
+     - A record is rejected in the cycle in which software clears fifo_error.
+     - The hardware set wins.
+     - Bench run ``registers``.
+   * - R3-11 record window after an abort only
+     - M
+     - Core reset, TRIGGER, abort during capture, RECORD_DATA read: neither the answer nor the bank was given.
+     - An aborted record does not end a record for the window, so the read is answered with SLVERR.
+     - Bench run ``abort``.

@@ -116,6 +116,11 @@ The real part of engine output at position t is the correlation at index ``n = b
 
 The low-band accumulator holds E conj(X_hi), which is the gradient of h_lo, and the high-band accumulator that of h_hi.
 
+Settings and loop gain
+----------------------
+
+For white band signals the loop gain of one record is ``mu lambda = STEP * B * L * s / 2^44``, where B L is the number of error samples (1,007 at TAPS = 12) and s is the mean square of the other band in LSB squared. The recommended settings are STEP = 0x7000, GRAD_SHIFT = 0 and BAND_EDGE = 0x0210 (edge 16, width 2, the reset value), which give mu lambda = 0.5 for bands of 554 LSB RMS. Because STEP is at most 65,535, a band below about 516 LSB RMS converges with a gain below one, and each step of GRAD_SHIFT halves the gain again. Leakage patterns that act mainly on the other lane's bins are seen weakly, so part of a single-lag leak converges over several records (``doc/model_study.rst``).
+
 Cycle budget
 ------------
 
