@@ -1,0 +1,552 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+# TARGETS
+UTILIZATION_PCT = 62.0
+UTILIZATION_TOLERANCE_PCT = 6.0     # the tree, hold repair and sizing still add area after placement
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.02
+MACRO_ROW_GAP_UM = 10.0             # macro row bottom above the core's south edge
+SCAN_CHAINS = 8
+CHAIN_SPREAD_PCT = 1.0
+ROUTING_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+
+MACRO_COUNTS = {"fakeram7_256x32": 12, "fakeregfile_64x64": 3, "fakeregfile_32x46": 1}
+
+PIN_SIDES = [
+    ("play_in_*", "west"),
+    ("play_out_*", "east"),
+    ("cap_*", "south"),
+    ("s_axil_*", "north"),
+    ("core_*", "north"),
+    ("cfg_*", "north"),
+    ("scan_*", "north"),
+]
+
+
+class InputError(Exception):
+    pass
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            raise InputError(f"cannot read LEF {path}: {error}")
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            masters[name] = {
+                "width": float(size.group(1)) if size else 0.0,
+                "height": float(size.group(2)) if size else 0.0,
+                "class": kind.group(1).split() if kind else [],
+                "pins": pins,
+            }
+    if not masters:
+        raise InputError("no LEF macro was read")
+    return masters
+
+
+def read_sites(paths):
+    sites = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sites
+
+
+# DEF
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def section(text, keyword):
+    match = re.search(rf"^\s*{keyword}\s+\d+\s*;(.*?)^\s*END\s+{keyword}\b", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise InputError(f"cannot read DEF {path}: {error}")
+
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise InputError(f"{path} has no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    layout = {"die": tuple(int(value) / scale for value in die.groups())}
+
+    rows = []
+    for row in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        rows.append([int(value) for value in row.groups()[1:]] + [row.group(1)])
+    layout["rows"] = rows
+    layout["scale"] = scale
+
+    components = []
+    for statement in section(text, "COMPONENTS").split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        halo = re.search(r"\+\s*HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", statement)
+        components.append({
+            "name": unescape(words[1]),
+            "master": words[2],
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": tuple(int(value) / scale for value in halo.groups()) if halo else None,
+        })
+    layout["components"] = components
+
+    pins = []
+    for statement in section(text, "PINS").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        layers = re.findall(r"\+\s*LAYER\s+(\S+)", statement)
+        use = re.search(r"\+\s*USE\s+(\w+)", statement)
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", statement)
+        pins.append({
+            "name": unescape(words[1]),
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "layers": layers,
+            "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else "INOUT",
+        })
+    layout["pins"] = pins
+
+    blockages = []
+    for statement in section(text, "BLOCKAGES").split(";"):
+        if "PLACEMENT" not in statement:
+            continue
+        for rect in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+            blockages.append(tuple(int(value) / scale for value in rect.groups()))
+    layout["blockages"] = blockages
+
+    nets = []
+    wire_layers = set()
+    for statement in section(text, "NETS").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        head = statement.split("+", 1)[0]
+        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        nets.append(connections)
+        # A lone point before a via is a landing, so only runs of two points count as wires.
+        wire_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s+\([^)]*\)\s*\(", statement))
+    layout["nets"] = nets
+    layout["wire_layers"] = wire_layers
+    return layout
+
+
+# FLOW SETTINGS
+def read_settings(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise InputError(f"cannot read flow settings {path}: {error}")
+    settings = {}
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(.+?)\s*$", text, re.M):
+        settings[match.group(1)] = match.group(2).strip("{}\"")
+    return settings
+
+
+# CHECKS
+class Report:
+    def __init__(self, pending):
+        self.pending = pending
+        self.failed = 0
+        self.passed = 0
+
+    def item(self, key, ok, detail):
+        name = f"floorplan.{key}"
+        if name in self.pending:
+            if ok:
+                self.failed += 1
+                print(f"FAIL {name}: passes but stands in signoff/pending ({detail})")
+            else:
+                self.passed += 1
+                print(f"OPEN {name}: {detail}")
+            return
+        if ok:
+            self.passed += 1
+            print(f"PASS {name}: {detail}")
+        else:
+            self.failed += 1
+            print(f"FAIL {name}: {detail}")
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def core_box(layout, sites):
+    if not layout["rows"]:
+        raise InputError("the DEF has no rows")
+    scale = layout["scale"]
+    boxes = []
+    for x, y, count_x, count_y, step_x, step_y, site in layout["rows"]:
+        if site not in sites:
+            raise InputError(f"no LEF for site {site}")
+        width, height = sites[site]
+        boxes.append((x / scale, y / scale, x / scale + count_x * width, y / scale + count_y * height))
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def outline(component, masters):
+    master = masters[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def check_utilization(report, layout, masters, core, macros, settings):
+    cell_area = 0.0
+    for component in layout["components"]:
+        master = masters[component["master"]]
+        if master["class"][:1] == ["CORE"] and "SPACER" not in master["class"]:
+            cell_area += master["width"] * master["height"]
+    macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in (outline(macro, masters) for macro in macros))
+    free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
+    utilization = 100.0 * cell_area / free if free > 0 else 0.0
+    ok = abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+    report.item("utilization", ok,
+                f"{utilization:.1f}% of the core less macros ({cell_area:.0f} of {free:.0f} um2), target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}")
+
+
+def check_aspect(report, layout, core, settings):
+    die = layout["die"]
+    core_aspect = (core[2] - core[0]) / (core[3] - core[1])
+    die_aspect = (die[2] - die[0]) / (die[3] - die[1])
+    ok = abs(core_aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT and abs(die_aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT
+    report.item("aspect", ok,
+                f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um ({core_aspect:.3f}:1), die {die_aspect:.3f}:1, target {ASPECT}:1 west to east")
+    try:
+        width, height = float(settings["core_width"]), float(settings["core_height"])
+        report.item("aspect_setting", abs(width / height - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+                    f"core_width {width:g} and core_height {height:g} um ({width / height:.3f}:1)")
+    except (KeyError, ValueError):
+        report.item("aspect_setting", False, "the settings give no core_width and core_height")
+
+
+def macro_role(name):
+    if re.search(r"u_record_(lo|hi)_", name):
+        return "band"
+    if re.search(r"u_record_adc_", name) or "u_storage" in name:
+        return "capture"
+    if re.search(r"u_reference|u_accumulator_", name):
+        return "bins"
+    return "unknown"
+
+
+def check_macros(report, macros, masters, core):
+    counts = {}
+    for macro in macros:
+        counts[macro["master"]] = counts.get(macro["master"], 0) + 1
+    report.item("macro_count", counts == MACRO_COUNTS, ", ".join(f"{count} {name}" for name, count in sorted(counts.items())) or "no macros")
+
+    unplaced = [macro["name"] for macro in macros if macro["x"] is None]
+    if unplaced or not macros:
+        report.item("macro_row", False, f"unplaced: {' '.join(unplaced[:4])}" if unplaced else "no macros")
+        return
+    rotated = [f"{macro['name']} {macro['orient']}" for macro in macros if macro["orient"] not in ("N", "FN")]
+    report.item("macro_orientation", not rotated, "every macro is N or FN" if not rotated else "rotated: " + ", ".join(rotated[:4]))
+
+    ordered = sorted(macros, key=lambda macro: macro["x"])
+    bottoms = {round(macro["y"], 3) for macro in macros}
+    gap = min(bottoms) - core[1]
+    report.item("macro_row", len(bottoms) == 1 and gap <= MACRO_ROW_GAP_UM,
+                f"{len(bottoms)} distinct bottom edges, lowest {gap:.2f} um above the core's south edge")
+
+    facing = [macro["orient"] for macro in ordered]
+    expected = ["FN" if index % 2 == 0 else "N" for index in range(len(ordered))]
+    report.item("macro_pairs", facing == expected, "west to east: " + " ".join(facing))
+
+    roles = [macro_role(macro["name"]) for macro in ordered]
+    rank = {"band": 0, "capture": 1, "bins": 2, "unknown": 3}
+    in_order = all(rank[first] <= rank[second] for first, second in zip(roles, roles[1:])) and "unknown" not in roles
+    report.item("macro_order", in_order, "west to east: " + " ".join(roles))
+
+
+def keepouts(layout, macros, masters, settings):
+    halo_setting = settings.get("macro_halo", "")
+    zones = {}
+    for macro in macros:
+        if macro["halo"]:
+            left, bottom, right, top = macro["halo"]
+        elif halo_setting:
+            left = right = bottom = top = float(halo_setting)
+        else:
+            continue
+        box = outline(macro, masters)
+        zones[macro["name"]] = (box[0] - left, box[1] - bottom, box[2] + right, box[3] + top)
+    return zones
+
+
+def check_keepouts(report, layout, macros, masters, settings, cells):
+    zones = keepouts(layout, macros, masters, settings)
+    blockages = layout["blockages"]
+    bare = []
+    for macro in macros:
+        if macro["name"] in zones or macro["x"] is None:
+            continue
+        box = outline(macro, masters)
+        ring = (box[0] - 1.0, box[1] - 1.0, box[2] + 1.0, box[3] + 1.0)
+        if not any(overlaps(ring, blockage) and not overlaps(box, blockage) for blockage in blockages):
+            bare.append(macro["name"])
+    areas = list(zones.values()) + blockages
+    intruders = [cell["name"] for cell in cells
+                 if cell["x"] is not None and any(overlaps(outline(cell, masters), area) for area in areas)]
+    detail = f"{len(zones)} macro halos and {len(blockages)} placement blockages, {len(intruders)} cells inside them"
+    if intruders:
+        detail += f" (first {intruders[0]})"
+    if bare:
+        detail += f", {len(bare)} macros without keep-out (first {bare[0]})"
+    report.item("keepouts", bool(areas) and not bare and not intruders, detail)
+
+
+def pin_side(pin, die):
+    distances = {
+        "west": abs(pin["x"] - die[0]),
+        "east": abs(pin["x"] - die[2]),
+        "south": abs(pin["y"] - die[1]),
+        "north": abs(pin["y"] - die[3]),
+    }
+    return min(distances, key=distances.get)
+
+
+def check_pins(report, layout, macros, masters):
+    die = layout["die"]
+    signal_pins = [pin for pin in layout["pins"] if pin["use"] not in ("POWER", "GROUND")]
+    wrong = []
+    unplaced = []
+    for pin in signal_pins:
+        if pin["x"] is None:
+            unplaced.append(pin["name"])
+            continue
+        expected = next((side for pattern, side in PIN_SIDES if fnmatch.fnmatchcase(pin["name"], pattern)), None)
+        side = pin_side(pin, die)
+        if expected is None or side != expected:
+            wrong.append(f"{pin['name']} on {side}, wants {expected}")
+    detail = f"{len(signal_pins)} signal pins"
+    if unplaced:
+        detail += f", {len(unplaced)} unplaced (first {unplaced[0]})"
+    if wrong:
+        detail += f", {len(wrong)} on the wrong side (first {wrong[0]})"
+    report.item("pin_sides", bool(signal_pins) and not wrong and not unplaced, detail)
+
+    placed = [macro for macro in macros if macro["x"] is not None]
+    if not placed:
+        return
+    row_top = max(outline(macro, masters)[3] for macro in placed)
+    low = [pin["name"] for pin in signal_pins if pin["x"] is not None and pin["name"].startswith("play_") and pin["y"] < row_top]
+    report.item("playback_pins", not low, f"west and east pins above the macro row top at {row_top:.2f} um"
+                + (f", {len(low)} below it (first {low[0]})" if low else ""))
+
+    capture = [outline(macro, masters) for macro in placed if macro_role(macro["name"]) == "capture"]
+    bins = [outline(macro, masters) for macro in placed if macro_role(macro["name"]) == "bins"]
+    if capture:
+        # The channel east of the FIFO counts as its own.
+        west = min(box[0] for box in capture)
+        east = min(box[0] for box in bins) if bins else max(box[2] for box in capture)
+        outside = [pin["name"] for pin in signal_pins
+                   if pin["x"] is not None and pin["name"].startswith("cap_") and not west <= pin["x"] <= east]
+        report.item("capture_pins", not outside, f"capture pins within {west:.1f} to {east:.1f} um, over the FIFO and ADC macros"
+                    + (f", {len(outside)} outside (first {outside[0]})" if outside else ""))
+
+
+def check_layers(report, layout, settings):
+    signal = settings.get("routing_layers")
+    clock = settings.get("clock_layers", "")
+    clock_range = clock.split("-")
+    clock_inside = len(clock_range) == 2 and all(layer in ROUTING_LAYERS for layer in clock_range)
+    report.item("routing_layer_settings", signal == f"{ROUTING_LAYERS[0]}-{ROUTING_LAYERS[-1]}" and clock_inside,
+                f"routing_layers {signal}, clock_layers {clock or None}")
+    pin_layers = {layer for pin in layout["pins"] if pin["use"] not in ("POWER", "GROUND") for layer in pin["layers"]}
+    used = pin_layers | layout["wire_layers"]
+    stray = sorted(layer for layer in used if layer not in ROUTING_LAYERS and not layer.startswith("V"))
+    report.item("routing_layers", not stray, f"signal pins and wires on {' '.join(sorted(used)) or 'no layer'}"
+                + (f", outside M2 to M7: {' '.join(stray)}" if stray else ""))
+
+
+# SCAN CHAINS
+def is_scan_flop(master):
+    return master.startswith("SDF")
+
+
+def chain_links(layout, masters):
+    kinds = {component["name"]: component["master"] for component in layout["components"]}
+    port_ways = {pin["name"]: pin["direction"] for pin in layout["pins"]}
+
+    def drives(instance, pin):
+        if instance == "PIN":
+            return port_ways.get(pin) == "INPUT"
+        return masters[kinds[instance]]["pins"].get(pin) == "OUTPUT"
+
+    sinks = {}
+    for connections in layout["nets"]:
+        for driver in [connection for connection in connections if drives(*connection)]:
+            sinks[driver] = [connection for connection in connections if connection != driver]
+    return kinds, sinks
+
+
+def check_chains(report, layout, masters):
+    kinds, sinks = chain_links(layout, masters)
+
+    def output_of(instance):
+        pins = masters[kinds[instance]]["pins"]
+        return next((pin for pin, way in pins.items() if way == "OUTPUT"), None)
+
+    def passes_through(instance, pin):
+        master = kinds[instance]
+        if master.startswith("DLL"):
+            return pin == "D"
+        inputs = [name for name, way in masters[master]["pins"].items() if way == "INPUT"]
+        return inputs == [pin] and not is_scan_flop(master)
+
+    def next_hops(start):
+        # Buffers, inverters and lockup latches may stand between two scan flip-flops.
+        found = []
+        frontier = [start]
+        seen = set()
+        while frontier:
+            driver = frontier.pop()
+            if driver in seen:
+                continue
+            seen.add(driver)
+            for instance, pin in sinks.get(driver, []):
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append((instance, pin))
+                elif is_scan_flop(kinds[instance]) and pin == "SI":
+                    found.append((instance, pin))
+                elif passes_through(instance, pin):
+                    frontier.append((instance, output_of(instance)))
+        return found
+
+    scan_flops = {name for name, master in kinds.items() if is_scan_flop(master)}
+    starts = sorted((pin["name"] for pin in layout["pins"] if pin["name"].startswith("scan_in")), key=natural)
+    lengths = []
+    problems = []
+    reached = set()
+    for start in starts:
+        hops = next_hops(("PIN", start))
+        length = 0
+        last = None
+        while True:
+            if len(hops) != 1:
+                problems.append(f"{start} reaches {len(hops)} scan inputs after {length} flops")
+                break
+            instance, pin = hops[0]
+            if instance == "PIN":
+                if last and "first_stage" in last:
+                    problems.append(f"{start} ends on the synchronizer stage {last}")
+                break
+            if instance in reached:
+                problems.append(f"{instance} is on two chains")
+                break
+            reached.add(instance)
+            length += 1
+            last = instance
+            hops = next_hops((instance, output_of(instance)))
+        lengths.append(length)
+
+    if not scan_flops:
+        problems.append("no scan flip-flop in the layout")
+    elif scan_flops - reached:
+        problems.append(f"{len(scan_flops - reached)} scan flip-flops on no chain")
+    if len(starts) != SCAN_CHAINS:
+        problems.append(f"{len(starts)} scan inputs, not {SCAN_CHAINS}")
+    if lengths:
+        allowed = max(1, int(CHAIN_SPREAD_PCT / 100 * sum(lengths) / len(lengths)))
+        if max(lengths) - min(lengths) > allowed:
+            problems.append(f"lengths differ by more than {allowed}")
+    detail = f"{len(lengths)} chains of {' '.join(str(length) for length in lengths) or 'no'} flops"
+    if problems:
+        detail += ", " + "; ".join(problems[:4])
+    report.item("scan_chains", not problems, detail)
+
+
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def read_pending(path):
+    keys = set()
+    if not path or not os.path.exists(path):
+        return keys
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed layout and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser.add_argument("--settings", required=True, help="the flow's Tcl settings")
+    parser.add_argument("--lef", nargs="*", default=None, help="LEF files (default: the platform's)")
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args()
+
+    report = Report(read_pending(arguments.pending))
+    try:
+        lefs = arguments.lef or sorted(glob.glob(os.path.expandvars("$FLOW_HOME/platforms/asap7/lef/*.lef")))
+        masters = read_lef(lefs)
+        settings = read_settings(arguments.settings)
+        layout = read_def(arguments.def_file)
+        unknown = sorted({component["master"] for component in layout["components"]} - masters.keys())
+        if unknown:
+            raise InputError(f"no LEF for {' '.join(unknown[:4])}")
+        core = core_box(layout, read_sites(lefs))
+    except InputError as error:
+        print(f"FAIL floorplan.inputs: {error}")
+        print("0 passed, 1 failed")
+        return 1
+
+    macros = [component for component in layout["components"] if masters[component["master"]]["class"][:1] == ["BLOCK"]]
+    cells = [component for component in layout["components"] if masters[component["master"]]["class"][:1] == ["CORE"]]
+
+    check_utilization(report, layout, masters, core, macros, settings)
+    check_aspect(report, layout, core, settings)
+    check_macros(report, macros, masters, core)
+    check_keepouts(report, layout, macros, masters, settings, cells)
+    check_pins(report, layout, macros, masters)
+    check_layers(report, layout, settings)
+    check_chains(report, layout, masters)
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
