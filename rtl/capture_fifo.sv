@@ -14,7 +14,16 @@ module capture_fifo (
 );
 
   localparam int START_WORDS = 16;
+  localparam int PROBE_WORDS = START_WORDS - 2;
   localparam int QUEUE_DEPTH = 3;
+
+  typedef enum logic [2:0] {
+    FILLING,
+    PROBING,
+    LOADING,
+    ALIGNING,
+    STREAMING
+  } phase_t;
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -59,7 +68,6 @@ module capture_fifo (
   logic        cap_flush_seen;
   logic        cap_acknowledge_seen;
   logic        hold;
-  logic [5:0]  write_pointer_seen;
   logic [5:0]  read_pointer;
   logic [5:0]  read_gray;
   logic [5:0]  fetch_pointer;
@@ -72,14 +80,16 @@ module capture_fifo (
   logic        head_valid;
   logic [21:0] head_count;
   logic [23:0] head_data;
+  logic [21:0] probe_count;
   logic [21:0] expected_count;
+  logic [21:0] head_distance;     // head count minus expected count
   logic        head_matches;
-  logic        head_due;          // head count not ahead of the expected count
-  logic [5:0]  stored_words;
-  logic        filled;            // the elastic start level is reached
-  logic        started;
+  logic        head_behind;
+  logic        filled;
+  logic        probe;             // reads the word that sets the expected count
   logic        start;
   logic        pop;
+  phase_t      phase;
 
   // STORAGE
   fifo_ram u_storage (
@@ -88,8 +98,8 @@ module capture_fifo (
     .write_address (write_pointer[4:0]),
     .write_data    ({word_count, input_data}),
     .read_clk      (clk),
-    .read_enable   (fetch),
-    .read_address  (fetch_pointer[4:0]),
+    .read_enable   (fetch || probe),
+    .read_address  (probe ? 5'(PROBE_WORDS - 1) : fetch_pointer[4:0]),
     .read_data     (read_data)
   );
 
@@ -215,6 +225,7 @@ module capture_fifo (
   // Words are read ahead into a three-word queue, so the decision on the head
   // word never waits on the macro's read delay.
   assign fetch = !hold
+              && !probe
               && fetch_gray != write_gray_seen
               && {1'b0, queue_count} + {2'b00, fetch_pending} < 3'(QUEUE_DEPTH);
 
@@ -244,23 +255,71 @@ module capture_fifo (
     end
   end
 
-  // HEAD DECISION
-  assign head_valid   = queue_count != 2'd0;
-  assign head_count   = queue[0][45:24];
-  assign head_data    = queue[0][23:0];
-  assign head_matches = head_count == expected_count;
-  assign head_due     = $signed(expected_count - head_count) >= 22'sd0;
-  assign start        = !started && head_valid && filled;
+  // ELASTIC START
+  // The start is set by count, so gaps before it leave the lag from cap count to
+  // core cycle unchanged. The fourteenth word is read once visible, and its count
+  // less 13 is loaded two cycles later, when a gapless stream shows sixteen words.
+  // It is taken by position, because two words can arrive in one cycle and the
+  // newest would leave the word before it due too early to be popped.
+  assign filled = from_gray(write_gray_seen) >= 6'(PROBE_WORDS);
+  assign probe  = !hold && phase == FILLING && filled;
 
-  always_comb begin
-    if (hold || !head_valid) begin
-      pop = 1'b0;
-    end else if (started) begin
-      pop = head_due;
+  always_ff @(posedge clk) begin
+    if (rst || hold) begin
+      phase <= FILLING;
     end else begin
-      pop = start;
+      case (phase)
+        FILLING: begin
+          if (probe) begin
+            phase <= PROBING;
+          end
+        end
+        PROBING: begin
+          phase <= LOADING;
+        end
+        LOADING: begin
+          phase <= ALIGNING;
+        end
+        ALIGNING: begin
+          if (start) begin
+            phase <= STREAMING;
+          end
+        end
+        default: begin
+        end
+      endcase
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (phase == PROBING) begin
+      probe_count <= read_data[45:24];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == LOADING) begin
+      expected_count <= probe_count - 22'(PROBE_WORDS - 1);
+    end else begin
+      expected_count <= expected_count + 22'd1;
+    end
+  end
+
+  // HEAD DECISION
+  // Ahead and behind follow the sign of the count difference, so the decision
+  // holds across the wrap of the 22-bit count. Words behind the expected count
+  // are popped and dropped, also while the stream is still aligning.
+  assign head_valid    = queue_count != 2'd0;
+  assign head_count    = queue[0][45:24];
+  assign head_data     = queue[0][23:0];
+  assign head_distance = head_count - expected_count;
+  assign head_matches  = head_distance == '0;
+  assign head_behind   = head_distance[21];
+  assign start         = phase == ALIGNING && head_valid && head_matches;
+  assign pop           = !hold
+                      && head_valid
+                      && (phase == ALIGNING || phase == STREAMING)
+                      && (head_matches || head_behind);
 
   always_ff @(posedge clk) begin
     if (rst || hold) begin
@@ -272,47 +331,18 @@ module capture_fifo (
     end
   end
 
-  // ELASTIC START
-  // The fill level is registered, which delays the start by a cycle and keeps
-  // the pointer arithmetic off the pop path. Nothing is popped before the start.
-  assign write_pointer_seen = from_gray(write_gray_seen);
-  assign stored_words       = write_pointer_seen - read_pointer;
-
-  always_ff @(posedge clk) begin
-    if (rst || hold) begin
-      filled <= 1'b0;
-    end else begin
-      filled <= stored_words >= 6'(START_WORDS);
-    end
-  end
-
   // STREAM OUTPUT
   always_ff @(posedge clk) begin
     if (rst || hold) begin
-      started     <= 1'b0;
       adc_valid   <= 1'b0;
       adc_missing <= 1'b0;
       adc_count   <= '0;
       adc_data    <= '0;
-    end else if (started) begin
+    end else if (phase == STREAMING || start) begin
       adc_valid   <= 1'b1;
       adc_missing <= !(head_valid && head_matches);
       adc_count   <= expected_count;
       adc_data    <= head_valid && head_matches ? head_data : 24'd0;
-    end else if (start) begin
-      started     <= 1'b1;
-      adc_valid   <= 1'b1;
-      adc_missing <= 1'b0;
-      adc_count   <= head_count;
-      adc_data    <= head_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      expected_count <= head_count + 22'd1;
-    end else begin
-      expected_count <= expected_count + 22'd1;
     end
   end
 
