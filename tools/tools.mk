@@ -11,6 +11,9 @@ PNR_CMD         = $(PNR_TOOL) -exit
 PICTURE_TOOL   := openroad
 PICTURE_CMD     = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit
 
+# GDS merge, in KLayout's Python module
+GDS_CMD         = $(PYTHON_EXE)
+
 # Simulation and equivalence
 SIM_TOOL       := poppy
 EQUIV_TOOL     := eqcheck
