@@ -1,0 +1,125 @@
+DESIGN       := guanabana_dpd
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS      := 8
+TAPS         ?=
+CLOCK_GATING ?= 1
+
+RESULTS      := build/$(DESIGN)
+STAMPS       := $(RESULTS)/stamps
+LOGS         := $(RESULTS)/logs
+
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES    := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC_FILE     := constraints/func.sdc
+SDC_FILES    := constraints/func.sdc constraints/common.sdc
+SHIFT_SDC_FILE := constraints/shift.sdc
+MACROS       := fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46
+FLOW_COMMON  := flow/settings.tcl
+
+include tools/tools.mk
+
+export DESIGN PLATFORM_DIR THREADS TAPS CLOCK_GATING SDC_FILE SHIFT_SDC_FILE MACROS
+export RTL_FILES := $(RTL_FILES)
+export RESULTS_DIR := $(RESULTS)
+
+.PHONY: all synth floorplan place cts route finish views clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(RESULTS)/synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb $(RESULTS)/placed.png
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.gds $(RESULTS)/routed.png
+views: $(RESULTS)/views/$(DESIGN)_SS.lib
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates:
+# each stamp is rewritten only when the hash of its inputs differs.
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(DESIGN) $(TAPS) $(CLOCK_GATING) $(THREADS) $(PLATFORM_DIR)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# SYNTHESIS
+$(STAMPS)/synth.hash: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(RESULTS)/synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(LOGS)
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	$(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	@cat $(RESULTS)/synth_summary.rpt
+	@grep FLOW-040 $(LOGS)/1_synth.log
+
+# FLOORPLAN, POWER GRID AND SCAN SWAP
+$(STAMPS)/floorplan.hash: $(RESULTS)/synth.v $(SDC_FILES) $(FLOW_COMMON) \
+  flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl tools/tools.mk
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(PNR_CMD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
+
+# PLACEMENT AND SCAN STITCH
+$(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) \
+  flow/place.tcl flow/scan_stitch.tcl tools/tools.mk
+
+$(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(STAMPS)/place.hash
+	$(PNR_CMD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -30 $(LOGS)/3_place.log; exit 1; }
+	@grep -E "^(tns|wns) " $(LOGS)/3_place.log
+
+$(STAMPS)/placed_png.hash: $(RESULTS)/3_place.def flow/picture.tcl $(FLOW_COMMON)
+
+$(RESULTS)/placed.png: $(STAMPS)/placed_png.hash
+	PICTURE_DEF=$(abspath $(RESULTS)/3_place.def) PICTURE_PNG=$(abspath $@) $(PICTURE_CMD) flow/picture.tcl > $(LOGS)/placed_png.log 2>&1
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# CLOCK TREES AND REPAIR
+$(STAMPS)/cts.hash: $(RESULTS)/3_place.odb $(SDC_FILES) $(SHIFT_SDC_FILE) $(FLOW_COMMON) \
+  flow/cts.tcl tools/tools.mk
+
+$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def &: $(STAMPS)/cts.hash
+	$(PNR_CMD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -30 $(LOGS)/4_cts.log; exit 1; }
+	@grep -E "^(tns|wns|worst slack) |^clock tree: .*mean arrival|^hold_cells|^cells_SL" $(LOGS)/4_cts.log
+
+# ROUTING
+$(STAMPS)/route.hash: $(RESULTS)/4_cts.odb $(SDC_FILES) $(SHIFT_SDC_FILE) $(FLOW_COMMON) \
+  flow/route.tcl tools/tools.mk
+
+$(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(STAMPS)/route.hash
+	$(PNR_CMD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -30 $(LOGS)/5_route.log; exit 1; }
+	@grep -E "^global route: |^detailed route: |^(tns|wns|worst slack) " $(LOGS)/5_route.log
+
+# FILL, CHECKS AND GDS
+$(STAMPS)/finish.hash: $(RESULTS)/5_route.odb $(SDC_FILES) $(SHIFT_SDC_FILE) $(FLOW_COMMON) \
+  flow/finish.tcl tools/tools.mk
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def &: $(STAMPS)/finish.hash
+	$(PNR_CMD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -30 $(LOGS)/6_finish.log; exit 1; }
+	@grep -E "^final: |^(tns|wns|worst slack) |^hold_cells|^cells_SL" $(LOGS)/6_finish.log
+
+$(STAMPS)/gds.hash: $(RESULTS)/6_final.def flow/merge_gds.py
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.hash
+	$(GDS_CMD) flow/merge_gds.py $(RESULTS)/6_final.def $@ > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(LOGS)/6_gds.log
+
+$(STAMPS)/routed_png.hash: $(RESULTS)/6_final.def flow/picture.tcl $(FLOW_COMMON)
+
+$(RESULTS)/routed.png: $(STAMPS)/routed_png.hash
+	PICTURE_WIRES=1 PICTURE_DEF=$(abspath $(RESULTS)/6_final.def) PICTURE_PNG=$(abspath $@) $(PICTURE_CMD) flow/picture.tcl > $(LOGS)/routed_png.log 2>&1
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# HAND-OFF VIEWS
+# One session a corner. SS also writes the abstract, netlist, SPEF and SDC.
+$(STAMPS)/views.hash: $(RESULTS)/6_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl tools/tools.mk
+
+$(RESULTS)/views/$(DESIGN)_SS.lib: $(STAMPS)/views.hash
+	for corner in FF TT SS; do \
+	  VIEW_CORNER=$$corner $(PNR_CMD) flow/views.tcl > $(LOGS)/7_views_$$corner.log 2>&1 || { tail -30 $(LOGS)/7_views_$$corner.log; exit 1; }; \
+	done
+
+clean:
+	rm -rf $(RESULTS)

@@ -1,0 +1,231 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_physical_libraries
+read_db $results/3_place.odb
+read_scenes
+source $platform/setRC.tcl
+set_dont_use $repair_dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS
+# Macro clock pins are taken off their nets so that the tree is built for
+# the flops alone. They join its leaves after it, below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins held back"
+
+# CLOCK MUXES
+# Each clock port feeds its mux alone. The muxes are held at LVT, like the
+# rest of the tree, and the cap_clk mux goes from the scan ports in the
+# north, where placement put it, to the cap_clk pin in the south, so that
+# the capture branch stays short.
+set mux_master [[ord::get_db] findMaster OA222x2_ASAP7_75t_L]
+foreach port {core_clk cfg_clk cap_clk} {
+  set loads [lsort -unique [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {$iterm getInst}]]
+  if {[llength $loads] != 1} {
+    error "$port drives [llength $loads] cells, not its mux alone"
+  }
+  set mux [lindex $loads 0]
+  set clock_mux($port) $mux
+  $mux swapMaster $mux_master
+}
+set cap_box [[lindex [[$block findBTerm cap_clk] getBPins] 0] getBBox]
+$clock_mux(cap_clk) setLocation [expr {([$cap_box xMin] + [$cap_box xMax]) / 2}] \
+  [expr {round(($core_margin + 1.0) * $dbu)}]
+detailed_placement
+foreach port {core_clk cfg_clk cap_clk} {
+  puts "clock tree: $port mux [$clock_mux($port) getName] at [$clock_mux($port) getLocation]"
+}
+
+# TREE
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew
+detailed_placement
+
+# PORT NETS
+# The tree builder buffers the short wire from each clock port to its mux
+# with a tree of its own, which only adds insertion. That tree is taken out
+# again, and each port gets one buffer beside its mux.
+set port_buffers 0
+foreach port {core_clk cfg_clk cap_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set buffers [lmap iterm [$port_net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    $iterm getInst
+  }]
+  while {[llength $buffers]} {
+    set buffer [lindex $buffers 0]
+    set buffers [lrange $buffers 1 end]
+    set out_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    incr port_buffers
+  }
+}
+puts "clock tree: $port_buffers buffers taken off the port nets"
+foreach port {core_clk cfg_clk cap_clk} {
+  lassign [$clock_mux($port) getLocation] x y
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_nets [[[$block findBTerm $port] getNet] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+foreach port {core_clk cfg_clk cap_clk} {
+  set_dont_touch [get_cells [$clock_mux($port) getName]]
+}
+
+# MACROS ON THE LEAVES
+# Each macro gets a leaf buffer of its own, beside the leaf buffer of its
+# branch (ungated, or behind its unit's clock gate) that stands nearest, and
+# on the same net. It drives the macro's clock pins alone, so they see the
+# arrival of the flops.
+proc leaf_nets {root} {
+  set leaves {}
+  set front [list $root]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set out [[$iterm getInst] findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend front [$out getNet]
+        }
+      } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set macro_buffers 0
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  set macro [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set key "[$macro getName] $root_name"
+  if {![info exists macro_leaf($key)]} {
+    set best ""
+    set best_distance 0
+    foreach net [leaf_nets [$block findNet $root_name]] {
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of $root_name for [$macro getName]"
+    }
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] macro_clock_buffer_$macro_buffers]
+    set net [odb::dbNet_create $block macro_clock_$macro_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set macro_leaf($key) $net
+    incr macro_buffers
+    puts [format "clock tree: %s on %s, beside %s" [$macro getName] [$net getName] [$leaf_buffer getName]]
+  }
+  $iterm connect $macro_leaf($key)
+}
+global_connect
+detailed_placement
+repair_clock_tree -max_skew $clock_max_skew
+detailed_placement
+
+# CFG_CLK AGAINST CORE_CLK
+# The cfg tree is much smaller than the core tree, so buffers go in at its
+# root until its mean arrival meets that of core_clk. The 2:1 transfers are
+# timed without a synchronizer and see the difference as skew.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival core_clk func_ss]
+set cfg_root [[$clock_mux(cfg_clk) findITerm Y] getNet]
+set balance_buffers 0
+while {[set cfg_arrival [mean_clock_arrival cfg_clk func_ss]] < $core_arrival - $clock_balance_step} {
+  lassign [$clock_mux(cfg_clk) getLocation] x y
+  set loads [lmap iterm [$cfg_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+  insert_buffer -buffer_cell $clock_balance_buffer -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name cfg_clk_balance -net_name cfg_clk_balance
+  incr balance_buffers
+  estimate_parasitics -placement
+  if {$balance_buffers > 20} {
+    error "cfg_clk still [format %.1f [expr {$core_arrival - $cfg_arrival}]] ps ahead of core_clk"
+  }
+}
+puts [format "clock tree: %d buffers at the cfg_clk root, mean arrival %.1f ps against %.1f ps on core_clk" \
+  $balance_buffers $cfg_arrival $core_arrival]
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+set_mode func
+estimate_parasitics -placement
+clock_tree_summary cts_before_repair
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+clock_tree_summary cts
+scene_slack_summary
+cell_summary
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap input fanout} > $results/4_cts_paths.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -fields {slew cap input fanout} >> $results/4_cts_paths.rpt
+report_design_area
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+
+# Tree figures without the derates, which count as skew in the reports above.
+unset_timing_derate
+clock_tree_summary cts_underated

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# One corner a session: with several loaded, a view would mix their delays.
+set corner $::env(VIEW_CORNER)
+set views $results/views
+file mkdir $views/sdc
+
+read_physical_libraries
+foreach lib [liberty_files $corner] {
+  read_liberty $lib
+}
+read_db $results/6_final.odb
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# VIEW CONSTRAINTS
+# The port driver of the functional constraints would count into every arc
+# of the model, so the views are timed from a copy without it.
+foreach sdc [list $sdc_file [file join [file dirname $sdc_file] common.sdc]] {
+  set source [open $sdc]
+  set copy [open $views/sdc/[file tail $sdc] w]
+  foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+}
+set ::clock_tree_built 1
+read_sdc $views/sdc/[file tail $sdc_file]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# TIMING MODEL
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# CORNER-FREE VIEWS
+if {$corner eq "SS"} {
+  write_abstract_lef $views/$design.lef
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $views/$design.v
+  write_spef $views/$design.spef
+  write_sdc $views/$design.sdc
+}
