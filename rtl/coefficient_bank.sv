@@ -4,6 +4,7 @@ module coefficient_bank #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_enable,
   input  logic                 shadow_write,
   input  logic                 shadow_write_band,
   input  logic [3:0]           shadow_write_index,
@@ -14,8 +15,27 @@ module coefficient_bank #(
   output logic [32*TAPS-1:0]   active_coefficients
 );
 
+  logic active_clock;
+  logic shadow_clock;
+
+  // CLOCK GATES
+  // Both sets change only on a swap, a restore or a write, a few times a record.
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (swap || rst),
+    .test_enable (scan_enable),
+    .gated_clk   (active_clock)
+  );
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_write || restore || rst),
+    .test_enable (scan_enable),
+    .gated_clk   (shadow_clock)
+  );
+
   // ACTIVE SET
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clock) begin
     if (rst) begin
       active_coefficients <= '0;
     end else if (swap) begin
@@ -33,7 +53,7 @@ module coefficient_bank #(
     assign selected = shadow_write && shadow_write_band == BAND && shadow_write_index == INDEX;
 
     // A restore wins over a write in the same cycle, so the set returns exactly to the active one.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge shadow_clock) begin
       if (rst) begin
         shadow_coefficients[16*n +: 16] <= '0;
       end else if (restore) begin

@@ -213,6 +213,7 @@ module guanabana_dpd #(
   precorrection_filter #(.TAPS(TAPS)) u_filter (
     .clk                 (core_clock),
     .rst                 (core_rst),
+    .scan_enable         (scan_en),
     .play_in_lo_valid    (play_in_lo_valid),
     .play_in_lo_data     (play_in_lo_data),
     .play_in_hi_valid    (play_in_hi_valid),

@@ -4,6 +4,7 @@ module precorrection_filter #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_enable,
 
   // PLAYBACK
   input  logic                 play_in_lo_valid,
@@ -88,6 +89,7 @@ module precorrection_filter #(
   ) u_coefficients (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_enable         (scan_enable),
     .shadow_write        (shadow_write),
     .shadow_write_band   (shadow_write_band),
     .shadow_write_index  (shadow_write_index),
