@@ -179,12 +179,44 @@ Reset of one domain alone
 * cfg reset: the registers return to their defaults, so CTRL.enable clears and a running record is aborted without a swap. The AXI ready and valid outputs are low during the reset. The filter keeps its active coefficients.
 * cap reset: the FIFO is flushed and the core side waits for 16 words again. A record that was using the ADC stream is rejected.
 
+Floorplan
+=========
+
+The outline was fixed from the first synthesis. The standard cells came to about 9,640 um2, and scan flip-flops, the clock trees, hold buffers and repair add about 1,900 um2, so 11,500 um2 at 62% gives 18,550 um2 for the cells. The 16 macros take 5,018 um2 (12 x 8.36 x 42, 3 x 8.36 x 28 and 6.08 x 16.8 um). The core is therefore 194.4 x 121.5 um (1.6:1, 23,620 um2) and the die 198.72 x 125.82 um, with the core 2.16 um inside the die. Sizes are multiples of the 0.27 um row and the 0.054 um site.
+
+* All 16 macros stand in one row along the south edge, unrotated, in mirrored pairs so that the pins of both macros of a pair (left edge, M4) face the channel between them. From west to east: the eight band record macros beside the west inputs, the four ADC record macros and the FIFO at the cap_clk and cap_in pins, and the reference and two accumulator macros under the transform engine and correlator. The channels are 7.83 um wide, which leaves room for the hold buffers that the macro inputs need (about 50 ps at every corner).
+* Every macro has a 1.08 um halo. Macros sit flush with the core edge, because rows shorter than 14 um beside a macro get no tap.
+* Pins: playback inputs on the upper part of the west edge, playback outputs on the upper part of the east edge, capture inputs and cap_clk on the south edge at the FIFO's channel, and the register port, the other clocks and resets, and the scan ports on the north edge.
+* Signal routing uses M2 to M7.
+
+Power grid
+----------
+
+The grid has M1 rails, M5 straps of 0.12 um at a 5.4 um pitch, M6 straps of 0.288 um at 5.4 um, and M7 straps of 0.544 um at 10.8 um, which are the block's supply pins. M5 straps over each macro reach its M4 supply pins. The chip's own straps above are taken to cross the M7 straps every 21.6 um, VSS half a pitch from VDD, and each crossing is a feed point of the drop analysis. Static drop is held to 3% of the 0.63 V supply per rail at SS, with 1.5 mW in each 256 x 32 macro and 1.0 mW in each register file.
+
+Clock trees
+-----------
+
+* Each functional clock runs from its port through one port buffer to its clock_mux, which is an LVT OA222 held by dont_touch, and on to its tree. The cap_clk mux stands at the cap_clk pin in the south, so the capture registers sit on a short branch and the pin-timed cap_in budget needs little hold delay.
+* The trees use LVT BUFx12 and BUFx12f cells with a BUFx24 root, routed with the resistance of M5, with a skew target of 30 ps.
+* The macro clock pins are taken off their nets before the tree is built. Afterwards each macro gets a leaf buffer of its own, on the net of the nearest leaf buffer of its branch, so that it sees the arrival of the registers around it.
+* cfg_clk has far fewer sinks than core_clk, so buffers are added at its root until its mean arrival is within 10 ps of core_clk's, because the 2:1 transfers see the difference as skew.
+* The targets are an insertion delay of at most 380 ps on core_clk and cfg_clk and a skew of at most 60 ps within each domain, macro clock pins included, both at SS.
+
+Timing budgets
+--------------
+
+* A core stage has 709.2 ps. The setup uncertainty of 20 ps, the late derate of 5% on about 600 ps of clock-to-data path and the register overheads leave about 550 ps of logic, so a 12 x 16 or 16 x 16 multiply takes two stages and the 13-input sum of the filter two.
+* The port registers sit at their edges. West inputs have 709.2 - 285 ps inside the block, east outputs 709.2 - 320 ps, and the register port 1,418.4 - 780 ps in each direction. The capture inputs are timed against the cap_clk pin with 355 ps outside.
+* Hold is repaired with 8 ps of uncertainty at SS, TT and FF in both modes. Cells added for hold must stay under 7% of standard-cell area.
+* SLVT cells are at most 32% of all cells. Clock, hold and repair buffers are never SLVT.
+
 Test and clock gating
 =====================
 
 * Full scan in eight balanced chains. The flow swaps the registers for scan flip-flops after the floorplan and stitches the chains by placement. A chain that crosses clock domains gets a lockup latch at each change. No chain ends on the first stage of a synchronizer.
 * In shift mode ``scan_mode`` selects scan_clk at a ``clock_mux`` in front of each functional clock, and ``scan_en`` enables every clock gate. The RTL has the scan ports, with ``scan_out`` tied low until the flow stitches the chains.
-* Unit-level clock gates (``clock_gate``, the kit's integrated clock gate) stop the transform engine, the correlator, the update, the capture logic and the register file when idle. Synthesis infers further gates for enable registers.
+* Unit-level clock gates (``clock_gate``, the kit's integrated clock gate) stop the transform engine, the correlator, the update, the capture logic and the register file when idle, and the active and shadow coefficient sets between swaps and writes. Synthesis infers no further gates, because it takes no enable behind a clock mux, so the large enable groups have gates in the RTL.
 
 Units
 =====
