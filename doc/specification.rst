@@ -131,7 +131,7 @@ Capture FIFO
 
 The cap_clk side keeps a 22-bit count of cap_clk cycles since its reset ended. In every cap_clk cycle with cap_in_valid high it writes the word ``{count, cap_in_data}`` (46 bits, data in bits 23:0) into the 32-word FIFO, unless the FIFO is full, in which case the word is lost. The write and read pointers cross as Gray codes through two-stage synchronizers.
 
-The core side waits after any reset until it sees 16 words. It then takes the count of the newest word it sees, less 15, as the expected count, and drops the older words. Starting by count rather than by occupancy keeps the distance between the two sides the same when cap_in_valid has gaps during the start. From then on the expected count rises by one every core cycle, and each core cycle gives one ADC stream word:
+The core side waits after any reset until it sees 14 words. It then reads the fourteenth word and, two cycles later, takes its count less 13 as the expected count, and drops older words that are behind it. With no gaps that is the cycle in which 16 words are visible. Starting by count rather than by occupancy keeps the distance between the two sides the same (19.8 core cycles from the sampling cap edge) when cap_in_valid has gaps during the start. A fixed position is read rather than the newest word, because two words can become visible in one cycle, and the older one would then be due before it could be popped. From then on the expected count rises by one every core cycle, and each core cycle gives one ADC stream word:
 
 * the head word, popped, when its count equals the expected count,
 * a missing word (data zero) when the FIFO is empty, or when the head word's count is ahead of the expected count (the head word stays),
@@ -169,7 +169,8 @@ Clocks and resets
      - every register in shift mode
 
 * Transfers between cfg_clk and core_clk are timed at one core period in both directions, with no synchronizer. cfg commands reach the core as a toggle that the core turns into a one-cycle pulse, and core responses return as a toggle. Both ends of every toggle pair are reset while either domain is in reset.
-* The asynchronous crossings are the FIFO's Gray pointers, the reset status between cap_clk and core_clk, and the reset status between cfg_clk and core_clk, each through a two-stage ``sync_cell``. A reset asserts asynchronously, so the bridge uses only its own clock's synchronized copy of the other domain's reset. Otherwise two registers of the bridge could see the assertion on different edges and answer one access twice or never.
+* The asynchronous crossings are the FIFO's Gray pointers, the reset status between cap_clk and core_clk, and the reset status between cfg_clk and core_clk, each through a two-stage ``sync_cell``. A reset asserts asynchronously, so the bridge uses only its own clock's synchronized copy of the other domain's reset. Otherwise two registers of the bridge could see the assertion on different edges and answer one access twice or never. Each synchronizer copy is itself never reset, so each side sees the other's reset while in reset itself. The core end of the request toggle follows the cfg end whenever no request is open, a reset moves a toggle only while the other side ignores it, the core issues no command after its own reset until the cfg side has seen that reset, and a response to a request that was given up is dropped.
+* core_rst_n must stay low for at least one core_clk period, and cfg_clk must run whenever core_clk runs. Core accesses are answered with SLVERR for about 3 cfg cycles after the core reset ends, and are never executed then.
 * Each reset input has its own ``reset_sync`` (asynchronous assertion, two-stage synchronous release). All other registers use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Every clock-gate enable is ORed with its domain's reset, so reset reaches the registers behind a closed gate.
 
 Reset of one domain alone
