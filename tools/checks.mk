@@ -1,0 +1,7 @@
+# Simulation for the checks, four-state from an unknown start.
+# $(call SIM_CMD,FILE_LIST,TOP) runs RTL and $(call SIM_NETLIST_CMD,FILE_LIST,TOP) a netlist.
+SIM_CMD          = $(SIM_TOOL) sim --seed 1 -f $(1) --top $(2)
+SIM_NETLIST_CMD  = $(SIM_TOOL) sim -nospecify --seed 1 -f $(1) --top $(2)
+
+# Timing, netlist and other layout queries, in OpenROAD's commands
+TIMER_CMD        = $(PNR_TOOL) -exit -no_splash
