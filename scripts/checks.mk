@@ -1,0 +1,98 @@
+include tools/checks.mk
+
+CHECKS         := $(RESULTS)/checks
+CHECK_THREADS  := 4
+CHECK_TIMEOUT  := timeout 1200
+CHECK_CASES    := tests/cases/checks
+CHECK_DEF      := $(RESULTS)/6_final.def
+CHECK_NAMES    := layout clocks scan reset_rtl reset_synth
+CHECK_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_MODELS   := $(sort $(wildcard models/*.v))
+CELL_MODELS    := $(CHECKS)/cells
+
+.PHONY: checks checks-selftest check-models $(CHECK_NAMES:%=check-%)
+
+# Under checks a failed check lets the others run, and the summary then fails.
+checks: CHECK_IGNORE := -
+checks: $(CHECK_NAMES:%=check-%)
+	@python3 scripts/check_summary.py --out $(CHECKS)/summary.txt $(CHECK_NAMES:%=$(CHECKS)/%.txt)
+
+# CELL MODELS
+# The kit models its cells in RVT alone. LVT and SLVT copies are made by name, outside the repository.
+check-models:
+	@mkdir -p $(CELL_MODELS)
+	$(CHECK_IGNORE)@test -n "$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	$(CHECK_IGNORE)@for model in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v; do \
+	  for flavour in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(CELL_MODELS)/$$(basename $$model .v)_$$flavour.v || exit 1; \
+	  done; \
+	done
+
+# UTILIZATION, SLVT SHARE AND HOLD CELLS
+check-layout:
+	@rm -f $(CHECKS)/layout.txt
+	@mkdir -p $(CHECKS)
+	$(CHECK_IGNORE)python3 scripts/check_layout.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --out $(CHECKS)/layout.txt
+
+# CLOCK TREES AND HOLD AT TT
+check-clocks:
+	@rm -f $(CHECKS)/clocks.txt $(CHECKS)/clock_figures.txt
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$(CHECK_DEF) CHECK_REPORT=$(CHECKS)/clock_figures.txt THREADS=$(CHECK_THREADS) \
+	  $(CHECK_TIMEOUT) $(TIMER_CMD) scripts/clock_figures.tcl > $(CHECKS)/clock_figures.log 2>&1 || tail -20 $(CHECKS)/clock_figures.log
+	$(CHECK_IGNORE)python3 scripts/check_clocks.py --figures $(CHECKS)/clock_figures.txt --out $(CHECKS)/clocks.txt
+
+# SCAN SHIFT ON THE FINAL NETLIST
+check-scan: check-models
+	@rm -f $(CHECKS)/scan.txt $(CHECKS)/final.v $(CHECKS)/scan/shift.log
+	@mkdir -p $(CHECKS)/scan
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECKS)/final.v \
+	  $(CHECK_TIMEOUT) $(TIMER_CMD) scripts/write_netlist.tcl > $(CHECKS)/final_netlist.log 2>&1 || tail -20 $(CHECKS)/final_netlist.log
+	@printf '%s\n' $(CHECKS)/final.v $(MACRO_MODELS) $(CELL_MODELS)/*.v > $(CHECKS)/scan/files.f
+	{ $(CHECK_TIMEOUT) $(call SIM_NETLIST_CMD,$(CHECKS)/scan/files.f,scan_shift_tb) scripts/scan_shift_tb.sv +cycles=2000; \
+	  echo "exit $$?"; } > $(CHECKS)/scan/shift.log 2>&1
+	$(CHECK_IGNORE)python3 scripts/check_scan.py --chains $(RESULTS)/scan_chains.txt --log $(CHECKS)/scan/shift.log --out $(CHECKS)/scan.txt
+
+# CONTROL OUTPUTS AFTER RESET
+check-reset_rtl: check-models
+	@rm -f $(CHECKS)/reset_rtl.txt
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)/*.v > $(CHECKS)/reset/rtl.f
+	{ $(CHECK_TIMEOUT) $(call SIM_CMD,$(CHECKS)/reset/rtl.f,reset_outputs_tb) scripts/reset_outputs_tb.sv; \
+	  echo "exit $$?"; } > $(CHECKS)/reset/rtl.log 2>&1
+	$(CHECK_IGNORE)python3 scripts/check_reset.py --log $(CHECKS)/reset/rtl.log --key reset_outputs_rtl --out $(CHECKS)/reset_rtl.txt
+
+check-reset_synth: check-models
+	@rm -f $(CHECKS)/reset_synth.txt
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' $(RESULTS)/synth.v $(MACRO_MODELS) $(CELL_MODELS)/*.v > $(CHECKS)/reset/synth.f
+	{ $(CHECK_TIMEOUT) $(call SIM_NETLIST_CMD,$(CHECKS)/reset/synth.f,reset_outputs_tb) scripts/reset_outputs_tb.sv; \
+	  echo "exit $$?"; } > $(CHECKS)/reset/synth.log 2>&1
+	$(CHECK_IGNORE)python3 scripts/check_reset.py --log $(CHECKS)/reset/synth.log --key reset_outputs_synth --out $(CHECKS)/reset_synth.txt
+
+# SELF-TEST ON BAD INPUTS
+# $(call expect_failure,NAME,COMMAND,KEYS THAT MUST FAIL,KEYS THAT MUST PASS)
+SELFTEST := $(CHECKS)/selftest
+expect_failure = { $(2); } > $(SELFTEST)/$(1).txt 2>&1; status=$$?; cat $(SELFTEST)/$(1).txt; \
+  test $$status -ne 0 || { echo "selftest $(1): the check accepted a bad input"; exit 1; }; \
+  for key in $(3); do grep -q "^FAIL $$key " $(SELFTEST)/$(1).txt || { echo "selftest $(1): no FAIL of $$key"; exit 1; }; done; \
+  for key in $(4); do grep -q "^PASS $$key " $(SELFTEST)/$(1).txt || { echo "selftest $(1): no PASS of $$key"; exit 1; }; done; \
+  echo "selftest $(1): rejected as it must be"
+
+checks-selftest: check-models
+	@rm -rf $(SELFTEST)
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,layout,python3 scripts/check_layout.py --def $(CHECK_CASES)/layout_bad.def --lef $(CHECK_LEFS) --pending /dev/null,utilization slvt_share hold_cell_area)
+	@$(call expect_failure,layout_missing,python3 scripts/check_layout.py --def $(SELFTEST)/missing.def --lef $(CHECK_LEFS) --pending /dev/null,utilization)
+	@$(call expect_failure,clocks,python3 scripts/check_clocks.py --figures $(CHECK_CASES)/clock_figures_bad.txt --pending /dev/null,clock_insertion_core_clk clock_skew_core_clk clock_skew_cfg_core tt_hold_func,clock_skew_cap_clk tt_hold_shift)
+	@$(call expect_failure,clocks_truncated,python3 scripts/check_clocks.py --figures $(CHECK_CASES)/clock_figures_truncated.txt --pending /dev/null,clock_figures)
+	@printf '%s\n' $(CHECK_CASES)/scan_bad.v $(CELL_MODELS)/*.v > $(SELFTEST)/scan.f
+	@{ $(CHECK_TIMEOUT) $(call SIM_NETLIST_CMD,$(SELFTEST)/scan.f,scan_shift_tb) scripts/scan_shift_tb.sv +cycles=100; \
+	  echo "exit $$?"; } > $(SELFTEST)/scan_shift.log 2>&1
+	@$(call expect_failure,scan,python3 scripts/check_scan.py --chains $(CHECK_CASES)/scan_bad_chains.txt --log $(SELFTEST)/scan_shift.log --pending /dev/null,scan_chain_1 scan_chain_2,scan_chain_0 scan_chain_5)
+	@printf '%s\n' $(CHECK_CASES)/reset_bad.sv > $(SELFTEST)/reset.f
+	@{ $(CHECK_TIMEOUT) $(call SIM_CMD,$(SELFTEST)/reset.f,reset_outputs_tb) scripts/reset_outputs_tb.sv; \
+	  echo "exit $$?"; } > $(SELFTEST)/reset.log 2>&1
+	@$(call expect_failure,reset,python3 scripts/check_reset.py --log $(SELFTEST)/reset.log --key reset_outputs_rtl --pending /dev/null,reset_outputs_rtl)

@@ -1,0 +1,51 @@
+module guanabana_dpd (core_clk, cfg_clk, cap_clk, scan_clk, core_rst_n, cfg_rst_n, cap_rst_n,
+    scan_mode, scan_en, scan_in, scan_out);
+ input core_clk;
+ input cfg_clk;
+ input cap_clk;
+ input scan_clk;
+ input core_rst_n;
+ input cfg_rst_n;
+ input cap_rst_n;
+ input scan_mode;
+ input scan_en;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+
+ wire clock;
+
+ OA222x2_ASAP7_75t_L clock_mux (.A1(core_clk), .A2(scan_mode), .B1(scan_clk), .B2(core_clk), .C1(scan_clk), .C2(scan_mode), .Y(clock));
+ SDFHx1_ASAP7_75t_L flop_0_0 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(chain_0_0));
+ SDFHx1_ASAP7_75t_L flop_0_1 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_0_0), .QN(chain_0_1));
+ SDFHx1_ASAP7_75t_L flop_0_2 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_0_1), .QN(chain_0_2));
+ BUFx2_ASAP7_75t_R output_0 (.A(chain_0_2), .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_L flop_1_0 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(chain_1_0));
+ SDFHx1_ASAP7_75t_L flop_1_1 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_1_0), .QN(chain_1_1));
+ BUFx2_ASAP7_75t_R output_1 (.A(chain_1_1), .Y(scan_out[1]));
+ SDFHx1_ASAP7_75t_L flop_2_0 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(chain_2_0));
+ INVx1_ASAP7_75t_R stray_2 (.A(chain_2_0), .Y(chain_2_0_inverted));
+ SDFHx1_ASAP7_75t_L flop_2_1 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_2_0_inverted), .QN(chain_2_1));
+ SDFHx1_ASAP7_75t_L flop_2_2 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_2_1), .QN(chain_2_2));
+ BUFx2_ASAP7_75t_R output_2 (.A(chain_2_2), .Y(scan_out[2]));
+ SDFHx1_ASAP7_75t_L flop_3_0 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(chain_3_0));
+ SDFHx1_ASAP7_75t_L flop_3_1 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_3_0), .QN(chain_3_1));
+ SDFHx1_ASAP7_75t_L flop_3_2 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_3_1), .QN(chain_3_2));
+ BUFx2_ASAP7_75t_R output_3 (.A(chain_3_2), .Y(scan_out[3]));
+ SDFHx1_ASAP7_75t_L flop_4_0 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(chain_4_0));
+ SDFHx1_ASAP7_75t_L flop_4_1 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_4_0), .QN(chain_4_1));
+ SDFHx1_ASAP7_75t_L flop_4_2 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_4_1), .QN(chain_4_2));
+ BUFx2_ASAP7_75t_R output_4 (.A(chain_4_2), .Y(scan_out[4]));
+ SDFHx1_ASAP7_75t_L flop_5_0 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(chain_5_0));
+ SDFHx1_ASAP7_75t_L flop_5_1 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_5_0), .QN(chain_5_1));
+ DLLx1_ASAP7_75t_L scan_lockup_5_2 (.CLK(clock), .D(chain_5_1), .Q(chain_5_2_lockup));
+ SDFHx1_ASAP7_75t_L flop_5_2 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_5_2_lockup), .QN(chain_5_2));
+ BUFx2_ASAP7_75t_R output_5 (.A(chain_5_2), .Y(scan_out[5]));
+ SDFHx1_ASAP7_75t_L flop_6_0 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(chain_6_0));
+ SDFHx1_ASAP7_75t_L flop_6_1 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_6_0), .QN(chain_6_1));
+ SDFHx1_ASAP7_75t_L flop_6_2 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_6_1), .QN(chain_6_2));
+ BUFx2_ASAP7_75t_R output_6 (.A(chain_6_2), .Y(scan_out[6]));
+ SDFHx1_ASAP7_75t_L flop_7_0 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(chain_7_0));
+ SDFHx1_ASAP7_75t_L flop_7_1 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_7_0), .QN(chain_7_1));
+ SDFHx1_ASAP7_75t_L flop_7_2 (.CLK(clock), .D(1'b0), .SE(scan_en), .SI(chain_7_1), .QN(chain_7_2));
+ BUFx2_ASAP7_75t_R output_7 (.A(chain_7_2), .Y(scan_out[7]));
+endmodule
