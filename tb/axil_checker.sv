@@ -38,6 +38,7 @@ module axil_checker
   logic       last_rready = 1'b0;
   logic [1:0] last_rresp;
   logic [31:0] last_rdata;
+  bit          rdata_known = 1'b0;   // last_rdata was sampled out of cfg reset
 
   task automatic fail(input string message);
     failures++;
@@ -65,6 +66,7 @@ module axil_checker
         reads_open = 0;
         last_bvalid = 1'b0;
         last_rvalid = 1'b0;
+        rdata_known = 1'b0;
       end else begin
         reset_samples = 0;
         armed = 1'b1;
@@ -95,6 +97,10 @@ module axil_checker
       if (rvalid !== 1'b1) fail("rvalid dropped before rready");
       else if (rresp !== last_rresp || rdata !== last_rdata) fail("read response changed while waiting for rready");
     end
+
+    // Read data holds from one read response to the next.
+    if (rdata_known && rvalid !== 1'b1 && rdata !== last_rdata)
+      fail($sformatf("rdata changed from %h to %h with no read response", last_rdata, rdata));
 
     // Responses retire the open access
     if (bvalid === 1'b1 && !(last_bvalid && !last_bready) && writes_open == 0)
@@ -133,6 +139,7 @@ module axil_checker
     last_rready = (rready === 1'b1);
     last_rresp = rresp;
     last_rdata = rdata;
+    rdata_known = 1'b1;
   endtask
 
   task automatic check_quiet();

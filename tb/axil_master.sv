@@ -26,7 +26,8 @@ module axil_master
   int failures = 0;
   int timeout_cycles = 2000;
   int response_delay = 0;      // cfg cycles that bready and rready stay low once a response is offered
-  int accept_cycles;           // cfg cycles from presenting the last access to its acceptance
+  int accept_edge;             // cfg_clk rising edge that accepted the last access
+  int cfg_edge = 0;            // cfg_clk rising edges so far
   int total_cycles;            // cfg cycles from presenting the last access to its last response
   bit cancel = 1'b0;           // set while cfg_rst_n is asserted, because pending responses are lost
 
@@ -41,6 +42,8 @@ module axil_master
     arvalid = 1'b0;
     rready = 1'b0;
   end
+
+  always @(posedge cfg_clk) cfg_edge++;
 
   task automatic fail(input string message);
     failures++;
@@ -92,7 +95,6 @@ module axil_master
     write_wait = 0;
     read_wait = 0;
     cycles = 0;
-    accept_cycles = 0;
 
     to_post_edge();
     if (do_write) begin
@@ -139,13 +141,13 @@ module axil_master
         wvalid = 1'b0;
         awaddr = '0;
         wdata = '0;
-        accept_cycles = cycles;
+        accept_edge = cfg_edge;
       end
       if (read_ready_seen) begin
         read_accepted = 1'b1;
         arvalid = 1'b0;
         araddr = '0;
-        accept_cycles = cycles;
+        accept_edge = cfg_edge;
       end
       if (take_write) begin
         write_done = 1'b1;

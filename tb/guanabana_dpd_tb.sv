@@ -451,7 +451,7 @@ module guanabana_dpd_tb;
     logic [31:0] status;
     int start;
     start = core_edge;
-    status = 32'hFFFF_FFFF;
+    read_register(STATUS_ADDR, status);
     while (int'(status[1:0]) != phase && core_edge - start < limit_cycles) read_register(STATUS_ADDR, status);
     if (int'(status[1:0]) != phase) fail($sformatf("%s: STATUS phase never reached %0d", what, phase));
   endtask
@@ -702,8 +702,99 @@ module guanabana_dpd_tb;
     expect_latency_every_set();
   endtask
 
+  // ABORTS
+  // Design review R3-11: after a core reset only an aborted record has ended, so
+  // RECORD_DATA has no readable bank.
+  task automatic abort_in_capture();
+    logic [31:0] data;
+    write_register(TRIGGER_ADDR, 32'h1);
+    wait_phase(PHASE_CAPTURE, 200, "record aborted in capture");
+    write_register(CTRL_ADDR, 32'h0);
+    wait_phase(PHASE_IDLE, 200, "abort in capture");
+    expect_register(STATUS_ADDR, STATUS_ABORTED, 32'hF3, "abort in capture");
+    read_register(RECORD_DATA_ADDR, data, SLVERR);
+    if (data !== 32'h0) fail($sformatf("RECORD_DATA after an aborted record only: SLVERR with data 0x%08h", data));
+    expect_register(RECORD_COUNT_ADDR, 32'h0, 32'hFFFF_FFFF, "RECORD_COUNT after an abort in capture");
+    write_register(STATUS_ADDR, STATUS_ABORTED);
+    write_register(CTRL_ADDR, CTRL_ENABLE);
+  endtask
+
+  // Design review R2-4, R3-2 and R3-3: abort a record of the stimulus in the transform or
+  // update phase, after an unswapped shadow write. The active set must stay, the shadow set
+  // must equal it once the engine has drained, and no swap may follow.
+  task automatic abort_in_training(input int phase, input int trigger_line, input coefficient_set_t initial_set,
+                                   input int west_lines);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] count;
+    coefficient_set_t written_set;
+    string what;
+    int start;
+
+    what = phase == PHASE_UPDATE ? "abort in update" : "abort in transform";
+    written_set = with_coefficient(initial_set, 1, 3, ~coefficient(initial_set, 1, 3));
+    write_register(SHADOW_HI_ADDR + 12'h00C, 32'(signed'(coefficient(written_set, 1, 3))));
+    expect_sets(written_set, initial_set, {what, ": unswapped shadow write"});
+    read_register(RECORD_COUNT_ADDR, count);
+
+    cap_rst_n = 1'b0;
+    wait_core(20);
+    u_capture.mode = 1;
+    @(negedge cap_clk);
+    cap_rst_n = 1'b1;
+    fork
+      u_play.play_vector(west_lines);
+      begin
+        wait_core(2);
+        while (u_play.vector_line <= trigger_line) @(negedge core_clk);
+        u_filter_check.expect_unknown_swap();
+        write_register(TRIGGER_ADDR, 32'h1);
+      end
+    join
+
+    // Random playback from here on shows any swap at the east.
+    u_play.valid_percent = '{90, 90};
+    u_play.mode = 1;
+    wait_phase(phase, 4000, what);
+    if (phase == PHASE_UPDATE) begin
+      // Abort once the update has written its first coefficient, SHADOW_LO[P], so that
+      // the high-band gradient frame is still inside the engine.
+      start = core_edge;
+      data = 32'(signed'(coefficient(initial_set, 0, past)));
+      while (data == 32'(signed'(coefficient(initial_set, 0, past))) && core_edge - start < 400)
+        read_register(SHADOW_LO_ADDR + 12'(4 * past), data);
+      if (data == 32'(signed'(coefficient(initial_set, 0, past))))
+        fail($sformatf("%s: SHADOW_LO[%0d] never changed in the update phase", what, past));
+      note($sformatf("%s: first update write seen %0d cycles into the update phase", what, core_edge - start));
+    end else begin
+      wait_core(1500);
+    end
+    write_register(CTRL_ADDR, 32'h0);
+    read_register(STATUS_ADDR, status);
+    note($sformatf("%s: STATUS 0x%02h after clearing CTRL.enable", what, status[7:0]));
+    if (status[1:0] !== 2'(PHASE_IDLE) || status[7] !== 1'b1)
+      fail($sformatf("%s: STATUS 0x%02h, expected idle and aborted", what, status[7:0]));
+    u_filter_check.no_swap();
+
+    // Late engine frames and update results must not reach either set.
+    wait_core(600);
+    expect_sets(initial_set, initial_set, what);
+    expect_register(STATUS_ADDR, STATUS_ABORTED, 32'hF3, what);
+    expect_register(RECORD_COUNT_ADDR, count, 32'hFFFF_FFFF, {what, ": RECORD_COUNT"});
+    expect_register(TRAIN_CYCLES_ADDR, 32'h0, 32'hFFFF_FFFF, {what, ": TRAIN_CYCLES"});
+    wait_core(400);
+    expect_sets(initial_set, initial_set, {what, ", 1000 cycles later"});
+
+    write_register(STATUS_ADDR, STATUS_ABORTED);
+    write_register(CTRL_ADDR, CTRL_ENABLE);
+    u_play.mode = 0;
+    u_capture.mode = 0;
+    cap_rst_n = 1'b0;
+    wait_core(20);
+  endtask
+
   // TRAINING, OPEN LOOP AGAINST THE MODEL
-  task automatic run_training_case(input string name, input bit with_ignored_triggers);
+  task automatic run_training_case(input string name, input bit with_ignored_triggers, input bit with_aborts);
     string prefix;
     coefficient_set_t initial_set;
     coefficient_set_t expected_set;
@@ -775,12 +866,21 @@ module guanabana_dpd_tb;
     write_register(TRIGGER_OFFSET_ADDR, params[3]);
     write_register(GRAD_SHIFT_ADDR, params[4]);
     write_register(CTRL_ADDR, CTRL_ENABLE);
-    read_register(RECORD_COUNT_ADDR, count);
-    wait_core(20);
 
     // ADC line 0 goes into the first cap_clk cycle after the reset, so that it gets count 0.
     u_capture.vector_lines = adc_lines;
     u_capture.vector_start = 2;
+
+    // Aborted records of the same stimulus come first, so the record below also shows
+    // that training after an abort is bit-exact.
+    if (with_aborts) begin
+      abort_in_capture();
+      abort_in_training(PHASE_TRANSFORM, trigger_line, initial_set, west_lines);
+      abort_in_training(PHASE_UPDATE, trigger_line, initial_set, west_lines);
+    end
+
+    read_register(RECORD_COUNT_ADDR, count);
+    wait_core(20);
     u_capture.mode = 1;
     @(negedge cap_clk);
     cap_rst_n = 1'b1;
@@ -879,7 +979,7 @@ module guanabana_dpd_tb;
     watchdog_cycles = 120000;
     if (which == "open") names = '{"open"};
     else names = '{"lag", "fullscale", "skip", "reject"};
-    foreach (names[i]) run_training_case(names[i], which == "open");
+    foreach (names[i]) run_training_case(names[i], which == "open", which == "open");
     // Latency is measured on a short stretch of random playback.
     u_play.valid_percent = '{70, 70};
     u_play.mode = 1;
@@ -1160,6 +1260,47 @@ module guanabana_dpd_tb;
     join
   endtask
 
+  // Short core resets against a shadow write, the reset one core cycle later each time,
+  // so that the write meets every phase of the reset and its release. A write answered
+  // with SLVERR must have no effect, so its coefficient still reads zero afterwards.
+  task automatic short_core_resets(input int count);
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [11:0] address;
+    int slverr_count;
+
+    slverr_count = 0;
+    for (int shift = 0; shift < count; shift++) begin
+      address = SHADOW_LO_ADDR + 12'(4 * (shift % taps));
+      value = 32'h0000_0101 + 32'(shift);
+      fork
+        u_axi.write(address, value, response);
+        begin
+          @(negedge core_clk);
+          while (s_axil_awvalid !== 1'b1) @(negedge core_clk);
+          wait_core(shift);
+          core_rst_n = 1'b0;
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      core_commands = 0;
+      wait_core(20);
+      read_register(address, data);
+      if (response === SLVERR) slverr_count++;
+      if (response === SLVERR && data !== 32'h0)
+        fail($sformatf("write 0x%03h = 0x%08h answered with SLVERR at a short core reset %0d cycles after it, but the register reads 0x%08h",
+                       address, value, shift, data));
+      else if (response === OKAY && data !== 32'h0 && data !== value)
+        fail($sformatf("write 0x%03h = 0x%08h at a short core reset %0d cycles after it reads back 0x%08h", address, value,
+                       shift, data));
+      else if (response !== OKAY && response !== SLVERR)
+        fail($sformatf("write 0x%03h at a short core reset %0d cycles after it: response %b", address, shift, response));
+    end
+    note($sformatf("short core resets: %0d of %0d writes answered with SLVERR", slverr_count, count));
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] state;
     logic [31:0] data;
@@ -1232,9 +1373,33 @@ module guanabana_dpd_tb;
     note($sformatf("first OKAY core access after core reset: access %0d", first_okay));
     if (first_okay < 0 || first_okay > 2) fail($sformatf("core accesses still refused after core reset (%0d)", first_okay));
     expect_core_defaults("after second core reset");
+    short_core_resets(16);
     wait_core(200);
     u_play.mode = 0;
     wait_core(30);
+  endtask
+
+  // Release cfg_rst_n while an access is presented, at a negedge of core_clk with
+  // cfg_clk at the given level.
+  int cfg_release_edge;
+
+  task automatic release_cfg_reset(input logic cfg_level);
+    @(negedge core_clk);
+    while (!(s_axil_arvalid === 1'b1 || s_axil_awvalid === 1'b1) || cfg_clk !== cfg_level) @(negedge core_clk);
+    cfg_rst_n = 1'b1;
+    cfg_release_edge = u_axi.cfg_edge;
+  endtask
+
+  // The two-stage release ends the cfg reset at the second cfg_clk rising edge after
+  // cfg_rst_n rises. The port sees the access at the third and completes the handshake
+  // with its registered ready at the fourth, and accepts nothing before.
+  task automatic expect_first_accept(input string what);
+    int edges;
+    edges = u_axi.accept_edge - cfg_release_edge;
+    note($sformatf("%s: access accepted at cfg_clk rising edge %0d after the release", what, edges));
+    if (edges != 4)
+      fail($sformatf("%s: the access presented during the reset was accepted at cfg_clk rising edge %0d after cfg_rst_n rose, expected 4",
+                     what, edges));
   endtask
 
   task automatic run_reset_cfg();
@@ -1257,14 +1422,14 @@ module guanabana_dpd_tb;
     cfg_rst_n = 1'b0;
     core_commands = 0;
     wait_core(40);
-    @(negedge core_clk);
-    cfg_rst_n = 1'b1;
 
-    // The first access after the release is served.
-    read_register(CTRL_ADDR, data);
+    // The first access after the release is served, with its read presented during the reset.
+    fork
+      read_register(CTRL_ADDR, data);
+      release_cfg_reset(1'b0);
+    join
     if (data !== 32'h0) fail($sformatf("CTRL 0x%08h in the first access after cfg reset", data));
-    note($sformatf("first access after cfg reset accepted after %0d cfg cycles", u_axi.accept_cycles));
-    if (u_axi.accept_cycles > 4) fail($sformatf("first access after cfg reset waited %0d cfg cycles", u_axi.accept_cycles));
+    expect_first_accept("first cfg reset");
     expect_cfg_defaults("after cfg reset");
     read_register(STATUS_ADDR, status);
     if (status[1:0] !== 2'd0 || status[7] !== 1'b1)
@@ -1291,11 +1456,12 @@ module guanabana_dpd_tb;
       end
     join
     wait_core(30);
-    @(negedge core_clk);
-    cfg_rst_n = 1'b1;
     u_axi.cancel = 1'b0;
-    write_register(STEP_ADDR, 32'h0000_4321);
-    if (u_axi.accept_cycles > 4) fail($sformatf("first write after cfg reset waited %0d cfg cycles", u_axi.accept_cycles));
+    fork
+      write_register(STEP_ADDR, 32'h0000_4321);
+      release_cfg_reset(1'b1);
+    join
+    expect_first_accept("second cfg reset");
     expect_register(STEP_ADDR, 32'h0000_4321, 32'hFFFF_FFFF, "STEP written first after cfg reset");
     expect_sets(set_a, set_a, "after second cfg reset");
     wait_core(200);
@@ -1303,15 +1469,42 @@ module guanabana_dpd_tb;
     wait_core(30);
   endtask
 
+  // ADC_STAMP and the ADC record words 0, 1, word and word + 1 against the cap_in history.
+  // Count 0 belongs to the third cap_clk rising edge after cap_rst_n rises.
+  task automatic check_adc_record(input string what, input int word, output logic [31:0] stamp);
+    logic [31:0] adc_word [2];
+    logic [31:0] data;
+    int found;
+    int entry;
+
+    read_register(ADC_STAMP_ADDR, stamp);
+    for (int k = 0; k < 2; k++) read_record_word(STREAM_ADC, k, adc_word[k]);
+    found = u_capture.find_word(adc_word[0][23:0], 1'b0, 0);
+    if (found >= 0 && u_capture.hist_data[(found + 1) & (HISTORY_SIZE - 1)] !== adc_word[1][23:0]) found = -1;
+    if (found < 0) begin
+      fail($sformatf("%s: ADC record word 0 not found in the cap_in history", what));
+      return;
+    end
+    note($sformatf("%s: ADC record word 0 was sampled in cap cycle %0d after the reset, ADC_STAMP %0d", what,
+                   u_capture.index_of(found), stamp));
+    if (u_capture.index_of(found) - int'(stamp) != 2)
+      fail($sformatf("%s: cap count %0d for the word of cap cycle %0d after the reset", what, stamp, u_capture.index_of(found)));
+    for (int k = word; k < word + 2; k++) begin
+      read_record_word(STREAM_ADC, k, data);
+      entry = (found + k) & (HISTORY_SIZE - 1);
+      if (u_capture.hist_valid[entry] !== 1'b1 || data[23:0] !== u_capture.hist_data[entry])
+        fail($sformatf("%s: ADC record word %0d (count 0x%06h) is %06h, cap cycle %0d sampled %06h", what, k,
+                       stamp + 32'(k), data[23:0], u_capture.index_of(found + k), u_capture.hist_data[entry]));
+    end
+  endtask
+
   task automatic run_reset_cap();
     logic [31:0] state;
     logic [31:0] count;
     logic [31:0] status;
     logic [31:0] stamp;
-    logic [31:0] adc_word [2];
     coefficient_set_t set_a;
     coefficient_set_t set_b;
-    int found;
 
     watchdog_cycles = 60000;
     state = 32'hC0DE_0003;
@@ -1345,19 +1538,22 @@ module guanabana_dpd_tb;
     if (count !== 32'h0001_0001) fail($sformatf("record after cap reset: RECORD_COUNT 0x%08h", count));
     u_filter_check.wait_swap(200, "record after cap reset");
     expect_register(STATUS_ADDR, 32'h0, 32'h13, "STATUS after a clean record");
+    check_adc_record("record after cap reset", 1, stamp);
+
+    // The cap count is kept in parts with registered carries, and the middle part carries at
+    // 0x8000. A record whose ADC words pass that count must train, with its stamp and words
+    // following the cap cycles.
+    while (u_capture.cap_index < 32'h8000 - 256) wait_core(200);
+    read_register(RECORD_COUNT_ADDR, count);
+    u_filter_check.expect_swap(set_b);
+    write_register(TRIGGER_ADDR, 32'h1);
+    wait_record(count, count, 20000, "record across cap count 0x8000");
+    if (count !== 32'h0001_0002) fail($sformatf("record across cap count 0x8000: RECORD_COUNT 0x%08h", count));
     read_register(ADC_STAMP_ADDR, stamp);
-    for (int k = 0; k < 2; k++) read_record_word(STREAM_ADC, k, adc_word[k]);
-    found = u_capture.find_word(adc_word[0][23:0], 1'b0, 0);
-    if (found >= 0 && u_capture.hist_data[(found + 1) & (HISTORY_SIZE - 1)] !== adc_word[1][23:0]) found = -1;
-    if (found < 0) begin
-      fail("ADC record word 0 not found in the cap_in history");
-    end else begin
-      note($sformatf("ADC record word 0 was sampled in cap cycle %0d after the reset, ADC_STAMP %0d",
-                     u_capture.index_of(found), stamp));
-      if (u_capture.index_of(found) - int'(stamp) != 2)
-        fail($sformatf("cap count %0d for the word of cap cycle %0d after the reset; count 0 is the third rising edge after release",
-                       stamp, u_capture.index_of(found)));
-    end
+    if (stamp >= 32'h8000 || stamp + RECORD_WORDS <= 32'h8000)
+      fail($sformatf("record across cap count 0x8000: ADC_STAMP 0x%06h, the record does not pass the count", stamp));
+    else
+      check_adc_record("record across cap count 0x8000", int'(32'h7FFF - stamp), stamp);
     wait_core(100);
     u_play.mode = 0;
     wait_core(30);
@@ -1400,6 +1596,7 @@ module guanabana_dpd_tb;
   task automatic run_fifo();
     logic [31:0] count;
     logic [31:0] previous;
+    logic [31:0] stamp;
 
     watchdog_cycles = 80000;
     reset_all();
@@ -1424,6 +1621,17 @@ module guanabana_dpd_tb;
     expect_fifo_error("cap_in_valid gap");
     wait_clean_swap(count, 12000, "after the gap");
     note($sformatf("gap: RECORD_COUNT 0x%08h", count));
+
+    // A gap longer than the FIFO runs it empty. The stream keeps its alignment, so only
+    // the record that needs the gap is rejected.
+    wait_phase(PHASE_TRANSFORM, 8000, "training before the long gap");
+    wait_phase(PHASE_CAPTURE, 8000, "capture before the long gap");
+    u_capture.make_gap(48);
+    wait_rejection(count, 4000, "long cap_in_valid gap");
+    expect_fifo_error("long cap_in_valid gap");
+    wait_clean_swap(count, 12000, "after the long gap");
+    check_adc_record("after the long gap", RECORD_WORDS - 2, stamp);
+    note($sformatf("long gap: RECORD_COUNT 0x%08h", count));
 
     // Overflow and underflow. The stream keeps its alignment to core cycles, so
     // after a frequency error it stays out of reach of the FIFO, and records go
