@@ -17,12 +17,12 @@ The plan was reviewed against the statement of work before design work began, by
      - S
      - TAPS 10 with a leak of 0.1 x_hi[m+3] into the low band. The inverse transform of E conj(X_hi) peaks at index -3, but index k fed h[k], so h[-3] moved and h[+3] did not, and the loop diverged. Lag -F was never kept.
      - h_b[j] takes inverse-transform index (-j mod 64), and the error segment sits at window positions P to 63 - F, so lags -F to P are exact.
-     - Model study DR-1 (single-lag leak at +F and at -P: after one record that tap moves most, against the leak, and the loop converges over eight records). With the bin lanes the neighbouring taps move by about 60% of it, so the review's wording, that only that tap moves, does not hold. Bench run ``train`` compares the coefficients bit for bit with the model.
+     - Model study DR-1 (single-lag leak at +F and at -P: after one record that tap moves most, against the leak, and the loop converges over eight records). With the bin lanes the neighbouring taps move by about 60% of it, so the review's wording, that only that tap moves, does not hold. Bench run ``train_open`` compares the coefficients bit for bit with the model.
    * - DR-2 TRIGGER during training
      - S
      - A TRIGGER just after a record was accepted, so the next record waited for the engine and swapped 7,500 cycles after its last sample, and a third TRIGGER refilled the bank the engine was reading.
      - A TRIGGER is accepted only while the trainer is idle, and is otherwise ignored and counted in TRIGGER_IGNORED.
-     - Bench run ``train``: TRIGGER 10 and 600 cycles after a record ends. TRIGGER_IGNORED rises by 2, the coefficients equal the model's, and train_cycles stays within 7,000.
+     - Bench run ``train_open``: TRIGGER 10 and 600 cycles after a record ends. TRIGGER_IGNORED rises by 2, the coefficients equal the model's, and train_cycles stays within 7,000.
    * - DR-3 stale continuous training
      - S
      - Continuous mode overlapped the next capture with training, so each update rested on a gradient measured with the set before last, which rings at mu lambda = 1.
@@ -32,12 +32,12 @@ The plan was reviewed against the statement of work before design work began, by
      - S
      - 16-bit bins give products up to 2^31, and 19 blocks need 37 bits. A full-scale crossover tone wrapped the sum near block 11 and reversed the gradient.
      - Products are scaled by 2^-5 with rounding, so 32 blocks of full-scale bins fit 32 bits, and the accumulate saturates.
-     - Model test of the accumulator against a 64-bit sum on a full-scale tone with h = 0.
+     - Model test of the accumulator against a 64-bit sum on a full-scale tone with h = 0. Bench run ``train_cases`` (case fullscale) bit for bit.
    * - DR-5 idle band drift
      - S
      - With play_in_lo_valid low the low band's cross term never reaches the DAC, yet each record gave the same gradient and h_lo ramped to saturation.
      - The update of band b is skipped, with a sticky status bit, when band b's valid was low in any capture cycle.
-     - Model study DR-5. Bench run ``skip``: continuous run with one valid low. That band's coefficients stay and its skip bit is set.
+     - Model study DR-5. Bench run ``idle_band``: continuous run with one valid low. That band's coefficients stay and its skip bit is set.
    * - DR-6 toggle replay after a lone reset
      - S
      - After one TRIGGER, a core reset alone cleared the core's copy of the toggle, and on release the core armed with no TRIGGER. A cfg reset alone after a swap command swapped mid-playback.
@@ -87,7 +87,7 @@ The plan was reviewed against the statement of work before design work began, by
      - S
      - CTRL.enable is cleared after 7 of 20 shadow coefficients were updated. The record is aborted without a swap, the next record updates from the mixed shadow set, and its swap applies two steps to 7 coefficients.
      - On an abort the shadow set is restored from the active set in one cycle before the trainer reports idle.
-     - Bench run ``abort``: CTRL.enable cleared while STATUS shows the update phase, after which every SHADOW_* equals its ACTIVE_*.
+     - Bench run ``train_open``: CTRL.enable cleared while STATUS shows the update phase, after which every SHADOW_* equals its ACTIVE_*.
    * - R3-1 elastic start by occupancy
      - S
      - After cap reset cap_in_valid alternates for 40 cycles. The 16th word carries count 30, so the sides start 34 words apart, more than the 32 entries, and about 16% of stream words stay missing until the next reset, so every record is rejected.
@@ -97,12 +97,12 @@ The plan was reviewed against the statement of work before design work began, by
      - S
      - CTRL.enable cleared while the high-band gradient frame is inside the engine. Its remaining points could leave after the restore and write shadow coefficients from the aborted gradient.
      - The engine drains with run high after an abort, and update writes reach the shadow set only in the update phase.
-     - Bench run ``abort``: abort in the update phase, then SHADOW equals ACTIVE and a second record trains normally.
+     - Bench run ``train_open``: abort in the update phase, then SHADOW equals ACTIVE and a second record trains normally.
    * - R3-3 abort against software shadow writes
      - M
      - Software writes a shadow coefficient without a swap, triggers, and aborts. The restore overwrites the written value, which the text called no effect.
      - The specification states that an abort leaves the shadow set equal to the active set and discards unswapped shadow writes.
-     - Bench run ``abort``.
+     - Bench run ``train_open``.
    * - R3-4 clock tolerance of the FIFO
      - M
      - With no re-centring, a cap_clk 200 ppm off fills the FIFO after 50,000 cycles and then loses a word every 5,000, so the text's promise of a few hundred ppm is false.
@@ -142,4 +142,4 @@ The plan was reviewed against the statement of work before design work began, by
      - M
      - Core reset, TRIGGER, abort during capture, RECORD_DATA read: neither the answer nor the bank was given.
      - An aborted record does not end a record for the window, so the read is answered with SLVERR.
-     - Bench run ``abort``.
+     - Bench run ``train_open``.
