@@ -58,6 +58,17 @@ scheme = "synchroniser"
 from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.cap_flush", "u_fifo.cap_acknowledge", "u_fifo.core_flush", "u_fifo.core_acknowledge"]
 reason = "the FIFO pointers cross as Gray codes and the flush status as levels, each through a two-stage sync_cell"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that changes clock domain gets a DLLx1 lockup latch at each change, so that shift holds across the two trees"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "every register access is a full aligned word, so the byte address bits and the write strobes are not used, and no register has a writable bit above bit 15"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
