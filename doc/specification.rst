@@ -6,6 +6,11 @@ guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection 
 
 The block is built flat, as one level named ``guanabana_dpd``, in the ASAP7 PDK at 1.41 GHz. Ports, registers and the outcome of colliding requests are given in the interface description (``doc/interface.rst``). The design review table is ``doc/design_review.rst``.
 
+RTL freeze
+==========
+
+The RTL was frozen at commit 3882817, after the first routed layout met timing in both modes at every corner and the testbench reached 99% of lines, 97% of branches and 29 of 30 mutants. The outline is fixed with it: die 198.72 x 125.82 um (25,003 um2), core 194.4 x 121.5 um (23,620 um2). From then on an RTL change needs a reason from a report, a review or a failing test, recorded in ``runs/``.
+
 Sizing parameter
 ================
 
