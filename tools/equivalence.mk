@@ -1,0 +1,45 @@
+# EQUIVALENCE OF THE FINAL NETLIST AND THE RTL
+# eqcheck refuses paths through a symbolic link and inputs in the folder it
+# runs in, so it runs in the resolved results folder with its inputs one
+# folder below.
+EQUIV_DIR      = $(shell realpath -m $(RESULTS))/equivalence
+EQUIV_NETLIST  := $(RESULTS)/views/$(DESIGN).v
+EQUIV_CLOCKS   := core_clk cfg_clk cap_clk scan_clk
+EQUIV_WALL_S   := 1500
+EQUIV_THREADS  := 4
+EQUIV_LIBERTY  := $(foreach flavour,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+                    INVBUF_$(flavour)_SS_nldm_220122.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+                    AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
+                    SEQ_$(flavour)_SS_nldm_220123.lib)) \
+                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+equiv_comma := ,
+equiv_empty :=
+equiv_space := $(equiv_empty) $(equiv_empty)
+equiv_list   = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(foreach item,$(1),'$(item)'))
+
+.PHONY: equivalence
+
+# The RTL ties scan_out low, while the netlist drives it from the last flop
+# of each chain, so it comes off both designs. The job holds scan_en low,
+# which leaves the scan inputs of the flops unread. With four clocks the
+# control rule is off, so glitches and crossings are left to the crossing
+# check of sign-off. golden_x is dont_care because the reference keeps the x
+# of case items that the RTL leaves open.
+equivalence: $(RESULTS)/synth.v $(RESULTS)/views/$(DESIGN)_SS.lib
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(if $(TAPS),-G TAPS=$(TAPS)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/inputs/reference.findings \
+	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	perl -0pe 's/,(\s*)scan_out\)/)/; s/\n\s*scan_out,\n/\n/; s/\boutput (\[\d+:\d+\] )?scan_out;/wire $$1scan_out;/' \
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
+	@! grep -q -E '^\s*(output .*)?scan_out[,;)]' $(EQUIV_DIR)/inputs/netlist.v \
+	  || { echo "equivalence: scan_out is still a port of the netlist copy"; exit 1; }
+	cp -r $(RESULTS)/synth_stages $(EQUIV_DIR)/inputs/stages
+	sed -e "s|@DESIGN@|$(DESIGN)|" -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|" \
+	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equivalence.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -20 $(EQUIV_DIR)/eqcheck.log; echo "equivalence: $(EQUIV_TOOL) exit $$status"; exit $$status
