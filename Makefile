@@ -59,8 +59,10 @@ $(RESULTS)/synth.v: $(STAMPS)/synth.hash
 $(STAMPS)/floorplan.hash: $(RESULTS)/synth.v $(SDC_FILES) $(FLOW_COMMON) \
   flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl tools/tools.mk
 
+# The sign-off feed points follow the grid, so they are rewritten with it.
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(PNR_CMD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
+	python3 scripts/power_sources.py --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN).toml
 
 # PLACEMENT AND SCAN STITCH
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) \
@@ -123,3 +125,20 @@ $(RESULTS)/views/$(DESIGN)_SS.lib: $(STAMPS)/views.hash
 
 clean:
 	rm -rf $(RESULTS)
+
+# EQUIVALENCE AND CI
+include tools/equivalence.mk
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# OWN CHECKS AND SIGN-OFF
+include scripts/checks.mk
+
+# The sign-off verdict and the own checks both run before make reports a failure.
+.PHONY: signoff
+signoff: finish views
+	signoff run signoff/$(DESIGN).toml -j 4; verdict=$$?; \
+	$(MAKE) checks; checks=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0

@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+export out=build/ci
+export results=build/guanabana_dpd
+mkdir -p "$out"
+
+passed=0
+failed=0
+flow_passed=0
+
+# A step that runs past its time fails, and so does one that needs a flow that failed.
+step() {
+    local name=$1
+    local limit=$2
+    shift 2
+    echo "=== $name"
+    local start=$SECONDS
+    timeout --kill-after=60 "$limit" bash -c '"$@"' step "$@" >"$out/$name.log" 2>&1
+    local status=$?
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+        return 0
+    fi
+    failed=$((failed + 1))
+    if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+        echo "FAIL $name (stopped after $limit s)"
+    else
+        echo "FAIL $name ($((SECONDS - start)) s)"
+    fi
+    tail -n 40 "$out/$name.log"
+    return 1
+}
+
+layout_step() {
+    if [ "$flow_passed" -eq 1 ]; then
+        step "$@"
+    else
+        failed=$((failed + 1))
+        echo "=== $1"
+        echo "FAIL $1 (not run, because the flow failed)"
+    fi
+}
+
+# FUNCTION
+step signoff_function 1500 signoff run signoff/guanabana_dpd.toml --only lock,design,bench,coverage,mutants \
+    --out "$out/signoff_function" -j 4
+
+# REFERENCE MODEL
+step model_tests 300 python3 -m pytest -q tests/test_model.py
+
+# LAYOUT AT FULL SIZE
+step flow 2400 make finish views && flow_passed=1
+
+# ROUTE AND TIMING OF THE FINAL LAYOUT
+layout_step flow_result 300 python3 scripts/check_flow_result.py --results "$results"
+
+# The gate must reject reports with router violations and negative setup and hold slack.
+check_bad_flow_result() {
+    python3 scripts/check_flow_result.py --results tests/cases/flow_result_bad --pending /dev/null >"$out/flow_result_bad.txt"
+    local status=$?
+    cat "$out/flow_result_bad.txt"
+    [ "$status" -eq 1 ] &&
+        grep -q "^FAIL flow.router_drc" "$out/flow_result_bad.txt" &&
+        grep -q "^FAIL flow.setup" "$out/flow_result_bad.txt" &&
+        grep -q "^FAIL flow.hold" "$out/flow_result_bad.txt"
+}
+export -f check_bad_flow_result
+step flow_result_rejects_bad_reports 120 check_bad_flow_result
+
+check_missing_reports() {
+    python3 scripts/check_flow_result.py --results "$out/missing"
+    [ $? -eq 1 ]
+}
+export -f check_missing_reports
+step flow_result_rejects_missing_reports 120 check_missing_reports
+
+# EQUIVALENCE OF THE FINAL NETLIST
+layout_step equivalence 1800 make equivalence
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUT
+placed=$results/3_place.def
+routed=$results/5_route.def
+layout_step signoff_early 900 signoff run signoff/guanabana_dpd.toml --early "$placed" --out "$out/signoff_early" -j 4
+
+# FLOORPLAN AND SCAN TARGETS
+layout_step floorplan_placed 300 python3 scripts/check_floorplan.py --def "$placed" --settings flow/settings.tcl
+layout_step floorplan_routed 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
+
+# The floorplan check must reject a layout with a rotated macro, a west pin on the north edge and M1 routing.
+check_bad_floorplan() {
+    python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings tests/cases/floorplan_bad.tcl >"$out/floorplan_bad.txt"
+    local status=$?
+    cat "$out/floorplan_bad.txt"
+    [ "$status" -eq 1 ] &&
+        grep -q "^FAIL floorplan.macro_orientation" "$out/floorplan_bad.txt" &&
+        grep -q "^FAIL floorplan.pin_sides" "$out/floorplan_bad.txt" &&
+        grep -q "^FAIL floorplan.routing_layer_settings" "$out/floorplan_bad.txt"
+}
+export -f check_bad_floorplan
+step floorplan_rejects_bad_layout 120 check_bad_floorplan
+
+check_missing_input() {
+    python3 scripts/check_floorplan.py --def "$out/missing.def" --settings flow/settings.tcl
+    [ $? -eq 1 ]
+}
+export -f check_missing_input
+step floorplan_rejects_missing_input 120 check_missing_input
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
