@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # MACRO GRIDS
 # M5 straps over each macro reach its M4 supply pins.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_.* fakeregfile_.*} -halo 0.5
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 # The core grid already joins M6 to M7 over the macros. A second via array

@@ -24,6 +24,10 @@ foreach clock [all_clocks] {
   }
 }
 
+# Every chain ends in core_clk, so that in func mode scan_out keeps the clock
+# of its budget and no other clock reaches it.
+set domains [concat [lsearch -all -inline -not -exact $domains core_clk] core_clk]
+
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {

@@ -64,13 +64,20 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
 # POWER GRID
+# The macro row draws about 70% of the block's current within 44 um of the
+# south edge, and the feed points lie up to 16 um from its bottom. M6 at
+# 2.7 um, M7 at 5.4 um and the wide, dense M5 over the macros carry that
+# current down to the macro pins. M6 and M7 stay at widths whose via
+# arrays meet the deck's cut spacing.
 set rail_width     0.018
 set m5_width       0.12
 set m5_pitch       5.4
 set m6_width       0.288
-set m6_pitch       5.4
+set m6_pitch       2.7
 set m7_width       0.544
-set m7_pitch       10.8
+set m7_pitch       5.4
+set macro_m5_width 0.216
+set macro_m5_pitch 1.08
 set feed_pitch     21.6
 
 # PLACE
