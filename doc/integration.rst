@@ -47,7 +47,7 @@ The port budgets are those of the interface description and of ``constraints/fun
 Power
 =====
 
-The supply pins are the M7 straps (VDD and VSS, 0.544 um wide at a 10.8 um pitch). The drop analysis feeds them where the chip's straps above are taken to cross them, every 21.6 um along each strap with VSS half a pitch from VDD (``build/guanabana_dpd/power_sources.txt``). The chip must connect at least at those points. The block's own static drop is budgeted at 3% per rail, which is shared with the chip's grid above.
+The supply pins are the M7 straps (VDD and VSS, 0.544 um wide at a 5.4 um pitch). The drop analysis feeds them where the chip's straps above are taken to cross them, every 21.6 um along each strap with VSS half a pitch from VDD (``build/guanabana_dpd/power_sources.txt``). The chip must connect at least at those points. The block's own static drop is budgeted at 3% per rail, which is shared with the chip's grid above.
 
 Test
 ====

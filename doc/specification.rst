@@ -198,7 +198,7 @@ The outline was fixed from the first synthesis. The standard cells came to about
 Power grid
 ----------
 
-The grid has M1 rails, M5 straps of 0.12 um at a 5.4 um pitch, M6 straps of 0.288 um at 5.4 um, and M7 straps of 0.544 um at 10.8 um, which are the block's supply pins. M5 straps over each macro reach its M4 supply pins. The chip's own straps above are taken to cross the M7 straps every 21.6 um, VSS half a pitch from VDD, and each crossing is a feed point of the drop analysis. Static drop is held to 3% of the 0.63 V supply per rail at SS, with 1.5 mW in each 256 x 32 macro and 1.0 mW in each register file.
+The grid has M1 rails, M5 straps of 0.12 um at a 5.4 um pitch, M6 straps of 0.288 um at 2.7 um, and M7 straps of 0.544 um (the widest that the technology allows) at 5.4 um, which are the block's supply pins. M5 straps of 0.216 um at a 1.08 um pitch over each macro reach its M4 supply pins. The macro row draws about 70% of the block's current within 44 um of the south edge, and the feed points of a rail lie up to 16 um from the bottom of the row, so the M6 and M7 pitches are half those of a grid sized for the cells alone and the macro straps are dense. The sign-off analysis takes each macro's Liberty power as well as the power per macro of the statement of work, 5.4 mW per 256 x 32 macro, 7.5 mW per 64 x 64 register file and 8.8 mW for the FIFO's. The chip's own straps above are taken to cross the M7 straps every 21.6 um, VSS half a pitch from VDD, and each crossing is a feed point of the drop analysis. Static drop is held to 3% of the 0.63 V supply per rail at SS, with 1.5 mW in each 256 x 32 macro and 1.0 mW in each register file.
 
 Clock trees
 -----------
