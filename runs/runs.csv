@@ -7,3 +7,5 @@ cts3,ebee011,cts,12,,,,11.1,,10.0,,,port trees removed; own macro leaves; cfg ba
 route1,ebee011,route,12,,,,9.3,,8.1,0,712,V6 vias of the macro grid beside the core grid's
 final_0220,ebee011,finish,12,77126,11254,69.0,6.0,0,10.9,0,0,router's own timing
 first_signoff,3882817,signoff,12,77311,11225,69.3,13.1,0,11.1,0,0,structure ir record failed; crossings open
+grid_rebuild,fdc6c87,finish,12,,,,10.3,0,9.4,0,0,router's own timing after the denser grid
+grid_signoff_partial,fdc6c87,signoff --only,12,,,,13.6,0,8.7,0,0,VDD drop 1.61% VSS 2.01%
