@@ -247,6 +247,7 @@ Register accesses
 * A RECORD_DATA read of a busy bank is answered with SLVERR and data zero. An aborted record does not end a record for this rule, so RECORD_DATA answers SLVERR until a record has been swapped or rejected since core reset.
 * A status bit that the trainer sets in the same core cycle as a STATUS write clears it stays set.
 * A read of a write-only register returns zero, and a write to a read-only register is ignored, both with OKAY.
+* s_axil_rdata holds the data of the last read response until the next read response.
 
 Resets
 ======
