@@ -51,5 +51,5 @@ Causes and fixes:
 
 * structure: the lockup latches and the unused AXI bits are intended, so they are listed under ``[[allow]]`` with their reasons.
 * crossings: the scan stitch walked the clock domains in the order of the constraints, so chain 7 ended on cap_clk flops and cap_clk reached scan_out[7] in func mode, where scan_out is timed on core_clk. The stitch now puts core_clk last, so every chain ends in core_clk.
-* ir: the drop peaks at the FIFO macro in the middle of the macro row. The sign-off adds each macro's Liberty internal power to the power per macro of the locked limits, so a 256 x 32 macro draws 3.9 mW, a 64 x 64 register file 6.5 mW and the FIFO's 7.8 mW, against the 1.5 and 1.0 mW of the statement of work. The grid over the macro row is being reinforced (next record).
-* record: recorded at the next full run.
+* ir: the drop peaks at the FIFO macro in the middle of the macro row. The sign-off adds each macro's Liberty internal power to the power per macro of the locked limits, so a 256 x 32 macro draws 3.9 mW, a 64 x 64 register file 6.5 mW and the FIFO's 7.8 mW, against the 1.5 and 1.0 mW of the statement of work. The grid over the macro row was reinforced (``ir_drop.rst``).
+* record: written by the next full run with ``--record`` (``final_signoff.rst``).

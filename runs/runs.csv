@@ -1,11 +1,12 @@
-run,commit,stage,taps,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_wns_ps,overflow,drc,note
+run,commit,stage,taps,cells,area_um2,utilization_pct (cells and taps over core less macros),wns_ps,tns_ps,hold_wns_ps,overflow,drc,note
 trial_synthesis_taps8,d2efb3d,synthesis,8,59306,13205,,,,,,,per-tap cost
 trial_synthesis_taps12,d2efb3d,synthesis,12,70519,14798,,,,,,,TAPS set to 12
-first_placement,d2efb3d,placement,12,69381,,58.4,0,0,,,,first outline 194.4 x 121.5 um
-cts1,ebee011,cts,12,,,,1.4,,10.3,,,first tree: macros on existing leaves
-cts3,ebee011,cts,12,,,,11.1,,10.0,,,port trees removed; own macro leaves; cfg balanced
-route1,ebee011,route,12,,,,9.3,,8.1,0,712,V6 vias of the macro grid beside the core grid's
-final_0220,ebee011,finish,12,77126,11254,69.0,6.0,0,10.9,0,0,router's own timing
-first_signoff,3882817,signoff,12,77311,11225,69.3,13.1,0,11.1,0,0,structure ir record failed; crossings open
+first_placement,before d2efb3d,placement,12,69381,,58.4,0,0,,,,first outline 194.4 x 121.5 um
+cts1,before ebee011,cts,12,,,,1.4,,10.3,,,first tree: macros on existing leaves
+cts3,before ebee011,cts,12,,,,11.1,,10.0,,,port trees removed; own macro leaves; cfg balanced
+route1,before ebee011,route,12,,,,9.3,,8.1,0,712,V6 vias of the macro grid beside the core grid's
+final_0220,before ebee011,finish,12,77126,11254,,6.0,0,10.9,0,0,router's own timing
+first_signoff,3882817,signoff,12,77311,11225,61.0,13.1,0,11.1,0,0,structure ir record failed; crossings open
 grid_rebuild,fdc6c87,finish,12,,,,10.3,0,9.4,0,0,router's own timing after the denser grid
 grid_signoff_partial,fdc6c87,signoff --only,12,,,,13.6,0,8.7,0,0,VDD drop 1.61% VSS 2.01%
+final_signoff,fdc6c87,signoff PASS,12,77956,11270,61.2,13.6,0,8.7,0,0,VDD drop 1.61% VSS 2.01%; own checks 21 of 21
