@@ -203,7 +203,7 @@ The grid has M1 rails, M5 straps of 0.12 um at a 5.4 um pitch, M6 straps of 0.28
 Clock trees
 -----------
 
-* Each functional clock runs from its port through one port buffer to its clock_mux, which is an LVT OA222 held by dont_touch, and on to its tree. The cap_clk mux stands at the cap_clk pin in the south, so the capture registers sit on a short branch and the pin-timed cap_in budget needs little hold delay.
+* Each functional clock runs from its port through one port buffer to its clock_mux, which is an OA222 held by dont_touch, and on to its tree. The cap_clk mux stands at the cap_clk pin in the south, so the capture registers sit on a short branch and the pin-timed cap_in budget needs little hold delay.
 * The trees use LVT BUFx12 and BUFx12f cells with a BUFx24 root, routed with the resistance of M5, with a skew target of 30 ps.
 * The macro clock pins are taken off their nets before the tree is built. Afterwards each macro gets a leaf buffer of its own, on the net of the nearest leaf buffer of its branch, so that it sees the arrival of the registers around it.
 * cfg_clk has far fewer sinks than core_clk, so buffers are added at its root until its mean arrival is within 10 ps of core_clk's, because the 2:1 transfers see the difference as skew.

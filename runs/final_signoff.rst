@@ -51,6 +51,17 @@ The layout of commit fdc6c87 (flow inputs; the RTL is that of the freeze, 388281
      - 137.9 mW
      - 138.1 mW
 
+The worst setup path at SS runs from an active coefficient into the first multiplier stage of the filter's high lane. The coefficient sits behind its set's clock gate, two buffers deeper than the lane register, which gives the path about 30 ps of the clock (excerpt of ``timing/func/SS/setup.rpt``)::
+
+    Startpoint: u_filter.u_coefficients.active_coefficients[329]$_SDFFE_PP0P_
+    Endpoint: u_filter.u_lane_hi.g_sample[0].partial_high[8][16]$_DFF_P_
+        0.2065 ^ u_filter.u_coefficients.u_active_gate.u_cell/GCLK (ICGx5_ASAP7_75t_L)
+        0.2989 ^ u_filter.u_coefficients.active_coefficients[329]$_SDFFE_PP0P_/CLK (SDFHx2_ASAP7_75t_L)
+        0.3765 v u_filter.u_coefficients.active_coefficients[329]$_SDFFE_PP0P_/QN (SDFHx2_ASAP7_75t_L)
+        ...    (AO21, XNOR2, AND2 with 19 loads, then seven FAx1 stages of the partial product)
+        0.9211 ^ u_filter.u_lane_hi.g_sample[0].partial_high[8][16]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+        slack (MET) 0.0136
+
 The project's own checks (``make checks``) passed on the same layout, 21 of 21::
 
     PASS utilization 61.2% (limit 62 +/- 3%), 11270.1 um2 of cells and 119.1 um2 of taps in 18601.8 um2 of core less macros
