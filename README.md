@@ -30,7 +30,7 @@ Corner for setup and drop: SS, 0.63 V, 100 C, 5% OCV. Sources: the sign-off run 
 | TT hold (hand-off figure) | | +17.5 ps, both modes | S |
 | cells added for hold | < 7% of standard-cell area | 3.07% (4,361 cells) | C |
 | playback latency, west register to east register | <= 10 cycles, constant | 10 cycles, spread 0 | B |
-| training, last capture sample to swap | <= 7,000 cycles | 3,981 cycles | B |
+| training, last ADC sample at cap_in_data to the first east output with the new set (stricter than to the swap) | <= 7,000 cycles | 3,981 cycles | B |
 | input delay west / capture | 285 ps / 355 ps (cap_clk pin) | met, in `constraints/func.sdc` | S (sdc, slack) |
 | output delay east | 320 ps | met | S |
 | AXI4-Lite input and output delay | 780 ps | met | S |
