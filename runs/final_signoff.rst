@@ -76,3 +76,14 @@ The project's own checks (``make checks``) passed on the same layout, 21 of 21::
     PASS reset_outputs_synth 0 unknown (limit 0 unknown), 688 samples after the releases
 
 Unchecked or estimated: the macros have typical-only timing views and no layout, so paths through them, their power and the drop figures are estimates. The DRC deck ran on 52 of 260 windows. Four mutants survive, none of which changes a port (``tb/README.rst``).
+
+Confirmation from a clean checkout
+----------------------------------
+
+``make signoff`` in a fresh clone of commit 5a45ea9, with an empty ``build/``, rebuilt the flow, ran the whole sign-off command and the own checks, and exited 0 in about 45 minutes::
+
+    PASS  mutants      2 of 2 items passed, 2002 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS guanabana_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    21 passed, 0 failed

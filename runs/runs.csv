@@ -10,3 +10,4 @@ first_signoff,3882817,signoff,12,77311,11225,61.0,13.1,0,11.1,0,0,structure ir r
 grid_rebuild,fdc6c87,finish,12,,,,10.3,0,9.4,0,0,router's own timing after the denser grid
 grid_signoff_partial,fdc6c87,signoff --only,12,,,,13.6,0,8.7,0,0,VDD drop 1.61% VSS 2.01%
 final_signoff,fdc6c87,signoff PASS,12,77956,11270,61.2,13.6,0,8.7,0,0,VDD drop 1.61% VSS 2.01%; own checks 21 of 21
+make_signoff_clean_clone,5a45ea9,signoff PASS,12,77956,11270,61.2,13.6,0,8.7,0,0,make signoff from a fresh clone; record check passed

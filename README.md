@@ -8,7 +8,7 @@ guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection 
 
 ## Status
 
-The design is **signed off**: the whole sign-off command gave SIGNOFF PASS (28 checks passed, 6 not applicable) on the layout built from commit fdc6c87, with the RTL frozen at commit 3882817, and the project's own checks passed 21 of 21 on the same layout ([runs/final_signoff.rst](runs/final_signoff.rst)). `signoff/pending` is empty. The figures below come from that run.
+The design is **signed off**: the whole sign-off command gave SIGNOFF PASS (28 checks passed, 6 not applicable) on the layout built from commit fdc6c87, with the RTL frozen at commit 3882817, and the project's own checks passed 21 of 21 on the same layout ([runs/final_signoff.rst](runs/final_signoff.rst)). `make signoff` from a clean clone of commit 5a45ea9 repeated it, SIGNOFF PASS with 29 checks (the recorded figures included) and 21 of 21 own checks. `signoff/pending` is empty. The figures below come from that run.
 
 What remains open or rests on estimates:
 
