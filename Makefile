@@ -59,16 +59,25 @@ $(RESULTS)/synth.v: $(STAMPS)/synth.hash
 $(STAMPS)/floorplan.hash: $(RESULTS)/synth.v $(SDC_FILES) $(FLOW_COMMON) \
   flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl tools/tools.mk
 
-# The sign-off feed points follow the grid, so they are rewritten with it.
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(PNR_CMD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
+
+# SIGN-OFF FEED POINTS
+# The grid step writes the feed points, and the sign-off configuration holds
+# them as committed. A build never rewrites that file: it compares the two and
+# fails when they differ. 'make power-sources' rewrites them, to be committed.
+.PHONY: power-sources check-power-sources
+check-power-sources: $(RESULTS)/2_floorplan.odb
+	@python3 scripts/power_sources.py --check --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN).toml
+
+power-sources: $(RESULTS)/2_floorplan.odb
 	python3 scripts/power_sources.py --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN).toml
 
 # PLACEMENT AND SCAN STITCH
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) \
   flow/place.tcl flow/scan_stitch.tcl tools/tools.mk
 
-$(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(STAMPS)/place.hash
+$(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(STAMPS)/place.hash | check-power-sources
 	$(PNR_CMD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -30 $(LOGS)/3_place.log; exit 1; }
 	@grep -E "^(tns|wns) " $(LOGS)/3_place.log
 
@@ -138,7 +147,7 @@ include scripts/checks.mk
 
 # The sign-off verdict and the own checks both run before make reports a failure.
 .PHONY: signoff
-signoff: finish views
+signoff: finish views check-power-sources
 	signoff run signoff/$(DESIGN).toml -j 4; verdict=$$?; \
 	$(MAKE) checks; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0

@@ -50,13 +50,13 @@ set threads     $::env(THREADS)
 set sync_first_stage *first_stage*
 
 # FLOORPLAN
-# Core of 1.6 to 1 for 62% standard-cell use of the core less the macros,
-# from the first synthesis (9,640 um2 of cells at TAPS = 12) with scan,
-# tree, hold and repair cells on top, about 11,500 um2 in all. Sizes are
-# multiples of the row (0.27 um) and the site (0.054 um), and the margin is
-# one 2.16 um step, which is on both the row and the M4 grid.
+# The die is the 1.6:1 outline of the specification: 198.72 x 124.2 um. With
+# one 2.16 um margin all round, which is on both the row and the M4 grid, the
+# core is 194.4 x 119.88 um (444 rows), and cells and taps take about 62% of
+# the core less the macros. Sizes are multiples of the row (0.27 um) and the
+# site (0.054 um).
 set core_width   194.4
-set core_height  121.5
+set core_height  119.88
 set core_margin  2.16
 set macro_halo   1.08
 set tap_distance 25

@@ -10,7 +10,8 @@ import sys
 UTILIZATION_PCT = 62.0
 UTILIZATION_TOLERANCE_PCT = 6.0     # the tree, hold repair and sizing still add area after placement
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
+ASPECT_TOLERANCE = 0.02             # core only; the die holds 1.6:1 to one site and one row
+SITE = "asap7sc7p5t"
 MACRO_ROW_GAP_UM = 10.0             # macro row bottom above the core's south edge
 SCAN_CHAINS = 8
 CHAIN_SPREAD_PCT = 1.0
@@ -241,13 +242,20 @@ def check_utilization(report, layout, masters, core, macros, settings):
                 f"{utilization:.1f}% of the core less macros ({cell_area:.0f} of {free:.0f} um2), target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}")
 
 
-def check_aspect(report, layout, core, settings):
+def check_aspect(report, layout, core, settings, sites):
     die = layout["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    site_width, row_height = sites.get(SITE, (0.054, 0.27))
+    width_error = die_width - ASPECT * die_height
+    height_error = die_height - die_width / ASPECT
+    report.item("die_aspect", abs(width_error) <= site_width and abs(height_error) <= row_height,
+                f"die {die_width:.3f} x {die_height:.3f} um ({die_width / die_height:.4f}:1), "
+                f"{width_error:+.3f} um in width and {height_error:+.3f} um in height from {ASPECT}:1, "
+                f"within one site ({site_width} um) and one row ({row_height} um) required")
     core_aspect = (core[2] - core[0]) / (core[3] - core[1])
-    die_aspect = (die[2] - die[0]) / (die[3] - die[1])
-    ok = abs(core_aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT and abs(die_aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT
-    report.item("aspect", ok,
-                f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um ({core_aspect:.3f}:1), die {die_aspect:.3f}:1, target {ASPECT}:1 west to east")
+    report.item("core_aspect", abs(core_aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+                f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um ({core_aspect:.3f}:1), "
+                f"{ASPECT}:1 +/- {100 * ASPECT_TOLERANCE:.0f}% west to east")
     try:
         width, height = float(settings["core_width"]), float(settings["core_height"])
         report.item("aspect_setting", abs(width / height - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
@@ -527,7 +535,8 @@ def main():
         unknown = sorted({component["master"] for component in layout["components"]} - masters.keys())
         if unknown:
             raise InputError(f"no LEF for {' '.join(unknown[:4])}")
-        core = core_box(layout, read_sites(lefs))
+        sites = read_sites(lefs)
+        core = core_box(layout, sites)
     except InputError as error:
         print(f"FAIL floorplan.inputs: {error}")
         print("0 passed, 1 failed")
@@ -537,7 +546,7 @@ def main():
     cells = [component for component in layout["components"] if masters[component["master"]]["class"][:1] == ["CORE"]]
 
     check_utilization(report, layout, masters, core, macros, settings)
-    check_aspect(report, layout, core, settings)
+    check_aspect(report, layout, core, settings, sites)
     check_macros(report, macros, masters, core)
     check_keepouts(report, layout, macros, masters, settings, cells)
     check_pins(report, layout, macros, masters)

@@ -77,6 +77,20 @@ check_missing_reports() {
 export -f check_missing_reports
 step flow_result_rejects_missing_reports 120 check_missing_reports
 
+# SIGN-OFF FEED POINTS
+# The committed configuration must hold the grid's feed points, and the comparison must fail on one moved point.
+layout_step power_sources 120 python3 scripts/power_sources.py --check --sources "$results/power_sources.txt" --toml signoff/guanabana_dpd.toml
+
+check_bad_power_sources() {
+    python3 scripts/power_sources.py --check --sources tests/cases/power_sources_bad.txt --toml signoff/guanabana_dpd.toml >"$out/power_sources_bad.txt"
+    local status=$?
+    cat "$out/power_sources_bad.txt"
+    [ "$status" -eq 1 ] && grep -q "^FAIL power_sources/VDD" "$out/power_sources_bad.txt" &&
+        ! grep -q "^FAIL power_sources/VSS" "$out/power_sources_bad.txt"
+}
+export -f check_bad_power_sources
+step power_sources_rejects_moved_point 120 check_bad_power_sources
+
 # EQUIVALENCE OF THE FINAL NETLIST
 layout_step equivalence 1800 make equivalence
 
@@ -101,6 +115,18 @@ check_bad_floorplan() {
 }
 export -f check_bad_floorplan
 step floorplan_rejects_bad_layout 120 check_bad_floorplan
+
+# It must also reject an outline a row and a half taller than 1.6:1, with the core's own ratio still in range.
+check_bad_outline() {
+    python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad_outline.def --settings tests/cases/floorplan_bad.tcl >"$out/floorplan_bad_outline.txt"
+    local status=$?
+    cat "$out/floorplan_bad_outline.txt"
+    [ "$status" -eq 1 ] &&
+        grep -q "^FAIL floorplan.die_aspect" "$out/floorplan_bad_outline.txt" &&
+        grep -q "^PASS floorplan.core_aspect" "$out/floorplan_bad_outline.txt"
+}
+export -f check_bad_outline
+step floorplan_rejects_wrong_outline 120 check_bad_outline
 
 check_missing_input() {
     python3 scripts/check_floorplan.py --def "$out/missing.def" --settings flow/settings.tcl

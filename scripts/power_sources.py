@@ -120,7 +120,8 @@ def main():
             if stale:
                 for net in stale:
                     print(f"FAIL power_sources/{net}: {arguments.toml} has {len(found[net])} points, "
-                          f"the grid has {len(expected[net])} in {arguments.sources}")
+                          f"the grid has {len(expected[net])} in {arguments.sources}, "
+                          f"and they differ; 'make power-sources' rewrites them")
                 return 1
             print(f"PASS power_sources: {arguments.toml} matches {arguments.sources}")
             return 0

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 170000                      # ceiling: twice the planned 85,000 synthesized cells
+cells = 141000                      # ceiling: twice the corrected estimate of 70,500 synthesized cells
 
 related_clocks = [["core_clk", "cfg_clk"]]   # cfg_clk is core_clk divided by two, rising edges aligned
 
@@ -88,3 +88,8 @@ max = 10
 figure = "latency_spread_cycles"    # constant across swaps and runs
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"             # 198.72 x 124.2 um, 1.6:1, for 62% use of the core less macros
+max = 24682
