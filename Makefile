@@ -125,7 +125,7 @@ $(RESULTS)/routed.png: $(STAMPS)/routed_png.hash
 
 # HAND-OFF VIEWS
 # One session a corner. SS also writes the abstract, netlist, SPEF and SDC.
-$(STAMPS)/views.hash: $(RESULTS)/6_final.odb $(SDC_FILES) $(FLOW_COMMON) flow/views.tcl tools/tools.mk
+$(STAMPS)/views.hash: $(RESULTS)/6_final.odb $(SDC_FILES) $(SHIFT_SDC_FILE) $(FLOW_COMMON) flow/views.tcl tools/tools.mk
 
 $(RESULTS)/views/$(DESIGN)_SS.lib: $(STAMPS)/views.hash
 	for corner in FF TT SS; do \
@@ -144,6 +144,9 @@ ci:
 
 # OWN CHECKS AND SIGN-OFF
 include scripts/checks.mk
+
+# HAND-OFF PACKAGE
+include scripts/handoff.mk
 
 # The sign-off verdict and the own checks both run before make reports a failure.
 .PHONY: signoff

@@ -48,5 +48,14 @@ if {$corner eq "SS"} {
   }
   write_verilog -remove_cells $physical_only $views/$design.v
   write_spef $views/$design.spef
-  write_sdc $views/$design.sdc
+
+  # MODE CONSTRAINTS
+  # Each mode's file is read as the flow reads it, port drivers included, and
+  # written out with the port budgets resolved against this layout at SS, so
+  # that the copy reads on its own. The first mode replaces the constraints of
+  # the views above, which is why this step comes last.
+  foreach mode {func shift} file [list $sdc_file $shift_sdc_file] {
+    read_sdc -mode $mode $file
+    write_sdc -mode $mode $views/${design}_$mode.sdc
+  }
 }
