@@ -52,6 +52,53 @@ foreach port {core_clk cfg_clk cap_clk} {
   puts "clock tree: $port mux [$clock_mux($port) getName] at [$clock_mux($port) getLocation]"
 }
 
+# COEFFICIENT SET GATES
+# The active set feeds both lanes' multipliers from one gate, so its registers
+# branch off the tree far above the lane registers they launch into, and the
+# derates on the unshared branch cost the first multiplier stage about 25 ps.
+# Each band's half of the set gets a clone of the gate at the centre of its
+# registers, so that the tree builder joins it to the branch of that band's lane.
+foreach gate_name $split_gates {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $gate_name to split"
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {\[(\d+)} [[$iterm getInst] getName] -> bit]} {
+      lappend sinks [list $bit $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_upper]
+  set clone_net [odb::dbNet_create $block ${gate_name}_upper_gclk]
+  $clone_net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$clone findITerm GCLK] connect $clone_net
+  foreach entry [lrange $sinks $half end] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  foreach {inst part} [list $gate [lrange $sinks 0 [expr {$half - 1}]] $clone [lrange $sinks $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $part {
+      lassign [[[lindex $entry 1] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "clock gates: $gate_name split, [llength $sinks] registers, [expr {[llength $sinks] - $half}] on the clone"
+}
+detailed_placement
+
 # TREE
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
