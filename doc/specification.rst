@@ -9,7 +9,9 @@ The block is built flat, as one level named ``guanabana_dpd``, in the ASAP7 PDK 
 RTL freeze
 ==========
 
-The RTL was frozen at commit 3882817, after the first routed layout met timing in both modes at every corner and the testbench reached 99% of lines, 97% of branches and 29 of 30 mutants. The outline is fixed with it: die 198.72 x 125.82 um (25,003 um2), core 194.4 x 121.5 um (23,620 um2). From then on an RTL change needs a reason from a report, a review or a failing test, recorded in ``runs/``.
+The RTL was frozen at commit 3882817, after the first routed layout met timing in both modes at every corner and the testbench reached 99% of lines, 97% of branches and 29 of 30 mutants. The outline is fixed with it: die 198.72 x 124.2 um (24,681 um2, 1.6:1), core 194.4 x 119.88 um (23,305 um2). From then on an RTL change needs a reason from a report, a review or a failing test, recorded in ``runs/``.
+
+The outline first fixed at the freeze had a 1.6:1 core in a die of 198.72 x 125.82 um, which is 1.579:1. The statement of work fixes the outline that the chip floorplan sees, which is the die, so the die was brought to exactly 1.6:1 after the freeze by taking six rows (1.62 um) off the core. The RTL did not change, and the layout was closed again on the new outline (``runs/outline.rst``).
 
 Sizing parameter
 ================
@@ -188,7 +190,7 @@ Reset of one domain alone
 Floorplan
 =========
 
-The outline was fixed from the first synthesis. The standard cells came to about 9,640 um2, and scan flip-flops, the clock trees, hold buffers and repair add about 1,900 um2, so 11,500 um2 at 62% gives 18,550 um2 for the cells. The 16 macros take 5,018 um2 (12 x 8.36 x 42, 3 x 8.36 x 28 and 6.08 x 16.8 um). The core is therefore 194.4 x 121.5 um (1.6:1, 23,620 um2) and the die 198.72 x 125.82 um, with the core 2.16 um inside the die. Sizes are multiples of the 0.27 um row and the 0.054 um site.
+The outline was fixed from the first synthesis. The standard cells came to about 9,640 um2, and scan flip-flops, the clock trees, hold buffers and repair add about 1,900 um2, so 11,500 um2 at 62% gives 18,550 um2 for the cells. The 16 macros take 5,018 um2 (12 x 8.36 x 42, 3 x 8.36 x 28 and 6.08 x 16.8 um). The die is 1.6:1, as the chip floorplan sees it, and the core is 2.16 um inside the die on every side. A die of 198.72 x 124.2 um (24,681 um2) gives a core of 194.4 x 119.88 um (444 rows, 23,305 um2), and cells and taps then take about 62% of the core less the macros. Sizes are multiples of the 0.27 um row and the 0.054 um site, and the die's width is 1.6 times its height to within one site.
 
 * All 16 macros stand in one row along the south edge, unrotated, in mirrored pairs so that the pins of both macros of a pair (left edge, M4) face the channel between them. From west to east: the eight band record macros beside the west inputs, the four ADC record macros and the FIFO at the cap_clk and cap_in pins, and the reference and two accumulator macros under the transform engine and correlator. The channels are 7.83 um wide, which leaves room for the hold buffers that the macro inputs need (about 50 ps at every corner).
 * Every macro has a 1.08 um halo. Macros sit flush with the core edge, because rows shorter than 14 um beside a macro get no tap.
