@@ -94,6 +94,11 @@ step power_sources_rejects_moved_point 120 check_bad_power_sources
 # EQUIVALENCE OF THE FINAL NETLIST
 layout_step equivalence 1800 make equivalence
 
+# HAND-OFF PACKAGE
+# Every view is read back, and the read-back must fail on a block with a fault in each view.
+layout_step handoff 900 make handoff
+step handoff_rejects_bad_views 300 make handoff-selftest
+
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 placed=$results/3_place.def
 routed=$results/5_route.def
