@@ -148,6 +148,9 @@ include scripts/checks.mk
 # HAND-OFF PACKAGE
 include scripts/handoff.mk
 
+# CLOCK GATING AND POWER FROM THE TESTBENCH'S ACTIVITY
+include scripts/power.mk
+
 # The sign-off verdict and the own checks both run before make reports a failure.
 .PHONY: signoff
 signoff: finish views check-power-sources

@@ -94,6 +94,11 @@ step power_sources_rejects_moved_point 120 check_bad_power_sources
 # EQUIVALENCE OF THE FINAL NETLIST
 layout_step equivalence 1800 make equivalence
 
+# CLOCK GATING
+# The share of registers behind each gate, and the gating and power scripts failing on bad inputs.
+layout_step clock_gating 300 make clock-gating
+step clock_gating_rejects_bad_inputs 600 make power-selftest
+
 # HAND-OFF PACKAGE
 # Every view is read back, and the read-back must fail on a block with a fault in each view.
 layout_step handoff 900 make handoff
