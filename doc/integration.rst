@@ -2,63 +2,195 @@
 Integration notes
 =================
 
-guanabana_dpd is one flat hard block, instantiated once per output channel. Its views are built by ``make views`` into ``build/guanabana_dpd/views/``.
+guanabana_dpd is one flat hard block, instantiated once for each output channel. It takes playback on its west edge and sends it east, takes the loopback ADC stream on its south edge, and has its register port, clocks, resets and scan ports on its north edge. Every view that chip integration needs is built by make from the committed sources, and ``make handoff`` gathers them into one folder with a manifest.
+
+Hand-off views
+==============
+
+``make handoff`` builds the layout if needed and copies the views into ``build/guanabana_dpd/handoff/``. Its ``MANIFEST`` gives each file's size and SHA-256 and the commit it was built from, and says so when the checkout had changes.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - written by
    * - layout
-     - ``6_final.gds`` (one level above), with the three fake memories as empty cells
+     - ``guanabana_dpd.gds``, with the three fake memories as named empty cells
+     - ``flow/merge_gds.py`` from the final DEF
+   * - routed database
+     - ``guanabana_dpd.odb``, and ``guanabana_dpd.def`` for tools that cannot read the router's database
+     - ``flow/finish.tcl``
    * - abstract
-     - ``guanabana_dpd.lef``
-   * - timing
-     - ``guanabana_dpd_SS.lib``, ``_TT.lib``, ``_FF.lib``, each written in a session with its corner alone
+     - ``guanabana_dpd.lef``: pins, obstructions on every routing layer, and the M7 supply straps as VDD and VSS pins
+     - ``flow/views.tcl``
+   * - timing models
+     - ``guanabana_dpd_SS.lib``, ``_TT.lib`` and ``_FF.lib``, each written in a session with its own corner alone, from constraints without the port driver
+     - ``flow/views.tcl``
    * - netlist
-     - ``guanabana_dpd.v`` (no fill or tap cells)
+     - ``guanabana_dpd.v``, without fill and tap cells, and ``guanabana_dpd_scan_chains.txt``
+     - ``flow/views.tcl``, ``flow/scan_stitch.tcl``
    * - parasitics
      - ``guanabana_dpd.spef``
+     - ``flow/views.tcl``
    * - constraints
-     - ``guanabana_dpd.sdc`` and the mode files in ``constraints/``
+     - ``guanabana_dpd_func.sdc`` and ``guanabana_dpd_shift.sdc``, written from the routed database with the port budgets resolved against its clock arrivals, so that each reads on its own
+     - ``flow/views.tcl``
 
-The memories are the platform's fake macros, whose timing views are typical only. The block's timing views and the power figures that rest on them are estimates until real memories are placed.
+The read-back (``make handoff-readback``, report ``readback.txt`` in the same folder) links the abstract and the netlist in the router against the kit's LEFs, reads each mode's constraints and the SPEF in the timer on the linked netlist and fails on any error, unmatched object or unparsed line, links each timing model as a cell of a small top and times a setup and a hold path through it, checks that the GDS holds each memory cell by name and empty, and compares the routed database with the DEF. It does not compare the GDS's shapes with the database (the sign-off DRC check does), the SPEF's slack with sign-off's, or the timing models' arcs with flat timing, and it does not place or route the abstract at a top.
+
+Outline and pins
+================
+
+The die is 198.72 x 124.2 um (1.6:1, long west to east), with the core 2.16 um inside it on every side. It was 198.72 x 125.82 um until the die was brought to 1.6:1 after the RTL freeze (specification, RTL freeze). The 16 memories stand in one row along the south edge. Signal pins are on M4 on the west and east edges and on M5 on the north and south edges. The table gives each group's span along its edge, measured from the south-west corner of the die. It is the output of ``scripts/pin_table.py`` on the final DEF of this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - pins
+     - from (um)
+     - to (um)
+     - layer
+   * - playback inputs
+     - west
+     - 50
+     - 68.36
+     - 73.07
+     - M4
+   * - playback outputs
+     - east
+     - 50
+     - 84.97
+     - 93.80
+     - M4
+   * - capture port and cap_clk
+     - south
+     - 27
+     - 156.68
+     - 159.85
+     - M5
+   * - register port
+     - north
+     - 106
+     - 2.80
+     - 196.62
+     - M5
+   * - core clock and reset
+     - north
+     - 2
+     - 113.58
+     - 139.31
+     - M5
+   * - cfg clock and reset
+     - north
+     - 2
+     - 112.62
+     - 139.12
+     - M5
+   * - scan
+     - north
+     - 19
+     - 2.03
+     - 139.40
+     - M5
+
+Supply
+======
+
+The supply pins are the M7 straps, VDD and VSS alternating, 0.544 um wide at a 5.4 um pitch, which run north to south over the whole core. The block's grid below them reaches the memories through dense M5 straps. The chip's own straps above must connect to the M7 straps at least at the points that the drop analysis assumed: every 21.6 um along each strap, VSS half a pitch from VDD, 216 points on VDD and 180 on VSS. The points are written by the power grid step to ``build/guanabana_dpd/power_sources.txt`` and stand in the sign-off configuration (``signoff/guanabana_dpd.toml``, ``[power]``). The block's own static drop at SS is within 3% per rail, which is shared with the chip's grid above.
 
 Clocks
 ======
 
-* core_clk and cfg_clk come from the chip PLL and its divider with aligned rising edges. The block times the transfers between them at one core period, so the chip must keep their edges aligned within the skew the block's own trees leave (core_clk and cfg_clk mean arrivals are balanced inside the block to within 10 ps).
-* cap_clk is forwarded with the capture data on the south edge and must have exactly the frequency of core_clk, at any phase. A frequency offset fills or empties the capture FIFO, and records are then rejected until a cap or core reset.
-* scan_clk (200 MHz) is used in shift mode only, with scan_mode and scan_en high. scan_mode must be static in each mode.
-* Insertion delay inside the block is under 300 ps on core_clk and cfg_clk at SS, which the chip's tree must take into account at the block's pins.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - insertion at SS
+   * - core_clk
+     - 709.2 ps
+     - chip PLL
+     - 268.7 to 289.8 ps
+   * - cfg_clk
+     - 1,418.4 ps
+     - chip PLL, divided by 2, rising edges aligned with core_clk
+     - 273.5 to 286.6 ps
+   * - cap_clk
+     - 709.2 ps, same frequency as core_clk, any phase
+     - forwarded with the capture data
+     - 138.8 to 148.8 ps
+   * - scan_clk
+     - 5,000 ps
+     - tester, shift mode only
+     - through the same trees
+
+The insertion figures are the arrivals at every register and memory clock pin of the routed layout, without the derates (own check ``clocks``, ``build/guanabana_dpd/checks/clocks.txt``). The transfers between cfg_clk and core_clk are timed at one core period with no synchronizer, so the block relies on their rising edges being aligned at its pins. Inside the block the mean arrival of cfg_clk is balanced to that of core_clk (285.6 ps against 279.3 ps), and the chip must deliver both clocks to the block's pins with the skew it allows between any two of its own registers. The chip's tree must allow for the block's insertion on each clock, because the port budgets count from the mean clock arrival at the block's registers.
 
 Resets
 ======
 
-* Each reset is active low with asynchronous assertion, and is released inside the block through its own synchronizer.
-* core_rst_n must stay low for at least one core_clk period, and cfg_clk must run whenever core_clk runs.
-* Resets of the three domains may be applied in any order and alone. The outcome of each is given in the interface description.
+* Each reset (core_rst_n, cfg_rst_n, cap_rst_n) is active low, asserts asynchronously and is released inside the block through its own two-stage synchronizer. All other registers reset synchronously, so each reset must be held low for at least one period of its own clock with that clock running, and cfg_clk must run whenever core_clk runs.
+* The resets may be applied in any order and each alone. After power-up the recommended order is all three low together, clocks running, then release in any order. Core register accesses are answered with SLVERR during a core reset and for about 3 cfg cycles after it.
+* The outcome of each reset alone is given in the interface description (Resets).
 
 Ports and budgets
 =================
 
-The port budgets are those of the interface description and of ``constraints/func.sdc``: 285 ps outside the block on the west inputs, 320 ps on the east outputs, 780 ps each way on the register port (cfg_clk), and 355 ps on the capture inputs against the cap_clk pin. Every port has a buffer at its pin. The block was closed with a BUFx4 driver and a 4 fF load on every port.
+Budgets are the delays outside the block, counted from the mean clock arrival at the block's registers. The block was closed with a BUFx4_ASAP7_75t_L driving every input and 4 fF on every output, and every port has a buffer at its pin.
 
-Power
-=====
+.. list-table::
+   :header-rows: 1
 
-The supply pins are the M7 straps (VDD and VSS, 0.544 um wide at a 5.4 um pitch). The drop analysis feeds them where the chip's straps above are taken to cross them, every 21.6 um along each strap with VSS half a pitch from VDD (``build/guanabana_dpd/power_sources.txt``). The chip must connect at least at those points. The block's own static drop is budgeted at 3% per rail, which is shared with the chip's grid above.
+   * - ports
+     - clock
+     - outside the block, max
+     - min
+   * - play_in_* (west)
+     - core_clk
+     - 285 ps
+     - 0 ps
+   * - play_out_* (east)
+     - core_clk
+     - 320 ps
+     - 0 ps
+   * - cap_in_* (south)
+     - cap_clk
+     - 355 ps
+     - 0 ps
+   * - s_axil_* in and out (north)
+     - cfg_clk
+     - 780 ps
+     - 0 ps
+   * - scan_out* in func mode
+     - core_clk
+     - 320 ps
+     - 0 ps
+   * - scan ports in shift mode
+     - scan_clk
+     - 1,500 ps
+     - 0 ps
+
+The three resets are bounded at 700 ps from their ports to the first stage of their synchronizers. scan_mode, scan_en, scan_clk and scan_in are held low in functional operation.
 
 Test
 ====
 
-* Eight scan chains, scan_in[7:0] to scan_out[7:0], each of about 1,300 flip-flops, stitched in placement order (``build/guanabana_dpd/scan_chains.txt``). Every link runs from QN to SI, so each stage inverts.
-* A chain that changes clock domain has a lockup latch at each change. Every chain ends in core_clk.
-* The reset synchronizers' own flip-flops are not scanned.
+* Eight scan chains, scan_in[7:0] to scan_out[7:0], of 1,303 to 1,305 flip-flops, stitched in placement order. Every link runs from QN to SI, so each stage inverts. The chain list gives each flip-flop's position and clock.
+* Chain 0 crosses from cfg_clk to cap_clk and from cap_clk to core_clk, with a DLLx1 lockup latch at each change (scan_lockup_0_138 and scan_lockup_0_218). The other chains are on core_clk alone, and every chain ends in core_clk.
+* In shift mode scan_mode and scan_en are high and every register runs on scan_clk through the clock muxes. The clock gates pass the clock while scan_en is high. The reset synchronizers' own flip-flops are not scanned.
 
 Software
 ========
 
-* Recommended settings are STEP = 0x7000, GRAD_SHIFT = 0 and BAND_EDGE = 0x0210 for bands of about 550 LSB RMS.
+* Recommended settings are STEP = 0x7000, GRAD_SHIFT = 0 and BAND_EDGE = 0x0210 for bands of about 550 LSB RMS (specification, Settings and loop gain).
 * TRIGGER_OFFSET must be calibrated after any core or cap reset, because the capture FIFO can start one word apart from one start to the next.
 * Shadow coefficients and COEF_SWAP are accepted only while the trainer is idle.
+
+Memories
+========
+
+The 16 memories are the platform's fake macros (fakeram7_256x32, fakeregfile_64x64, fakeregfile_32x46). Their timing views are typical only, they have no layout, and their power is taken from the statement of work. The following therefore rest on estimates until real memories replace them: every path into or out of a memory (timed with a 10% derate on the memory's delays at every corner), the block's timing models where they include those paths, the memories' share of the block's power, and the static drop. The GDS holds each memory as an empty cell of its name, for the chip's merge to fill.
