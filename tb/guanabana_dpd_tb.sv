@@ -56,6 +56,7 @@ module guanabana_dpd_tb;
   int future = 6;
   int watchdog_cycles = 200000;
   int train_cycles_max = -1;
+  int calibration_c0 = -1;             // west edge of word 0 of the loop calibration record
 
   guanabana_dpd dut (
     .core_clk          (core_clk),
@@ -1010,6 +1011,7 @@ module guanabana_dpd_tb;
       read_record_word(STREAM_ADC, k, adc_word[k]);
     end
     c0 = find_west(lo_word[0][23:0], lo_word[1][23:0]);
+    calibration_c0 = c0;
     cap_found = u_capture.find_word(adc_word[0][23:0], 1'b0, 0);
     if (cap_found >= 0 && u_capture.hist_data[(cap_found + 1) & (HISTORY_SIZE - 1)] !== adc_word[1][23:0]) cap_found = -1;
     source = cap_found >= 0 ? u_capture.source_of(cap_found) : -1;
@@ -1021,6 +1023,39 @@ module guanabana_dpd_tb;
       note($sformatf("loop calibration: band word 0 from edge %0d, ADC word 0 carries east edge %0d, TRIGGER_OFFSET %0d",
                      c0, source, offset));
     end
+  endtask
+
+  // RECORD_DATA of the readable record while the next record trains in the other bank. Both band streams are
+  // read in both halves of their macros and compared with the west history, until the transform phase ends.
+  task automatic check_readable_record(input int c0, input string what);
+    int streams [8] = '{STREAM_LO, STREAM_HI, STREAM_LO, STREAM_HI, STREAM_LO, STREAM_HI, STREAM_LO, STREAM_HI};
+    int words [8] = '{260, 12, 388, 300, 100, 450, 511, 200};
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [23:0] expected;
+    int entry;
+    int checked;
+
+    if (c0 < 0) begin
+      fail($sformatf("%s: the readable record was not found in the history", what));
+      return;
+    end
+    wait_phase(PHASE_TRANSFORM, 3000, what);
+    checked = 0;
+    status = 32'(PHASE_TRANSFORM);
+    while (int'(status[1:0]) == PHASE_TRANSFORM) begin
+      read_record_word(streams[checked % 8], words[checked % 8], data);
+      entry = (c0 + words[checked % 8]) & (HISTORY_SIZE - 1);
+      expected = u_filter_check.west_valid[streams[checked % 8]][entry] === 1'b1 ?
+                 u_filter_check.west_data[streams[checked % 8]][entry] : '0;
+      if (data !== {8'd0, expected})
+        fail($sformatf("%s: RECORD_DATA stream %0d word %0d is 0x%08h, the west history has %06h", what,
+                       streams[checked % 8], words[checked % 8], data, expected));
+      checked++;
+      read_register(STATUS_ADDR, status);
+    end
+    note($sformatf("%s: %0d RECORD_DATA words checked", what, checked));
+    if (checked < 16) fail($sformatf("%s: only %0d RECORD_DATA words checked in the transform phase", what, checked));
   endtask
 
   function automatic int find_west(input logic [23:0] first, input logic [23:0] second);
@@ -1692,6 +1727,7 @@ module guanabana_dpd_tb;
       u_filter_check.expect_swap(set);
       write_register(CTRL_ADDR, CTRL_ENABLE | CTRL_CONTINUOUS);
       write_register(TRIGGER_ADDR, 32'h1);
+      if (band == 0) check_readable_record(calibration_c0, "calibration record while the next record trains");
       for (int r = 0; r < 2; r++) begin
         wait_clean_swap(count, 20000, $sformatf("band %0d held low, record %0d", band, r));
         read_register(STATUS_ADDR, status);
@@ -1753,11 +1789,19 @@ module guanabana_dpd_tb;
     expect_register(RECORD_ADDR_ADDR, 32'h0000_07FF, 32'hFFFF_FFFF, "RECORD_ADDR width");
     write_register(INFO_ADDR, 32'hFFFF_FFFF);
     expect_register(INFO_ADDR, 32'h0000_0100 | 32'(taps), 32'hFFFF_FFFF, "INFO after a write");
+
+    // Every field clears, including the bits that are set at reset
     write_register(STEP_ADDR, 32'h0);
-    write_register(BAND_EDGE_ADDR, 32'h0000_0210);
+    expect_register(STEP_ADDR, 32'h0, 32'hFFFF_FFFF, "STEP cleared");
+    write_register(BAND_EDGE_ADDR, 32'h0);
+    expect_register(BAND_EDGE_ADDR, 32'h0, 32'hFFFF_FFFF, "BAND_EDGE cleared");
     write_register(TRIGGER_OFFSET_ADDR, 32'h0);
+    expect_register(TRIGGER_OFFSET_ADDR, 32'h0, 32'hFFFF_FFFF, "TRIGGER_OFFSET cleared");
     write_register(GRAD_SHIFT_ADDR, 32'h0);
+    expect_register(GRAD_SHIFT_ADDR, 32'h0, 32'hFFFF_FFFF, "GRAD_SHIFT cleared");
     write_register(RECORD_ADDR_ADDR, 32'h0);
+    expect_register(RECORD_ADDR_ADDR, 32'h0, 32'hFFFF_FFFF, "RECORD_ADDR cleared");
+    write_register(BAND_EDGE_ADDR, 32'h0000_0210);
 
     // Unmapped addresses
     foreach (unmapped[i]) begin

@@ -1,0 +1,92 @@
+Mutant draws
+============
+
+We ran the mutants check of the sign-off command in three draws on 2026-12-22, on the RTL frozen at commit 3882817, with ``--only mutants -j 4``. The configuration held the clock gate top ``guanabana_dpd_gate_tb`` as an extra bench next to the design's own bench, and the testbench included the RECORD_DATA check of ``idle_band`` and the cleared fields of ``registers``. Each draw has 30 mutants over all modules (bar 85%) and 20 in control logic (bar 70%). A figure "by the own bench" is the one that binds at a release, where extra benches do not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - all, own bench
+     - control, own bench
+     - check time
+   * - default
+     - 29 of 30
+     - 18 of 20
+     - 96.7%
+     - 85.0%
+     - 319 s
+   * - seed 2
+     - 28 of 30
+     - 20 of 20
+     - 90.0%
+     - 100.0%
+     - 253 s
+   * - seed 3
+     - 29 of 30
+     - 16 of 20
+     - 96.7%
+     - 75.0%
+     - 369 s
+
+Earlier the same day, with the clock gate checks alone and before the two bench additions, seed 2 gave 26 of 30 and seed 3 gave 13 of 20 in control, which failed the 70% bar. Why each mutant below survives is given in ``tb/README.rst``.
+
+Default draw
+------------
+
+Run with no ``--seed``, output folder ``mutants_default``. The transform engine's clock-gate enable stuck open (mutant 92, the reset term of ``run | rst`` stuck at 1) is now caught by the clock gate top, first in its ``filter`` run.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 319 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 7 (all): rtl/bin_correlator.sv:248: u_correlator.gradient_valid stuck at 0
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+Survivors:
+
+* all: ``u_correlator.gradient_valid stuck at 0``
+* control: ``'!idle && state != CAPTURE' stuck at 1 as the condition of 'train_count <= train_count + 16'd1;', in the logic of u_control.train_count``
+* control: ``'2'(i) == queue_count - {1'b0, pop}' stuck at 1, in the logic of u_fifo.queue``
+
+Seed 2
+------
+
+Run with ``--seed 2``, output folder ``mutants_seed2``. The reset value of BAND_EDGE with bit 4 stuck at 1 (mutant 3) is caught by ``registers``, the window read of the high band's bank 0, lower half, stuck at 0 (mutant 8) by ``idle_band``, and the engine gate's test enable inverted (mutant 14) by the clock gate top.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 253 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+Survivors, both in the draw over all modules:
+
+* ``u_fifo.free_read_pointer[3] stuck at 0 in 'write_pointer ^ free_read_pointer', in the logic of u_fifo.full``
+* ``bit 0 of a constant inverted in 'end else if (core_reset_seen) begin', in the logic of u_bridge.pending``
+
+Seed 3
+------
+
+Run with ``--seed 3``, output folder ``mutants_seed3``. The train enable of the low band's bank 0, upper half, with its bank term or its whole read term stuck at 1 (mutants 90 and 100) is caught by ``idle_band``, and ``read_valid`` reset to 1 (mutant 95) by the clock gate top. One mutant of the draw over all modules was proved equivalent and one control mutant was set aside by rule, and both were redrawn.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 369 s
+            note: control: set aside by rule, without proof, and redrawn: 92. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+Survivors:
+
+* all: ``u_cap_clock_mux.clk_test inverted in 'select_test ? clk_test : clk_functional', in the logic of u_cfg_clock_mux.clk_out``
+* control: ``the value after 'if (rst) begin' inverted, in the logic of u_capture.lo_invalid``
+* control: ``u_capture.window_bank stuck at 0 in 'window_bank == BANK', in the logic of u_capture.g_port[0].window``
+* control: ``'rst && !pending && !request' stuck at 0 in 'cfg_reset_seen || (rst && !pending && !request)', in the logic of u_bridge.response_toggle``
+* control: ``u_fifo.hold stuck at 0 in '!hold', in the logic of u_fifo.probe``
+
+Unchecked
+---------
+
+The clock gate top does not run in the netlist simulations, and at a release only the own bench counts, which leaves the default draw at 85.0% and seed 3 at 75.0% in control.
