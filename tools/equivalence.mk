@@ -25,7 +25,10 @@ equiv_list   = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(foreach ite
 # which leaves the scan inputs of the flops unread. With four clocks the
 # control rule is off, so glitches and crossings are left to the crossing
 # check of sign-off. golden_x is dont_care because the reference keeps the x
-# of case items that the RTL leaves open.
+# of case items that the RTL leaves open. The layout splits the active
+# coefficient set's clock gate in two, which the search cannot pair, so the
+# copy of the netlist has the clone merged back into its original, once a
+# script has found both with one enable and one clock and test-enable root.
 equivalence: $(RESULTS)/synth.v $(RESULTS)/views/$(DESIGN)_SS.lib
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
@@ -37,6 +40,7 @@ equivalence: $(RESULTS)/synth.v $(RESULTS)/views/$(DESIGN)_SS.lib
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
 	@! grep -q -E '^\s*(output .*)?scan_out[,;)]' $(EQUIV_DIR)/inputs/netlist.v \
 	  || { echo "equivalence: scan_out is still a port of the netlist copy"; exit 1; }
+	python3 scripts/merge_gate_clones.py --netlist $(EQUIV_DIR)/inputs/netlist.v --out $(EQUIV_DIR)/inputs/netlist.v
 	cp -r $(RESULTS)/synth_stages $(EQUIV_DIR)/inputs/stages
 	sed -e "s|@DESIGN@|$(DESIGN)|" -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|" \
 	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
