@@ -91,6 +91,16 @@ check_bad_power_sources() {
 export -f check_bad_power_sources
 step power_sources_rejects_moved_point 120 check_bad_power_sources
 
+# The clock gate clone is merged for the proof only when it has its original's enable, clock and test enable.
+check_bad_gate_clone() {
+    python3 scripts/merge_gate_clones.py --netlist tests/cases/checks/gate_clone_bad.v --out "$out/gate_clone_bad.v" >"$out/gate_clone_bad.txt"
+    local status=$?
+    cat "$out/gate_clone_bad.txt"
+    [ "$status" -eq 1 ] && grep -q "^FAIL merge_gate_clones: .* different enables" "$out/gate_clone_bad.txt"
+}
+export -f check_bad_gate_clone
+step gate_clone_merge_rejects_other_enable 120 check_bad_gate_clone
+
 # EQUIVALENCE OF THE FINAL NETLIST
 layout_step equivalence 1800 make equivalence
 
