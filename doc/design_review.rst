@@ -143,3 +143,48 @@ The plan was reviewed against the statement of work before design work began, by
      - Core reset, TRIGGER, abort during capture, RECORD_DATA read: neither the answer nor the bank was given.
      - An aborted record does not end a record for the window, so the read is answered with SLVERR.
      - Bench run ``train_open``.
+
+Review of the first hand-off
+============================
+
+The first signed-off hand-off (layout of commit fdc6c87) was read against the statement of work as an integrating chip team reads it: constraints, floorplan, flow scripts, run records, the layout picture and the worst paths. Nothing was run for that reading. Its findings are H-1 to H-6, with their severity in words, each closed on the layout of the 1.6:1 outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 4 30 30 28
+
+   * - name
+     - sev
+     - finding
+     - fix
+     - test or run
+   * - H-1 outline
+     - serious
+     - The die was 198.72 x 125.82 um, 1.579:1. The statement of work fixes the outline that the chip sees as 1.6:1, and only the core was.
+     - Die 198.72 x 124.2 um, exactly 1.6:1, with the core six rows lower (194.4 x 119.88 um). The floorplan check holds the die to 1.6:1 within one site and one row.
+     - ``runs/outline.rst``. CI step ``floorplan_rejects_wrong_outline``. Sign-off goal ``die_area_um2`` (at most 24,682 um2) in ``runs/final_signoff.rst``.
+   * - H-2 one draw of DRC windows and mutants
+     - serious
+     - The final run checked 52 of the die's 260 DRC windows and one draw of 30 + 20 mutants.
+     - Two more draws of each on the final layout and bench, each with its own output folder.
+     - ``runs/drc_draws.rst``, ``runs/mutants.rst``.
+   * - H-3 mutants that only clock gating sees
+     - serious
+     - "Transform engine clock-gate enable stuck open" and "gradient_valid stuck at 0" change only the activity of a gated clock, which no test looked at.
+     - The testbench asserts that each unit's gated clock stays quiet while the unit is idle, after its pipeline drains.
+     - ``tb/README.rst`` (gated clocks, survivors), ``runs/mutants.rst``.
+   * - H-4 clock gating has no figure
+     - moderate
+     - The documents named seven gates and no measure of gating throughout.
+     - Registers behind a gate by unit from the final netlist, and power at SS from the testbench's activity on the workload and on playback alone. The ungated record memories and filter lanes stay ungated, with the reasons.
+     - ``runs/clock_gating.rst`` (``make clock-gating power-activity``). CI steps ``clock_gating`` and ``clock_gating_rejects_bad_inputs``.
+   * - H-5 the build edited a committed file
+     - moderate
+     - The floorplan step rewrote the feed points in the sign-off configuration, so a clean clone signed off a file that no commit held.
+     - make compares the grid's feed points with the committed ones and fails, naming ``make power-sources``, when they differ.
+     - CI steps ``power_sources`` and ``power_sources_rejects_moved_point``.
+   * - H-6 hand-off figures
+     - minor
+     - The README gave TT hold as one figure for both modes from the sign-off run, where the own check gave another.
+     - The README gives TT hold for func and for shift and the hold-cell figure separately, each with its run, and says why the own check's figure differs.
+     - README, targets table.

@@ -4,45 +4,45 @@ guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection 
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout, 198.7 x 125.8 um: the 16 macros along the south edge, the filter above them, the register port along the north edge.*
+*Routed layout, 198.7 x 124.2 um (1.6:1): the 16 macros along the south edge, the filter above them, the register port along the north edge.*
 
 ## Status
 
-The design is **signed off**: the whole sign-off command gave SIGNOFF PASS (28 checks passed, 6 not applicable) on the layout built from commit fdc6c87, with the RTL frozen at commit 3882817, and the project's own checks passed 21 of 21 on the same layout ([runs/final_signoff.rst](runs/final_signoff.rst)). `make signoff` from a clean clone of commit 5a45ea9 repeated it, SIGNOFF PASS with 29 checks (the recorded figures included) and 21 of 21 own checks. `signoff/pending` is empty. The figures below come from that run.
+The design is **signed off** on the 1.6:1 outline: the whole sign-off command gave SIGNOFF PASS with `--record` (28 checks) and with `--release` (29 checks, nothing open) on the layout built from the design inputs of commit 393234e, and the own checks passed 21 of 21 ([runs/final_signoff.rst](runs/final_signoff.rst), [runs/release.rst](runs/release.rst)). The figures below come from the `--release` run. Not run in this session: `make signoff` from a clean clone of the release commit.
 
-What remains open or rests on estimates:
+Open or estimated:
 
-- The 16 memories are the platform's fake macros, with typical-only timing views and no layout, so the paths through them, their power and the static drop are estimates.
-- The DRC deck ran on 52 of the die's 260 windows, as the sign-off command draws them.
-- Four mutants survive, none of which changes a port ([tb/README.rst](tb/README.rst)).
-- Synthesis infers no clock gates behind the clock muxes, so the gates stand in the RTL for the units and the coefficient sets only ([doc/specification.rst](doc/specification.rst), Test and clock gating).
-- The block has 70,500 synthesized cells at TAPS = 12, the top of the allowed range, below the 85,000 first planned; the planned size was corrected and nothing was added ([runs/trial_synthesis.rst](runs/trial_synthesis.rst)).
-- No ECO was needed: the routed layout met every target, so the flow has no ECO stage yet.
+- The 16 memories are fake macros with typical-only views, so paths through them, their power and the drop are estimates.
+- The DRC deck checked about 113 of the 260 windows over three draws ([runs/drc_draws.rst](runs/drc_draws.rst)).
+- Surviving mutants in three draws are listed and explained in [tb/README.rst](tb/README.rst) and [runs/mutants.rst](runs/mutants.rst); the FIFO full-flag survivor of seed 2 has no test yet.
+- The record memories' clocks and the filter lanes stay ungated, with the reasons in [runs/clock_gating.rst](runs/clock_gating.rst).
+- The equivalence step proves the netlist with the split clock gate merged back into its original ([tools/](tools/README.rst)).
 
 ## Targets
 
-Corner for setup and drop: SS, 0.63 V, 100 C, 5% OCV. Sources: the sign-off run of [runs/final_signoff.rst](runs/final_signoff.rst) (S), the own checks of the same run (C), the testbench figures in it (B).
+Sources: the `--release` sign-off run (S) and the own checks on the same layout (C).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at 1.41 GHz, 20 ps uncertainty | slack >= 0 | +13.6 ps (func, SS) | S |
-| hold, 8 ps uncertainty, both modes | slack >= 0 at SS, TT, FF | +30.2 / +17.5 / +8.7 ps | S |
-| TT hold (hand-off figure) | | +17.5 ps, both modes | S |
-| cells added for hold | < 7% of standard-cell area | 3.07% (4,361 cells) | C |
-| playback latency, west register to east register | <= 10 cycles, constant | 10 cycles, spread 0 | B |
-| training, last ADC sample at cap_in_data to the first east output with the new set (stricter than to the swap) | <= 7,000 cycles | 3,981 cycles | B |
-| input delay west / capture | 285 ps / 355 ps (cap_clk pin) | met, in `constraints/func.sdc` | S (sdc, slack) |
-| output delay east | 320 ps | met | S |
-| AXI4-Lite input and output delay | 780 ps | met | S |
-| skew per domain, macro pins included | <= 60 ps | core 25.1, cfg 11.4, cap 11.4 ps | C |
-| insertion on core_clk / cfg_clk | <= 380 ps | 294.1 / 278.4 ps | C |
-| utilization, cells and taps over core less macros | 62% | 61.2% | C |
-| SLVT share of cells | <= 32% | 18.2% | C |
-| static IR drop per rail | <= 3% | VDD 1.61%, VSS 2.01% | S |
-| routing layers | M1 to M7 (signals M2 to M7) | M2 to M7 | S, C |
-| size | about 85,000 cells, corrected to 70,500 | 69,754 synthesized, 77,956 placed | S |
+| setup at 1.41 GHz | slack >= 0 | +12.8 ps (func, SS) | S |
+| hold, func, SS / TT / FF | slack >= 0 | +32.4 / +18.7 / +9.9 ps | S |
+| hold, shift, SS / TT / FF | slack >= 0 | +32.4 / +18.7 / +9.9 ps | S |
+| TT hold, func / shift (own check) | | +19.5 / +19.5 ps | C |
+| cells added for hold | < 7% of cell area | 2.68% (3,807 cells) | C |
+| playback latency | <= 10 cycles, constant | 10, spread 0 | S |
+| training | <= 7,000 cycles | 3,981 | S |
+| skew core / cfg / cap | <= 60 ps | 21.1 / 13.1 / 10.0 ps | C |
+| insertion core / cfg | <= 380 ps | 289.8 / 286.6 ps | C |
+| utilization | 62% | 62.1% | C |
+| SLVT share | <= 32% | 17.1% | C |
+| static drop VDD / VSS | <= 3% | 1.66 / 2.06% | S |
+| die | 1.6:1, <= 24,682 um2 | 198.72 x 124.2 um, 24,681 um2 | S |
+| registers behind a clock gate | | 52.4% | `make clock-gating` |
+| power at SS, workload / playback | | 137.6 mW (S); 122.1 / 79.3 mW from the final netlist's activity | S, `make power-activity` |
 
-Outline (fixed at RTL freeze): die 198.72 x 125.82 um (25,003 um2), core 194.4 x 121.5 um. Power on the testbench workload at SS: 138 mW, of which 96 mW in the macros (estimate).
+## Release 1.0
+
+Release 1.0 is this layout; `make handoff` builds the hand-off folder with its manifest ([doc/integration.rst](doc/integration.rst)). Rebuild with `make finish views handoff`, then `make signoff`.
 
 ## Building
 
@@ -53,6 +53,8 @@ The project needs the installed sign-off command `signoff`, the synthesis, place
 | `make` | synthesis, floorplan, power grid, scan and placement |
 | `make finish views` | clock trees, routing, fill, GDS and the hand-off views (about 7 minutes) |
 | `make checks` | the project's own checks on the routed layout |
+| `make handoff` | the hand-off views, read back, with a manifest |
+| `make clock-gating power-activity` | clock gating share and power from the testbench's activity |
 | `make signoff` | the whole flow from a clean build, the sign-off command and the own checks |
 | `make ci` | the test command: function sign-off with coverage and mutants, model tests, the flow at full size, the flow gate, equivalence, early sign-off and the floorplan check (about 17 minutes) |
 
