@@ -69,4 +69,4 @@ The layout built from the design inputs of commit 393234e (die 198.72 x 124.2 um
 
 The own check's TT hold (+19.5 ps in both modes, ``make checks``) differs from sign-off's +18.7 ps because it extracts and times the layout in the router's own tools. Sign-off's figure is the hand-off figure.
 
-Not run in this session: ``make signoff`` from a clean clone of the release commit, and ``.ci/run`` locally. The equivalence step of CI (``make equivalence``) was run on this layout and proved the final netlist equal to the RTL in 18 s.
+``make signoff`` from a clean clone of the release commit d69c5bd later gave the same verdict and figures (``runs/release.rst``). ``.ci/run`` was not run locally for this layout. CI ran it at the landing and passed. The equivalence step of CI (``make equivalence``) was run on this layout and proved the final netlist equal to the RTL in 18 s.

@@ -14,3 +14,6 @@ make_signoff_clean_clone,5a45ea9,signoff PASS,12,77956,11270,61.2,13.6,0,8.7,0,0
 outline_16,f8f89c4,finish,12,,,,4.1,0,8.8,0,0,die 198.72 x 124.2 um; router's own timing
 split_active_gate,393234e,finish,12,77308,11237,62.1,9.5,0,11.4,0,0,active set gate cloned by band; router's own timing
 split_active_gate_signoff_partial,393234e,signoff --only,12,77308,11237,62.1,12.8,0,9.9,0,0,VDD drop 1.66% VSS 2.06%; equiv rtl structure crossings passed
+record_signoff,393234e,signoff --record PASS,12,77308,11237,62.1,12.8,0,9.9,0,0,28 checks; runs/signoff.csv written
+release_signoff,393234e,signoff --release PASS,12,77308,11237,62.1,12.8,0,9.9,0,0,29 checks; nothing open; own checks 21 of 21
+make_signoff_clean_clone_10,d69c5bd,signoff PASS,12,77308,11237,62.1,12.8,0,9.9,0,0,make signoff from a clean clone; 29 checks; own checks 21 of 21; 1801 s

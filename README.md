@@ -8,7 +8,7 @@ guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection 
 
 ## Status
 
-The design is **signed off** on the 1.6:1 outline: the whole sign-off command gave SIGNOFF PASS with `--record` (28 checks) and with `--release` (29 checks, nothing open) on the layout built from the design inputs of commit 393234e, and the own checks passed 21 of 21 ([runs/final_signoff.rst](runs/final_signoff.rst), [runs/release.rst](runs/release.rst)). The figures below come from the `--release` run. Not run in this session: `make signoff` from a clean clone of the release commit.
+The design is **signed off** on the 1.6:1 outline: the whole sign-off command gave SIGNOFF PASS with `--record` (28 checks) and with `--release` (29 checks, nothing open) on the layout built from the design inputs of commit 393234e, and the own checks passed 21 of 21 ([runs/final_signoff.rst](runs/final_signoff.rst), [runs/release.rst](runs/release.rst)). The figures below come from the `--release` run, and `make signoff` from a clean clone of the release commit d69c5bd gave the same SIGNOFF PASS (29 checks) and 21 of 21 own checks in 1,801 s.
 
 Open or estimated:
 
