@@ -68,10 +68,10 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 # fails when they differ. 'make power-sources' rewrites them, to be committed.
 .PHONY: power-sources check-power-sources
 check-power-sources: $(RESULTS)/2_floorplan.odb
-	@python3 scripts/power_sources.py --check --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN).toml
+	@python3 scripts/power_sources.py --check --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN)_common.toml
 
 power-sources: $(RESULTS)/2_floorplan.odb
-	python3 scripts/power_sources.py --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN).toml
+	python3 scripts/power_sources.py --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN)_common.toml
 
 # PLACEMENT AND SCAN STITCH
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) \
@@ -151,9 +151,18 @@ include scripts/handoff.mk
 # CLOCK GATING AND POWER FROM THE TESTBENCH'S ACTIVITY
 include scripts/power.mk
 
-# The sign-off verdict and the own checks both run before make reports a failure.
+# RELEASE 1.1 ECO
+# The ECO's own rules stay out of the runs that reuse release 1.0's rules on it.
+ifndef ECO_SUBMAKE
+include eco/eco.mk
+endif
+
+# Release 1.0 and the release 1.1 ECO are signed off in turn, each by the
+# command and the own checks, and every one runs before make reports a failure.
 .PHONY: signoff
-signoff: finish views check-power-sources
+signoff: finish views check-power-sources eco eco-synth
 	signoff run signoff/$(DESIGN).toml -j 4; verdict=$$?; \
 	$(MAKE) checks; checks=$$?; \
-	test $$verdict -eq 0 -a $$checks -eq 0
+	signoff run signoff/$(DESIGN)_eco.toml -j 4; eco_verdict=$$?; \
+	$(MAKE) eco-checks; eco_checks=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco_verdict -eq 0 -a $$eco_checks -eq 0

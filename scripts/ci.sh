@@ -79,10 +79,10 @@ step flow_result_rejects_missing_reports 120 check_missing_reports
 
 # SIGN-OFF FEED POINTS
 # The committed configuration must hold the grid's feed points, and the comparison must fail on one moved point.
-layout_step power_sources 120 python3 scripts/power_sources.py --check --sources "$results/power_sources.txt" --toml signoff/guanabana_dpd.toml
+layout_step power_sources 120 python3 scripts/power_sources.py --check --sources "$results/power_sources.txt" --toml signoff/guanabana_dpd_common.toml
 
 check_bad_power_sources() {
-    python3 scripts/power_sources.py --check --sources tests/cases/power_sources_bad.txt --toml signoff/guanabana_dpd.toml >"$out/power_sources_bad.txt"
+    python3 scripts/power_sources.py --check --sources tests/cases/power_sources_bad.txt --toml signoff/guanabana_dpd_common.toml >"$out/power_sources_bad.txt"
     local status=$?
     cat "$out/power_sources_bad.txt"
     [ "$status" -eq 1 ] && grep -q "^FAIL power_sources/VDD" "$out/power_sources_bad.txt" &&
@@ -103,6 +103,24 @@ step gate_clone_merge_rejects_other_enable 120 check_bad_gate_clone
 
 # EQUIVALENCE OF THE FINAL NETLIST
 layout_step equivalence 1800 make equivalence
+
+# RELEASE 1.1 ECO
+# The ECO stage edits the database that this flow routed, and its netlist must
+# be equal to the patched RTL. The patched bench runs on the patched RTL.
+layout_step eco 1200 make eco
+layout_step eco_equivalence 1800 make eco-equivalence
+step eco_signoff_function 1500 bash -c 'make eco-source &&
+    signoff run signoff/guanabana_dpd_eco.toml --only lock,design,bench --out "$out/eco_signoff_function" -j 4'
+
+# The patched design description must not keep an RTL file outside the patched copy.
+check_bad_eco_design() {
+    python3 scripts/eco_design.py --design tests/cases/eco/design_bad.json --source build/eco/src --out "$out/eco_design_bad.json" >"$out/eco_design_bad.txt"
+    local status=$?
+    cat "$out/eco_design_bad.txt"
+    [ "$status" -eq 1 ] && grep -q "^FAIL eco_design: models/fakeram7_256x32.v lies outside" "$out/eco_design_bad.txt"
+}
+export -f check_bad_eco_design
+step eco_design_rejects_unpatched_file 120 check_bad_eco_design
 
 # CLOCK GATING
 # The share of registers behind each gate, and the gating and power scripts failing on bad inputs.
