@@ -188,3 +188,73 @@ The first signed-off hand-off (layout of commit fdc6c87) was read against the st
      - The README gave TT hold as one figure for both modes from the sign-off run, where the own check gave another.
      - The README gives TT hold for func and for shift and the hold-cell figure separately, each with its run, and says why the own check's figure differs.
      - README, targets table.
+
+Review of release 1.1
+=====================
+
+Release 1.1 adds the output mute (OUTPUT_MUTE) as an ECO on release 1.0's routed database. Before the RTL patch, the specification change and the ECO plan were reviewed by a reviewer who had no part in them and got the statement of work, the change, the plan and the release 1.0 RTL and netlist. The cases worked through were a mute at a word boundary, a mute in every trainer phase and in continuous training, TRIGGER, COEF_SWAP and shadow writes while muted, an unmute followed by TRIGGER, a cfg, core or cap reset alone mid-mute, and an access in the first cycle after each reset. Its findings are M-1 to M-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 4 30 30 28
+
+   * - name
+     - sev
+     - finding
+     - fix
+     - test or run
+   * - M-1 trainer enable
+     - high
+     - The enable register's output reaches the trainer's arm logic through an inverter that also feeds the CTRL read-back and the register's own hold. Moving only the loads whose fan-out lies wholly in the trainer would leave the arm on the raw enable, so a TRIGGER while muted would start a capture.
+     - The ECO script sorts the loads of the enable net by their fan-out registers and descends through a mixed inverter or buffer, so the arm gate moves to the held enable of the other polarity and the read-back stays. A load that mixes both and is not an inverter or buffer stops the script.
+     - ECO equivalence with the patched RTL (``make eco-equivalence``). Bench run ``output_mute`` (TRIGGER while muted is ignored and counted).
+   * - M-2 east data select
+     - high
+     - The east data gates of a band hang on the select root and on a buffered copy of it, and the band's valid register hangs on the same nets through an inverter. Muting one net would mute only part of the word, and muting the root would also drop valid.
+     - The select root is found as the net shared by all 24 data gates through buffers. Its loads are sorted by fan-out as for M-1, so the data gates and the buffer that feeds only data gates move to the muted select, and the valid register's inverter stays.
+     - ECO equivalence. Bench run ``output_mute`` (whole words, valid unchanged).
+   * - M-3 testbench
+     - high
+     - The plan had no testbench change, and the release 1.0 bench fails on the patched RTL (INFO version 1, 0x040 as an unmapped address).
+     - The patch holds the testbench change: the ``output_mute`` run, the filter checker's mute rule, the ``registers`` run with version 2 and 0x044 as the unmapped example, and the clock gate top counting a mute as a held trainer.
+     - Bench runs on the patched RTL, ``tb/README.rst``. The ``output_mute`` run fails on release 1.0's RTL and on four faults made in a copy (mute a word late, two words early, cleared a cfg edge late, trainer not held).
+   * - M-4 reset of the new logic
+     - medium
+     - The mute registers and the new read-back terms had no cfg reset term, so a cfg reset in the read cycle of 0x040 or INFO would load the mute bits or the version into rdata.
+     - The mute registers load ``!cfg_rst & (load ? data : mute)``, and the read terms are ANDed with the synchronizer's inverted output.
+     - ECO equivalence. Bench run ``output_mute`` (cfg reset mid-mute).
+   * - M-5 mute registers off the scan chains
+     - medium
+     - Unscanned mute registers would make the east data and the trainer enable untestable in scan capture.
+     - The two registers are scan flip-flops at the head of chain 0, which starts in the cfg_clk domain. Chain 0 grows from 1,305 to 1,307 flip-flops.
+     - The own scan shift check on the ECO layout (``make eco-checks``).
+   * - M-6 unmute followed by TRIGGER
+     - medium
+     - With a small TRIGGER_OFFSET, the ADC words of a record started right after an unmute are the response to muted east words, so the claim that no coefficient learns from a muted output did not hold.
+     - The interface states the condition: with TRIGGER_OFFSET calibrated to the loop no ADC word of the record saw a muted output, and software with a smaller offset waits the loop delay after the unmute's response.
+     - Bench run ``output_mute`` (TRIGGER as soon as the unmute is answered, with the bench's calibrated offset, trains normally). The uncalibrated case is a software rule and has no test.
+   * - M-7 abort edges
+     - medium
+     - The abort was said to happen at the edge of the first muted word, which holds for the trainer state but not for the restore and the capture stop, and a swap at the mute was not covered.
+     - The interface gives the edges: trainer idle and STATUS.aborted at h + 1, capture stop and restore at h + 2, and a swap at h + 1 or earlier kept.
+     - Bench run ``output_mute`` (mute in capture, transform and update). A mute on the swap edge has no test, because the ports do not show the edge.
+   * - M-8 capture wording
+     - medium
+     - "The capture is the same as without the mute" contradicted "TRIGGER has no other effect".
+     - The capture sentence now says that no record starts while a bit is set, so a band cannot be recorded alone.
+     - Document change.
+   * - M-9 unit notes
+     - medium
+     - The microarchitecture note still sent every address outside 0x000 to 0x01F to the core and had no mute port.
+     - The note gives 0x040 as a cfg register served without the bridge, the filter's ``mute`` port and the trainer's enable.
+     - Document change.
+   * - M-10 cfg reset edge
+     - low
+     - The mute clears at the first cfg edge at which the synchronized reset is high, which can be the second edge after cfg_rst_n falls.
+     - The interface says so.
+     - Bench run ``output_mute`` (the bench requires the first edge, which its reset timing gives).
+   * - M-11 wording
+     - low
+     - "One gate" in each path, and a response "at h + 1", were not exact.
+     - The specification names the gates, and the interface gives h + 2 as the earliest B handshake.
+     - Document change.

@@ -194,3 +194,37 @@ Memories
 ========
 
 The 16 memories are the platform's fake macros (fakeram7_256x32, fakeregfile_64x64, fakeregfile_32x46). Their timing views are typical only, they have no layout, and their power is taken from the statement of work. The following therefore rest on estimates until real memories replace them: every path into or out of a memory (timed with a 10% derate on the memory's delays at every corner), the block's timing models where they include those paths, the memories' share of the block's power, and the static drop. The GDS holds each memory as an empty cell of its name, for the chip's merge to fill.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with the output mute added by an ECO on the routed database. Outline, pins, pin order, the placement of every release 1.0 cell and the clock trees stay as they were, so a floorplan or a top-level route made for release 1.0 holds. ``make eco-handoff`` gathers its views from ``build/guanabana_dpd_eco/`` into ``build/guanabana_dpd_eco/handoff/``, with the same read-back and manifest, and ``make handoff`` still gives release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields and reset value
+   * - 0x000
+     - INFO
+     - RO
+     - [7:0] TAPS, [15:8] version 2
+   * - 0x040
+     - OUTPUT_MUTE
+     - RW
+     - [0] mute the low band, [1] mute the high band; 0
+
+* While a band's bit is set its east data is zero and its valid keeps running, so the DAC keeps its sample timing. A write takes effect on the east word registered one core cycle after the write's AW and W handshake, before the write response can be seen.
+* The trainer is held while any bit is set. A TRIGGER is ignored and counted, and a record in flight is aborted without a swap, as when CTRL.enable clears. No record can be taken of one band alone.
+* A cfg reset clears OUTPUT_MUTE, so both bands carry data again during the reset. A core reset leaves it as it is.
+* The two OUTPUT_MUTE registers are at the head of scan chain 0, which has 1,307 flip-flops in release 1.1. A cfg reset must follow scan test, as for every cfg register.
+
+To calibrate one band's DAC path, software:
+
+1. Clears CTRL.enable, or waits for the trainer to be idle, if a record should not be aborted.
+2. Writes OUTPUT_MUTE with the other band's bit set (1 to calibrate the high band, 2 to calibrate the low band), and waits for the write response.
+3. Runs the calibration with the chip's own capture path.
+4. Writes OUTPUT_MUTE to 0 and waits for the response.
+5. Writes TRIGGER to train again. With TRIGGER_OFFSET calibrated to the loop, no ADC word of that record saw a muted output. With a smaller offset, software waits the loop delay after the response first.
