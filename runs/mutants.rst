@@ -30,6 +30,12 @@ We ran the mutants check of the sign-off command in three draws on 2026-12-22, o
      - 96.7%
      - 75.0%
      - 369 s
+   * - seed 2, FIFO steps
+     - 29 of 30
+     - 20 of 20
+     - 93.3%
+     - 100.0%
+     - 403 s
 
 Earlier the same day, with the clock gate checks alone and before the two bench additions, seed 2 gave 26 of 30 and seed 3 gave 13 of 20 in control, which failed the 70% bar. Why each mutant below survives is given in ``tb/README.rst``.
 
@@ -66,6 +72,20 @@ Survivors, both in the draw over all modules:
 
 * ``u_fifo.free_read_pointer[3] stuck at 0 in 'write_pointer ^ free_read_pointer', in the logic of u_fifo.full``
 * ``bit 0 of a constant inverted in 'end else if (core_reset_seen) begin', in the logic of u_bridge.pending``
+
+Seed 2 with the FIFO steps
+--------------------------
+
+The ``fifo`` run then replaced its 5 ps frequency errors with cap_clk steps of 4 words per record and a predicted first rejected record (Capture FIFO steps in the testbench notes). We ran seed 2 again on the same RTL with ``--only mutants -j 4 --seed 2``, output folder ``mut_seed2``. Bit 3 of the FIFO's free read pointer stuck at 0 in the full flag (mutant 4) is now caught by ``fifo``, which sees record 1 rejected where it predicts record 3. The mutant moved from survivor to caught in the design's own bench, so that figure rose from 90.0% to 93.3%.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 403 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 6 (all): rtl/cfg_core_bridge.sv:69: bit 0 of a constant inverted in 'end else if (core_reset_seen) begin', in the logic of u_bridge.pending
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+The items were ``all: 96.667 % (at least 85), 29 of 30 caught`` and ``control: 100 % (at least 70), 20 of 20 caught``. The one survivor is the bridge's ``pending`` set instead of cleared during a core reset, as before. The check took 150 s longer than the first seed 2 draw, because the ``fifo`` run grew from 44,531 to 71,793 core cycles.
 
 Seed 3
 ------

@@ -26,6 +26,8 @@ module capture_driver
   // Clock, changed at run time for the FIFO runs
   int period_ps = 709;
   int phase_ps = 230;
+  int shift_left_ps = 0;              // still to move the edges, positive for earlier
+  int shift_step_ps = 10;             // frequency offset while moving them
 
   // Cycle numbering: cap_edge counts every rising edge, cap_index counts from the
   // first rising edge after cap_rst_n is released.
@@ -76,13 +78,18 @@ module capture_driver
   // CLOCK
   initial begin
     int high_ps;
+    int cycle_ps;
+    int step;
     #(real'(phase_ps) / 1000.0);
     forever begin
-      high_ps = period_ps / 2;
+      step = shift_left_ps > shift_step_ps ? shift_step_ps : shift_left_ps < -shift_step_ps ? -shift_step_ps : shift_left_ps;
+      shift_left_ps -= step;
+      cycle_ps = period_ps - step;
+      high_ps = cycle_ps / 2;
       cap_clk = 1'b1;
       #(real'(high_ps) / 1000.0);
       cap_clk = 1'b0;
-      #(real'(period_ps - high_ps) / 1000.0);
+      #(real'(cycle_ps - high_ps) / 1000.0);
     end
   end
 
@@ -141,6 +148,13 @@ module capture_driver
   task automatic make_gap(input int count);
     gap_from = cap_edge + 2;
     gap_count = count;
+  endtask
+
+  // Move the cap_clk edges by exactly ps against core_clk, earlier for a positive ps, with
+  // a frequency offset of shift_step_ps per cycle while they move.
+  task automatic shift(input int ps);
+    shift_left_ps = ps;
+    wait (shift_left_ps == 0);
   endtask
 
   // SEARCH

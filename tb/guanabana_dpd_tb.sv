@@ -1628,12 +1628,51 @@ module guanabana_dpd_tb;
     if (status[4] !== 1'b0) fail($sformatf("%s: STATUS.fifo_error not cleared by W1C", what));
   endtask
 
+  // Cap reset during a capture starts the FIFO again, and the records after it train.
+  task automatic restart_fifo(inout logic [31:0] count, input string what);
+    wait_phase(PHASE_CAPTURE, 6000, what);
+    @(negedge cap_clk);
+    cap_rst_n = 1'b0;
+    repeat (8) @(negedge cap_clk);
+    cap_rst_n = 1'b1;
+    read_register(RECORD_COUNT_ADDR, count);
+    wait_clean_swap(count, 12000, what);
+  endtask
+
+  // Move cap_clk by step words in the transform phase of every record, so that the record after it
+  // meets the FIFO that many words fuller, or emptier for a negative step. Record 0 is the next one
+  // captured. Returns the first record rejected, or -1 if none was up to record last.
+  task automatic fifo_staircase(input int step, input int last, inout logic [31:0] count, output int first);
+    logic [31:0] status;
+    logic [31:0] previous;
+    int start;
+    first = -1;
+    for (int record = 0; record <= last && first < 0; record++) begin
+      previous = count;
+      start = core_edge;
+      status = '0;
+      while (int'(status[1:0]) != PHASE_TRANSFORM && count[31:16] == previous[31:16] && core_edge - start < 6000) begin
+        read_register(STATUS_ADDR, status);
+        read_register(RECORD_COUNT_ADDR, count);
+      end
+      if (count[31:16] != previous[31:16]) begin
+        first = record;
+      end else if (int'(status[1:0]) != PHASE_TRANSFORM) begin
+        fail($sformatf("record %0d of the FIFO steps never reached the transform phase", record));
+        return;
+      end else begin
+        u_capture.shift(step * period_ps);
+        wait_clean_swap(count, 6000, $sformatf("record %0d of the FIFO steps", record));
+      end
+    end
+  endtask
+
   task automatic run_fifo();
     logic [31:0] count;
     logic [31:0] previous;
     logic [31:0] stamp;
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = 100000;
     reset_all();
     read_taps();
     wait_core(10);
@@ -1668,27 +1707,34 @@ module guanabana_dpd_tb;
     check_adc_record("after the long gap", RECORD_WORDS - 2, stamp);
     note($sformatf("long gap: RECORD_COUNT 0x%08h", count));
 
-    // Overflow and underflow. The stream keeps its alignment to core cycles, so
-    // after a frequency error it stays out of reach of the FIFO, and records go
-    // on being rejected until a cap reset starts the FIFO again.
+    // Overflow and underflow, each from a fresh elastic start. The FIFO loses no word up to
+    // FIFO_LEAD_WORDS of lead or FIFO_LAG_WORDS of lag, so the step gives the first record that
+    // is rejected. In steps of 4 words the lead rests at 4 and then 8 words for a whole record,
+    // so a full flag that fires early at either shows as an early rejection.
     for (int direction = 0; direction < 2; direction++) begin
       string event_name;
-      if (direction == 0) event_name = "overflow";
-      else event_name = "underflow";
-      u_capture.period_ps = direction == 0 ? period_ps - 5 : period_ps + 5;
-      wait_rejection(count, 8000, event_name);
-      u_capture.period_ps = period_ps;
+      int step;
+      int margin;
+      int expected;
+      int first;
+      event_name = direction == 0 ? "overflow" : "underflow";
+      step = 4;
+      margin = direction == 0 ? FIFO_LEAD_WORDS : FIFO_LAG_WORDS;
+      expected = margin / step + 1;
+      restart_fifo(count, direction == 0 ? "before the overflow" : "after the overflow");
+      fifo_staircase(direction == 0 ? step : -step, expected, count, first);
+      note($sformatf("%s: first rejected record %0d, %0d words from the start, predicted %0d", event_name, first,
+                     first * step, expected));
+      if (first != expected)
+        fail($sformatf("%s in steps of %0d words: rejection began at record %0d, predicted record %0d", event_name, step,
+                       first, expected));
       expect_fifo_error(event_name);
-      read_register(RECORD_COUNT_ADDR, count);
-      wait_record(count, count, 4000, {"continuous training after the ", event_name});
-      @(negedge cap_clk);
-      cap_rst_n = 1'b0;
-      repeat (8) @(negedge cap_clk);
-      cap_rst_n = 1'b1;
-      read_register(RECORD_COUNT_ADDR, count);
-      wait_clean_swap(count, 12000, {"after the ", event_name, " and a cap reset"});
+      read_register(RECORD_COUNT_ADDR, previous);
+      wait_record(previous, count, 6000, {"continuous training after the ", event_name});
+      if (count[15:0] != previous[15:0]) fail($sformatf("%s: a record swapped after the first rejection", event_name));
       note($sformatf("%s: RECORD_COUNT 0x%08h", event_name, count));
     end
+    restart_fifo(count, "after the underflow");
 
     write_register(CTRL_ADDR, 32'h0);
     wait_phase(PHASE_IDLE, 200, "stop");

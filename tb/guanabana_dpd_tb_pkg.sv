@@ -48,6 +48,11 @@ package guanabana_dpd_tb_pkg;
   localparam int HISTORY_BITS  = 16;
   localparam int HISTORY_SIZE  = 1 << HISTORY_BITS;
 
+  // Lead and lag of cap_clk, in whole core periods, that the capture FIFO takes from its elastic
+  // start without losing a word, at the bench's cap_clk phase
+  localparam int FIFO_LEAD_WORDS = 11;
+  localparam int FIFO_LAG_WORDS  = 14;
+
   // Coefficient i of band b is bits 16 (b MAX_TAPS + i) +: 16.
   typedef logic [2 * MAX_TAPS * 16 - 1:0] coefficient_set_t;
 
