@@ -8,6 +8,7 @@ read_scenes
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $repair_dont_use
 
 set block [ord::get_db_block]
 set start_insts [$block getInsts]
@@ -240,8 +241,9 @@ set scan_input [pin_net $chain_head SI]
 set scan_enable [pin_net $chain_head SE]
 foreach bit {1 0} {
   set data_n [output_net [instance "u_registers.access_data\[$bit\]\$_DFFE_PP_"]]
+  # Register names keep their escaped brackets, as every register of the database does.
   set register [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] \
-    "u_registers.output_mute\[$bit\]\$_DFFE_PP_"]
+    [string map [list @ $bit] {u_registers.output_mute\[@\]$_DFFE_PP_}]]
   lappend added_cells $register
   set mute_n($bit) [odb::dbNet_create $block eco_mute_n_$bit]
   [$register findITerm QN] connect $mute_n($bit)
