@@ -17,7 +17,7 @@ ECO_BUILT     := $(ECO_RESULTS)/synth.v $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS
 # rebuilds it from the patched RTL.
 ECO_MAKE       = $(MAKE) ECO_SUBMAKE=1 RESULTS=$(ECO_RESULTS) RTL_FILES="$(ECO_RTL_FILES)" $(addprefix -o ,$(ECO_BUILT))
 
-.PHONY: eco eco-source eco-synth eco-equivalence eco-checks eco-handoff
+.PHONY: eco eco-source eco-synth eco-equivalence eco-checks eco-handoff eco-slack
 
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/routed.png $(ECO_VIEWS)
 
@@ -96,3 +96,13 @@ eco-checks: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.txt $(ECO_RESU
 
 eco-handoff: $(ECO_BUILT)
 	$(ECO_MAKE) handoff
+
+# SLACK OF THE TOUCHED PATHS
+# The same groups of paths, extracted from release 1.0's final database and
+# from the ECO's.
+eco-slack: $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+	SLACK_DB=$(RESULTS)/6_final.odb SLACK_REPORT=$(ECO_RESULTS)/eco_slack_before.txt \
+	  $(PNR_CMD) scripts/eco_slack.tcl > $(ECO_LOGS)/eco_slack_before.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_slack_before.log; exit 1; }
+	SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_REPORT=$(ECO_RESULTS)/eco_slack_after.txt \
+	  $(PNR_CMD) scripts/eco_slack.tcl > $(ECO_LOGS)/eco_slack_after.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_slack_after.log; exit 1; }
+	@paste -d ' ' $(ECO_RESULTS)/eco_slack_before.txt $(ECO_RESULTS)/eco_slack_after.txt | awk '{print $$1, $$2, $$3, $$4, $$8}'
