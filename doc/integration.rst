@@ -7,7 +7,7 @@ guanabana_dpd is one flat hard block, instantiated once for each output channel.
 Hand-off views
 ==============
 
-``make handoff`` builds the layout if needed and copies the views into ``build/guanabana_dpd/handoff/``. Its ``MANIFEST`` gives each file's size and SHA-256 and the commit it was built from, and says so when the checkout had changes.
+``make handoff`` builds the layout if needed and copies the views of the current release, 1.1, into ``build/guanabana_dpd_eco/handoff/``. ``make handoff-1.0`` does the same for release 1.0 into ``build/guanabana_dpd/handoff/``. Its ``MANIFEST`` gives each file's size and SHA-256 and the commit it was built from, and says so when the checkout had changes.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The 16 memories are the platform's fake macros (fakeram7_256x32, fakeregfile_64x
 Release 1.1
 ===========
 
-Release 1.1 is release 1.0 with the output mute added by an ECO on the routed database. Outline, pins, pin order, the placement of every release 1.0 cell and the clock trees stay as they were, so a floorplan or a top-level route made for release 1.0 holds. ``make eco-handoff`` gathers its views from ``build/guanabana_dpd_eco/`` into ``build/guanabana_dpd_eco/handoff/``, with the same read-back and manifest, and ``make handoff`` still gives release 1.0's.
+Release 1.1 is release 1.0 with the output mute added by an ECO on the routed database. Outline, pins, pin order, the placement of every release 1.0 cell and the clock trees stay as they were, so a floorplan or a top-level route made for release 1.0 holds. ``make handoff`` gathers its views from ``build/guanabana_dpd_eco/`` into ``build/guanabana_dpd_eco/handoff/``, with the same read-back and manifest, and ``make handoff-1.0`` still gives release 1.0's.
 
 .. list-table::
    :header-rows: 1

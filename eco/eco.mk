@@ -95,7 +95,14 @@ eco-checks: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.txt $(ECO_RESU
 	$(ECO_MAKE) checks
 
 eco-handoff: $(ECO_BUILT)
-	$(ECO_MAKE) handoff
+	$(ECO_MAKE) handoff-views
+
+# HAND-OFF
+# The hand-off is release 1.1's, and release 1.0's stays buildable.
+.PHONY: handoff handoff-1.0
+handoff: eco-handoff
+
+handoff-1.0: handoff-views
 
 # SLACK OF THE TOUCHED PATHS
 # The same groups of paths, extracted from release 1.0's final database and

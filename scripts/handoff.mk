@@ -9,7 +9,7 @@ HANDOFF_VIEWS    := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc 
   $(HANDOFF_CORNERS:%=$(DESIGN)_%.lib)
 HANDOFF_CASES    := tests/cases/handoff
 
-.PHONY: handoff handoff-readback handoff-selftest
+.PHONY: handoff-views handoff-readback handoff-selftest
 
 # SCAN CHAIN LIST
 # The scan stitch writes it beside the placed database and has no rule of its own.
@@ -61,7 +61,7 @@ handoff-readback: $(READBACK_STAMP)
 
 # MANIFEST
 # Written on every call, since the commit can change while the views do not.
-handoff: $(READBACK_STAMP)
+handoff-views: $(READBACK_STAMP)
 	python3 scripts/write_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/MANIFEST
 
 # SELF-TEST ON A BAD HAND-OFF
