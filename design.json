@@ -44,7 +44,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -93,7 +93,8 @@
       "+test=reset_cap",
       "+test=fifo",
       "+test=idle_band",
-      "+test=registers"
+      "+test=registers",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

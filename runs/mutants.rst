@@ -36,6 +36,12 @@ We ran the mutants check of the sign-off command in three draws on 2026-12-22, o
      - 93.3%
      - 100.0%
      - 403 s
+   * - seed 3, scan run
+     - 30 of 30
+     - 16 of 20
+     - 100.0%
+     - 75.0%
+     - 489 s
 
 Earlier the same day, with the clock gate checks alone and before the two bench additions, seed 2 gave 26 of 30 and seed 3 gave 13 of 20 in control, which failed the 70% bar. Why each mutant below survives is given in ``tb/README.rst``.
 
@@ -106,7 +112,21 @@ Survivors:
 * control: ``'rst && !pending && !request' stuck at 0 in 'cfg_reset_seen || (rst && !pending && !request)', in the logic of u_bridge.response_toggle``
 * control: ``u_fifo.hold stuck at 0 in '!hold', in the logic of u_fifo.probe``
 
+Seed 3 with the scan run
+------------------------
+
+The bench then gained the ``scan`` run, with scan_mode set and the functional clocks still (Scan mode in the testbench notes), and the clock gate top a stretch of it with scan_en high. We ran seed 3 again on the same RTL with ``--only mutants -j 4 --seed 3``, output folder ``mut_seed3``. The draw was the same as before. scan_clk inverted at the cfg_clk mux (mutant 19) is now caught by ``scan``, which took the first failure of most mutants because it is the shortest run.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 489 s
+            note: all: 100.0% by the design's own bench alone, which is what binds at a release
+            note: control: set aside by rule, without proof, and redrawn: 92. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+The items were ``all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)`` and ``control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)``. The four control survivors are those listed above for seed 3, and ``read_valid`` reset to 1 (mutant 95) is still caught only by the clock gate top.
+
 Unchecked
 ---------
 
-The clock gate top does not run in the netlist simulations, and at a release only the own bench counts, which leaves the default draw at 85.0% and seed 3 at 75.0% in control.
+The clock gate top does not run in the netlist simulations, and at a release only the own bench counts, which leaves the default draw at 85.0% and seed 3 at 75.0% in control. The default draw was not run again with the FIFO steps and the scan run.

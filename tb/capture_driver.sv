@@ -2,6 +2,7 @@ module capture_driver
   import guanabana_dpd_tb_pkg::*;
 (
   output logic        cap_clk,
+  input  logic        scan_clk,
   input  logic        cap_rst_n,
   input  int          core_edge,
   input  logic [23:0] plant_data,
@@ -28,6 +29,12 @@ module capture_driver
   int phase_ps = 230;
   int shift_left_ps = 0;              // still to move the edges, positive for earlier
   int shift_step_ps = 10;             // frequency offset while moving them
+
+  // In scan mode cap_clk stands still and the driver follows scan_clk, which the design then samples on.
+  bit scan_clocking = 1'b0;
+  logic clock;
+
+  assign clock = scan_clocking ? scan_clk : cap_clk;
 
   // Cycle numbering: cap_edge counts every rising edge, cap_index counts from the
   // first rising edge after cap_rst_n is released.
@@ -82,6 +89,7 @@ module capture_driver
     int step;
     #(real'(phase_ps) / 1000.0);
     forever begin
+      wait (!scan_clocking);
       step = shift_left_ps > shift_step_ps ? shift_step_ps : shift_left_ps < -shift_step_ps ? -shift_step_ps : shift_left_ps;
       shift_left_ps -= step;
       cycle_ps = period_ps - step;
@@ -94,7 +102,9 @@ module capture_driver
   end
 
   // SAMPLING
-  always @(posedge cap_clk) begin
+  always @(negedge cap_rst_n) cap_index = -1;
+
+  always @(posedge clock) begin
     int entry;
     cap_edge++;
     if (cap_rst_n === 1'b1) begin
@@ -112,7 +122,7 @@ module capture_driver
   end
 
   // DRIVING
-  always @(negedge cap_clk) begin
+  always @(negedge clock) begin
     int next_index;
     int line;
     bit in_gap;

@@ -32,6 +32,8 @@ module guanabana_dpd_gate_tb;
 
   guanabana_dpd_tb bench ();
 
+  initial bench.with_test_enable = 1'b1;
+
   bind ICGx1_ASAP7_75t_R clock_gate_monitor u_monitor (.gated_clock(GCLK));
 
   // MONITORS
@@ -49,6 +51,7 @@ module guanabana_dpd_gate_tb;
   int core_settled = 0;
   int cfg_settled = 0;
   bit started = 1'b0;
+  bit test_enabled = 1'b0;
 
   function automatic int attach(input string path);
     for (int gate = 0; gate < GATES; gate++) begin
@@ -98,14 +101,22 @@ module guanabana_dpd_gate_tb;
   endtask
 
   // CHECKS
-  // Inputs are stable on core falling edges. cfg_clk is low at every other one, just before its rising edge.
-  always @(negedge bench.core_clk) begin
-    bit core_idle;
+  // In scan mode every gate runs on scan_clk, and while scan_en is high it must pass every edge. The
+  // idle rules are left out there. Each gate latches scan_en while the clock is low, so scan_en is
+  // taken at the rising edge.
+  always @(posedge bench.core_clk) test_enabled = bench.scan_mode === 1'b1 && bench.scan_en === 1'b1;
 
-    if (!started) begin
-      expect_monitors();
-      started = 1'b1;
+  task automatic check_test_enable();
+    foreach (edges[gate]) begin
+      if (test_enabled && edges[gate] != seen[gate] + 1)
+        bench.fail($sformatf("%s clock gate passed %0d edges in a scan_clk cycle with scan_en high", NAMES[gate],
+                             edges[gate] - seen[gate]));
+      seen[gate] = edges[gate];
     end
+  endtask
+
+  task automatic check_idle_rules();
+    bit core_idle;
 
     core_settled = bench.core_rst_n === 1'b1 ? core_settled + 1 : 0;
     if (bench.cfg_rst_n !== 1'b1) begin
@@ -133,6 +144,16 @@ module guanabana_dpd_gate_tb;
       end
       seen[REGISTERS] = edges[REGISTERS];
     end
+  endtask
+
+  // Inputs are stable on core falling edges. cfg_clk is low at every other one, just before its rising edge.
+  always @(negedge bench.core_clk) begin
+    if (!started) begin
+      expect_monitors();
+      started = 1'b1;
+    end
+    if (bench.scan_mode === 1'b1) check_test_enable();
+    else check_idle_rules();
   end
 
 endmodule

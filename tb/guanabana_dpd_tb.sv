@@ -2,10 +2,18 @@ module guanabana_dpd_tb;
   import guanabana_dpd_tb_pkg::*;
 
   // CLOCKS AND RESETS
+  // The drivers and checkers keep time by core_clk and cfg_clk, and the register port by the falling
+  // edges of access_clk. The design's clock ports follow them in functional mode and stand still in
+  // scan mode, where every bench clock follows scan_clk.
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
+  logic access_clk = 1'b0;
   logic scan_clk = 1'b0;
   logic cap_clk;
+  logic design_core_clk = 1'b0;
+  logic design_cfg_clk = 1'b0;
+  bit   scan_clocking = 1'b0;
+  bit   clocks_held = 1'b0;
   logic core_rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
   logic cap_rst_n = 1'b1;
@@ -59,8 +67,8 @@ module guanabana_dpd_tb;
   int calibration_c0 = -1;             // west edge of word 0 of the loop calibration record
 
   guanabana_dpd dut (
-    .core_clk          (core_clk),
-    .cfg_clk           (cfg_clk),
+    .core_clk          (design_core_clk),
+    .cfg_clk           (design_cfg_clk),
     .cap_clk           (cap_clk),
     .scan_clk          (scan_clk),
     .core_rst_n        (core_rst_n),
@@ -100,7 +108,7 @@ module guanabana_dpd_tb;
   );
 
   axil_master u_axi (
-    .core_clk (core_clk),
+    .core_clk (access_clk),
     .cfg_clk  (cfg_clk),
     .awaddr   (s_axil_awaddr),
     .awvalid  (s_axil_awvalid),
@@ -122,7 +130,7 @@ module guanabana_dpd_tb;
   );
 
   axil_checker u_axi_check (
-    .core_clk  (core_clk),
+    .core_clk  (access_clk),
     .cfg_clk   (cfg_clk),
     .cfg_rst_n (cfg_rst_n),
     .awaddr    (s_axil_awaddr),
@@ -183,6 +191,7 @@ module guanabana_dpd_tb;
 
   capture_driver u_capture (
     .cap_clk      (cap_clk),
+    .scan_clk     (scan_clk),
     .cap_rst_n    (cap_rst_n),
     .core_edge    (core_edge),
     .plant_data   (plant_data),
@@ -202,14 +211,47 @@ module guanabana_dpd_tb;
     u_capture.period_ps = period_ps;
     #0.5;
     forever begin
-      core_edge++;
-      core_clk = 1'b1;
-      cfg_clk = !cfg_clk;
-      #(real'(high_ps) / 1000.0);
-      core_clk = 1'b0;
-      #(real'(period_ps - high_ps) / 1000.0);
+      if (scan_clocking) begin
+        scan_cycle();
+      end else begin
+        core_edge++;
+        core_clk = 1'b1;
+        access_clk = 1'b1;
+        design_core_clk = 1'b1;
+        cfg_clk = !cfg_clk;
+        design_cfg_clk = cfg_clk;
+        #(real'(high_ps) / 1000.0);
+        core_clk = 1'b0;
+        access_clk = 1'b0;
+        design_core_clk = 1'b0;
+        #(real'(period_ps - high_ps) / 1000.0);
+      end
     end
   end
+
+  // In scan mode one scan_clk cycle is a cycle of every domain. access_clk falls a quarter period
+  // after each rising edge, where the register port changes its inputs, and a quarter before the
+  // next, where it samples the outputs.
+  task automatic scan_cycle();
+    real quarter_ns;
+    quarter_ns = real'(SCAN_PERIOD_PS) / 4000.0;
+    wait (!clocks_held);
+    core_edge++;
+    scan_clk = 1'b1;
+    core_clk = 1'b1;
+    cfg_clk = 1'b1;
+    access_clk = 1'b1;
+    #(quarter_ns);
+    access_clk = 1'b0;
+    #(quarter_ns);
+    scan_clk = 1'b0;
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    access_clk = 1'b1;
+    #(quarter_ns);
+    access_clk = 1'b0;
+    #(quarter_ns);
+  endtask
 
   // Every reset falls before the first clock edge, so that asynchronous
   // assertion acts from a random start too.
@@ -218,6 +260,27 @@ module guanabana_dpd_tb;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     cap_rst_n = 1'b0;
+  end
+
+  // SCAN MODE OUTPUTS
+  // Every output is taken from a register, so in scan mode none may change between the points a
+  // quarter period after and before a scan_clk rising edge.
+  logic [90:0] design_outputs;
+  logic [90:0] settled_outputs;
+
+  assign design_outputs = {play_out_lo_valid, play_out_lo_data, play_out_hi_valid, play_out_hi_data, s_axil_awready,
+                           s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata, s_axil_rresp,
+                           s_axil_rvalid};
+
+  always @(negedge access_clk) begin
+    if (scan_clocking) begin
+      if (cfg_clk) begin
+        settled_outputs = design_outputs;
+      end else if (design_outputs !== settled_outputs) begin
+        fail($sformatf("scan mode: outputs changed away from a scan_clk rising edge, east %h to %h, register port %h to %h",
+                       settled_outputs[90:41], design_outputs[90:41], settled_outputs[40:0], design_outputs[40:0]));
+      end
+    end
   end
 
   // WATCHDOG
@@ -1957,6 +2020,102 @@ module guanabana_dpd_tb;
     wait_core(30);
   endtask
 
+  // SCAN MODE
+  // scan_mode is set before the first clock edge, and the design's functional clock ports never move.
+  // scan_en stays low, because a netlist shifts its chains while it is high. The clock gate top sets
+  // with_test_enable to add a stretch with scan_en high, in which it checks the gated clocks.
+  bit with_test_enable = 1'b0;
+
+  task automatic run_scan();
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [31:0] stamp;
+    logic [31:0] state;
+    coefficient_set_t set;
+
+    watchdog_cycles = 20000;
+    state = 32'h5CA7_0001;
+    scan_mode = 1'b1;
+    scan_clocking = 1'b1;
+    u_capture.scan_clocking = 1'b1;
+    u_play.valid_percent = '{90, 90};
+    u_play.amplitude = 2047;
+    u_play.mode = 1;
+    u_capture.mode = 3;
+
+    // Release on scan_clk. The filter checker takes the core release under playback, the cfg port
+    // must accept at the fourth edge, and the ADC record below shows cap count 0 at the third.
+    wait_core(24);
+    core_rst_n = 1'b1;
+    wait_core(3);
+    fork
+      read_register(CTRL_ADDR, data);
+      release_cfg_reset(1'b0);
+    join
+    expect_first_accept("scan mode");
+    @(negedge u_capture.clock);
+    cap_rst_n = 1'b1;
+    read_taps();
+    wait_core(8);
+    expect_cfg_defaults("scan mode");
+    expect_core_defaults("scan mode");
+
+    // Asynchronous assertion: all three resets pulse while every clock stands still, and each
+    // must still act. Playback stops first, so that the east is idle across the pulse.
+    write_register(STEP_ADDR, 32'h0000_1357);
+    write_register(SHADOW_LO_ADDR, 32'h0000_0123);
+    expect_register(SHADOW_LO_ADDR, 32'h0000_0123, 32'hFFFF_FFFF, "scan mode: SHADOW_LO[0] before the pulse");
+    u_play.mode = 0;
+    wait_core(LATENCY + 4);
+    // The clocks stop at the end of the cycle in progress.
+    clocks_held = 1'b1;
+    #(real'(SCAN_PERIOD_PS) / 1000.0);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cap_rst_n = 1'b0;
+    #1;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cap_rst_n = 1'b1;
+    #1;
+    // The protocol checker samples on clock edges and never sees this cfg reset, so its rule that
+    // rdata holds between read responses starts again here.
+    u_axi_check.rdata_known = 1'b0;
+    clocks_held = 1'b0;
+    wait_core(12);
+    expect_cfg_defaults("scan mode, resets pulsed with the clocks stopped");
+    expect_core_defaults("scan mode, resets pulsed with the clocks stopped");
+
+    if (with_test_enable) begin
+      wait_core(4);
+      scan_en = 1'b1;
+      wait_core(64);
+      scan_en = 1'b0;
+      wait_core(4);
+    end
+
+    // Playback and a swap on scan_clk
+    u_play.mode = 1;
+    random_set(state, set, 6000);
+    write_shadow(set);
+    u_filter_check.expect_swap(set);
+    write_register(COEF_SWAP_ADDR, 32'h1);
+    u_filter_check.wait_swap(200, "scan mode swap");
+    expect_sets(set, set, "scan mode swap");
+
+    // A record, whose ADC words can reach the FIFO only through the cap_clk mux. STEP is zero,
+    // so it swaps in the same set.
+    write_register(CTRL_ADDR, CTRL_ENABLE);
+    read_register(RECORD_COUNT_ADDR, count);
+    write_register(TRIGGER_ADDR, 32'h1);
+    wait_record(count, count, 8000, "scan mode record");
+    if (count !== 32'h1) fail($sformatf("scan mode record: RECORD_COUNT 0x%08h, expected one swap", count));
+    check_adc_record("scan mode record", RECORD_WORDS - 2, stamp);
+    expect_sets(set, set, "scan mode record");
+    u_play.mode = 0;
+    wait_core(30);
+  endtask
+
   // DISPATCH
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "filter";
@@ -1973,6 +2132,7 @@ module guanabana_dpd_tb;
       "fifo":         run_fifo();
       "idle_band":    run_idle_band();
       "registers":    run_registers();
+      "scan":         run_scan();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -47,6 +47,7 @@ package guanabana_dpd_tb_pkg;
   localparam int RECORD_WORDS  = 512;
   localparam int HISTORY_BITS  = 16;
   localparam int HISTORY_SIZE  = 1 << HISTORY_BITS;
+  localparam int SCAN_PERIOD_PS = 5000;
 
   // Lead and lag of cap_clk, in whole core periods, that the capture FIFO takes from its elastic
   // start without losing a word, at the bench's cap_clk phase
