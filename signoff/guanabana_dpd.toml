@@ -8,8 +8,10 @@ gds = "build/guanabana_dpd/6_final.gds"
 
 # GATED CLOCK ACTIVITY
 # A second top binds a monitor to every clock gate and fails a run when a gate
-# passes an edge while its unit is idle. It reaches inside the design, so it
-# stands beside the design's own bench and never runs on a netlist.
+# passes an edge while its unit is idle, or misses one while scan_en is high.
+# The design check refuses a bind in the design's own bench, and the netlist
+# simulations keep no clock gate instance to bind to, so it stands beside that
+# bench and never runs on a netlist.
 [[extra_bench]]
 top = "guanabana_dpd_gate_tb"
 files = ["tb/guanabana_dpd_tb_pkg.sv", "tb/axil_checker.sv", "tb/axil_master.sv", "tb/capture_driver.sv", "tb/crossover_plant.sv", "tb/filter_checker.sv", "tb/guanabana_dpd_tb.sv", "tb/playback_driver.sv", "tb/clock_gate_monitor.sv", "tb/guanabana_dpd_gate_tb.sv"]
