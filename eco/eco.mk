@@ -112,4 +112,6 @@ eco-slack: $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
 	  $(PNR_CMD) scripts/eco_slack.tcl > $(ECO_LOGS)/eco_slack_before.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_slack_before.log; exit 1; }
 	SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_REPORT=$(ECO_RESULTS)/eco_slack_after.txt \
 	  $(PNR_CMD) scripts/eco_slack.tcl > $(ECO_LOGS)/eco_slack_after.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_slack_after.log; exit 1; }
-	@paste -d ' ' $(ECO_RESULTS)/eco_slack_before.txt $(ECO_RESULTS)/eco_slack_after.txt | awk '{print $$1, $$2, $$3, $$4, $$8}'
+	@awk 'NR == FNR {before[$$1 " " $$2 " " $$3] = $$4; next} \
+	  {key = $$1 " " $$2 " " $$3; print key, (key in before ? before[key] : "-"), $$4}' \
+	  $(ECO_RESULTS)/eco_slack_before.txt $(ECO_RESULTS)/eco_slack_after.txt | tee $(ECO_RESULTS)/eco_slack.txt
