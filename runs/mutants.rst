@@ -126,7 +126,19 @@ The bench then gained the ``scan`` run, with scan_mode set and the functional cl
 
 The items were ``all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)`` and ``control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)``. The four control survivors are those listed above for seed 3, and ``read_valid`` reset to 1 (mutant 95) is still caught only by the clock gate top.
 
+Default draw with the FIFO steps and the scan run
+--------------------------------------------------
+
+The default draw ran again with the twelve runs, in ``signoff run signoff/guanabana_dpd.toml --only function --record -j 4`` (output folder ``r10_function``), which also passed design, bench, coverage and gatesim. The draw was the same as the first, and its survivors are those listed above for it.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1245 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 7 (all): rtl/bin_correlator.sv:248: u_correlator.gradient_valid stuck at 0
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
 Unchecked
 ---------
 
-The clock gate top does not run in the netlist simulations, and at a release only the own bench counts, which leaves the default draw at 85.0% and seed 3 at 75.0% in control. The default draw was not run again with the FIFO steps and the scan run.
+The clock gate top does not run in the netlist simulations, and at a release only the own bench counts, which leaves the default draw at 85.0% and seed 3 at 75.0% in control.
