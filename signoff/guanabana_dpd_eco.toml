@@ -29,4 +29,4 @@ max = 100
 [[extra_bench]]
 top = "guanabana_dpd_gate_tb"
 files = ["build/eco/src/tb/guanabana_dpd_tb_pkg.sv", "build/eco/src/tb/axil_checker.sv", "build/eco/src/tb/axil_master.sv", "build/eco/src/tb/capture_driver.sv", "build/eco/src/tb/crossover_plant.sv", "build/eco/src/tb/filter_checker.sv", "build/eco/src/tb/guanabana_dpd_tb.sv", "build/eco/src/tb/playback_driver.sv", "build/eco/src/tb/clock_gate_monitor.sv", "build/eco/src/tb/guanabana_dpd_gate_tb.sv"]
-plusargs = ["+test=filter", "+test=swap", "+test=train_open", "+test=train_cases", "+test=workload", "+test=reset_core", "+test=reset_cfg", "+test=reset_cap", "+test=fifo", "+test=idle_band", "+test=registers", "+test=output_mute"]
+plusargs = ["+test=filter", "+test=swap", "+test=train_open", "+test=train_cases", "+test=workload", "+test=reset_core", "+test=reset_cfg", "+test=reset_cap", "+test=fifo", "+test=registers", "+test=scan", "+test=bands"]
