@@ -226,7 +226,7 @@ Release 1.1 adds the output mute (OUTPUT_MUTE) as an ECO on release 1.0's routed
    * - M-5 mute registers off the scan chains
      - medium
      - Unscanned mute registers would make the east data and the trainer enable untestable in scan capture.
-     - The two registers are scan flip-flops at the head of chain 0, which starts in the cfg_clk domain. Chain 0 grows from 1,305 to 1,307 flip-flops.
+     - The two registers are scan flip-flops at the head of chain 0, which starts in the cfg_clk domain. Chain 0 grows from 1,303 to 1,305 flip-flops.
      - The own scan shift check on the ECO layout (``make eco-checks``).
    * - M-6 unmute followed by TRIGGER
      - medium

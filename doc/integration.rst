@@ -219,7 +219,7 @@ Release 1.1 is release 1.0 with the output mute added by an ECO on the routed da
 * While a band's bit is set its east data is zero and its valid keeps running, so the DAC keeps its sample timing. A write takes effect on the east word registered one core cycle after the write's AW and W handshake, before the write response can be seen.
 * The trainer is held while any bit is set. A TRIGGER is ignored and counted, and a record in flight is aborted without a swap, as when CTRL.enable clears. No record can be taken of one band alone.
 * A cfg reset clears OUTPUT_MUTE, so both bands carry data again during the reset. A core reset leaves it as it is.
-* The two OUTPUT_MUTE registers are at the head of scan chain 0, which has 1,307 flip-flops in release 1.1. A cfg reset must follow scan test, as for every cfg register.
+* The two OUTPUT_MUTE registers are at the head of scan chain 0, which has 1,305 flip-flops in release 1.1. A cfg reset must follow scan test, as for every cfg register.
 
 To calibrate one band's DAC path, software:
 
