@@ -15,3 +15,19 @@ guanabana_dpd,setup_slack_ns,0.012829
 guanabana_dpd,synth_cells,69754
 guanabana_dpd,timed_endpoints,43444
 guanabana_dpd,wire_length_um,396408
+guanabana_dpd_eco,bench_latency_cycles,10
+guanabana_dpd_eco,bench_train_cycles,3981
+guanabana_dpd_eco,cell_area_um2,11241
+guanabana_dpd_eco,core_area_um2,23304.7
+guanabana_dpd_eco,die_area_um2,24681
+guanabana_dpd_eco,excepted_endpoints,56
+guanabana_dpd_eco,exceptions,13
+guanabana_dpd_eco,hold_slack_ns,0.009883
+guanabana_dpd_eco,latency_spread_cycles,0
+guanabana_dpd_eco,max_delays_ns,0.7
+guanabana_dpd_eco,period_ns,0.7092
+guanabana_dpd_eco,power_mw,137.567
+guanabana_dpd_eco,setup_slack_ns,0.012829
+guanabana_dpd_eco,synth_cells,70393
+guanabana_dpd_eco,timed_endpoints,43452
+guanabana_dpd_eco,wire_length_um,397368
