@@ -121,6 +121,8 @@ The goals were ``cells_added 34 (at most 50)`` and ``nets_rerouted 71 (at most 1
      - 96.7 / 85.0%
      - 96.7 / 85.0%
 
+``signoff run signoff/guanabana_dpd_eco.toml --release -j 4`` (output folder ``eco_release``) then gave ``SIGNOFF PASS guanabana_dpd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with the record check's 18 items within their bounds.
+
 The block's worst paths are those of release 1.0, so setup, hold and drop did not move. The own checks (``make eco-checks``) passed 21 of 21. The cfg_clk tree took the two new sinks on one leaf, so its insertion rose from 286.6 to 293.0 ps and its skew from 13.1 to 19.3 ps, within the 380 and 60 ps limits, and the difference of the cfg and core mean arrivals is 24.2 ps against 60. Scan chain 0 shifted 1,305 flip-flops with the two mute registers at its head.
 
 Not run or not checked
