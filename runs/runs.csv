@@ -20,3 +20,4 @@ make_signoff_clean_clone_10,d69c5bd,signoff PASS,12,77308,11237,62.1,12.8,0,9.9,
 eco_stage,c7f8f75,eco,12,77342,11241,62.1,9.5,0,11.4,0,0,release 1.1 ECO on release 1.0's routed database; 34 cells added; router's own timing
 eco_signoff_record,c7f8f75,signoff --record PASS,12,77342,11241,62.1,12.8,0,9.9,0,0,29 checks; frozen 7 of 7; cells_added 34; nets_rerouted 71
 eco_signoff_release,c7f8f75,signoff --release PASS,12,77342,11241,62.1,12.8,0,9.9,0,0,30 checks; nothing open
+make_signoff_clean_clone_11,3a2dbf0,signoff PASS,12,77342,11241,62.1,12.8,0,9.9,0,0,make signoff from a clean clone; both releases PASS; own checks 21 of 21 on each; 6434 s
