@@ -32,7 +32,7 @@ Run
     detailed route: 0 violations
     detailed route: 0 wiring faults
 
-The stage takes about 90 s on 8 threads, of which detailed routing takes 2 s. ``make eco-equivalence`` proved the ECO's final netlist equal to the synthesized netlist of the patched RTL (eqcheck ``EQUIVALENT``, 51 s).
+The stage takes about 90 s on 8 threads, of which detailed routing takes 2 s. ``make eco-equivalence`` proved the ECO's final netlist equal to the synthesized netlist of the patched RTL in 51 s. The equivalence checker's verdict line is kept with the tools (``tools/README.rst``, Equivalence).
 
 Slack on the touched paths
 --------------------------

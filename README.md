@@ -12,7 +12,7 @@ Release 1.1 is the current release: release 1.0 with the output mute (OUTPUT_MUT
 
 - Release 1.1: `signoff run signoff/guanabana_dpd_eco.toml` gave SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks, nothing open), and its frozen table held ports, pins, pin order, outline, placement and the clock trees against release 1.0's routed database.
 - Release 1.0: SIGNOFF PASS with `--release` (29 checks) on the layout of commit 393234e ([runs/release.rst](runs/release.rst)), and `make signoff` from a clean clone of d69c5bd gave the same in 1,801 s. With the two runs added to the testbench since, its function checks passed again (`--only function --record`).
-- `make signoff` from a clean clone: a clone of commit 51ae33b with an empty `build/` built both layouts, byte for byte those of the working build, and was brought to 3a2dbf0, which adds only the release 1.1 sign-off record, before `make signoff`, which rebuilt nothing. It gave SIGNOFF PASS on both configurations (release 1.0 28 checks, release 1.1 29 checks; lock is not applicable outside this workspace), and the own checks passed 21 of 21 on each layout (21 and 21), in 6434 s.
+- `make signoff` from a clean clone: a clone of commit 51ae33b with an empty `build/` built both layouts, byte for byte those of the working build, and was brought to 3a2dbf0, which adds only the release 1.1 sign-off record, before `make signoff`, which rebuilt nothing. It gave SIGNOFF PASS on both configurations (release 1.0 28 checks, release 1.1 29 checks). The lock check had nothing to compare in that clone, whose parent folder held no locked files, so it reported N/A, and the own checks passed 21 of 21 on each layout (21 and 21), in 6434 s.
 
 Open or estimated:
 
