@@ -151,18 +151,26 @@ include scripts/handoff.mk
 # CLOCK GATING AND POWER FROM THE TESTBENCH'S ACTIVITY
 include scripts/power.mk
 
-# RELEASE 1.1 ECO
-# The ECO's own rules stay out of the runs that reuse release 1.0's rules on it.
+# RELEASES 1.1 AND 1.2
+# The ECOs' own rules stay out of the runs that reuse release 1.0's rules on them.
 ifndef ECO_SUBMAKE
 include eco/eco.mk
+include eco/spares.mk
 endif
 
-# Release 1.0 and the release 1.1 ECO are signed off in turn, each by the
-# command and the own checks, and every one runs before make reports a failure.
+# Releases 1.0, 1.1 and 1.2 are signed off side by side, each at 4 threads,
+# and then by the own checks. Every one runs before make reports a failure.
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spares
+
 .PHONY: signoff
-signoff: finish views check-power-sources eco eco-synth
-	signoff run signoff/$(DESIGN).toml -j 4; verdict=$$?; \
+signoff: finish views check-power-sources eco eco-synth spares spares-synth
+	@mkdir -p build/signoff_logs
+	pids=; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j 4 > build/signoff_logs/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	verdicts=0; for pid in $$pids; do wait $$pid || verdicts=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do tail -2 build/signoff_logs/$$config.log; done; \
 	$(MAKE) checks; checks=$$?; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 4; eco_verdict=$$?; \
 	$(MAKE) eco-checks; eco_checks=$$?; \
-	test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco_verdict -eq 0 -a $$eco_checks -eq 0
+	$(MAKE) spares-checks; spare_checks=$$?; \
+	test $$verdicts -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0 -a $$spare_checks -eq 0

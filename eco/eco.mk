@@ -5,7 +5,7 @@
 ECO_RESULTS   := build/$(DESIGN)_eco
 ECO_SOURCE    := build/eco/src
 ECO_DESIGN    := build/eco/design.json
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES   := eco/output_mute.patch
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SOURCE)/%)
 ECO_LOGS      := $(ECO_RESULTS)/logs
 ECO_VIEWS     := $(ECO_RESULTS)/views/$(DESIGN)_SS.lib
@@ -98,9 +98,9 @@ eco-handoff: $(ECO_BUILT)
 	$(ECO_MAKE) handoff-views
 
 # HAND-OFF
-# The hand-off is release 1.1's, and release 1.0's stays buildable.
-.PHONY: handoff handoff-1.0
-handoff: eco-handoff
+# Release 1.1's views stay buildable, and make handoff gives the newest release.
+.PHONY: handoff-1.1 handoff-1.0
+handoff-1.1: eco-handoff
 
 handoff-1.0: handoff-views
 
