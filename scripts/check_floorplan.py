@@ -425,7 +425,7 @@ def chain_links(layout, masters):
     return kinds, sinks
 
 
-def check_chains(report, layout, masters):
+def check_chains(report, layout, masters, spares=frozenset()):
     kinds, sinks = chain_links(layout, masters)
 
     def output_of(instance):
@@ -459,7 +459,7 @@ def check_chains(report, layout, masters):
                     frontier.append((instance, output_of(instance)))
         return found
 
-    scan_flops = {name for name, master in kinds.items() if is_scan_flop(master)}
+    scan_flops = {name for name, master in kinds.items() if is_scan_flop(master) and name not in spares}
     starts = sorted((pin["name"] for pin in layout["pins"] if pin["name"].startswith("scan_in")), key=natural)
     lengths = []
     problems = []
@@ -480,6 +480,9 @@ def check_chains(report, layout, masters):
             if instance in reached:
                 problems.append(f"{instance} is on two chains")
                 break
+            if instance in spares:
+                problems.append(f"the spare {instance} is on {start}'s chain")
+                break
             reached.add(instance)
             length += 1
             last = instance
@@ -497,10 +500,314 @@ def check_chains(report, layout, masters):
         if max(lengths) - min(lengths) > allowed:
             problems.append(f"lengths differ by more than {allowed}")
     detail = f"{len(lengths)} chains of {' '.join(str(length) for length in lengths) or 'no'} flops"
+    spare_flops = sum(1 for name in spares if is_scan_flop(kinds.get(name, "")))
+    if spare_flops:
+        detail += f", {spare_flops} spare scan flip-flops on none"
     if problems:
         detail += ", " + "; ".join(problems[:4])
     report.item("scan_chains", not problems, detail)
 
+
+# SPARE CELLS
+# The plan is the flow's spare settings, and the islands are those that the
+# ECO stage found and wrote with their points.
+SPARE_NAME = re.compile(r"^spare_(\d+)_(.+)$")
+SPARE_TIE = re.compile(r"^tie_\d+$")
+REVISION_BITS = 8
+
+
+def read_spare_plan(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise InputError(f"cannot read the spare plan {path}: {error}")
+    values = {}
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.M | re.S):
+        values[match.group(1)] = match.group(2).strip("{}").split()
+    try:
+        words = values["spare_mix"]
+        plan = {
+            "mix": {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)},
+            "tie": values["spare_tie_cell"][0],
+            "fanout": int(values["spare_tie_fanout"][0]),
+            "islands": int(values["spare_island_count"][0]),
+            "reach": float(values["spare_reach"][0]),
+            "channel_reach": float(values["spare_channel_reach"][0]),
+            "revision": int(values["metal_revision"][0]),
+        }
+    except (KeyError, IndexError, ValueError) as error:
+        raise InputError(f"{path}: the spare plan lacks or misstates {error}")
+    if not plan["mix"]:
+        raise InputError(f"{path}: the spare mix is empty")
+    return plan
+
+
+def read_islands(path):
+    islands = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) < 3:
+                    raise InputError(f"{path}: cannot read '{line.strip()}'")
+                islands[words[0]] = (float(words[1]), float(words[2]))
+    except OSError as error:
+        raise InputError(f"cannot read the island list {path}: {error}")
+    except ValueError:
+        raise InputError(f"{path}: an island point is not a number")
+    return islands
+
+
+def pin_ways(masters, master):
+    return masters[master]["pins"]
+
+
+def signal_inputs(masters, master):
+    return sorted(pin for pin, way in pin_ways(masters, master).items()
+                  if way == "INPUT" and pin not in ("VDD", "VSS"))
+
+
+def signal_outputs(masters, master):
+    return sorted(pin for pin, way in pin_ways(masters, master).items()
+                  if way == "OUTPUT" and pin not in ("VDD", "VSS"))
+
+
+def check_spares(report, layout, masters, plan, islands, zones):
+    kinds = {component["name"]: component for component in layout["components"]}
+    net_of = {}
+    for index, connections in enumerate(layout["nets"]):
+        for connection in connections:
+            net_of[connection] = index
+
+    groups = {}
+    for name, component in kinds.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups.setdefault(f"spare_{match.group(1)}", []).append(component)
+
+    # ISLANDS AND MIX
+    problems = []
+    if len(islands) != plan["islands"]:
+        problems.append(f"{len(islands)} islands listed, {plan['islands']} planned")
+    if sorted(groups) != sorted(islands):
+        problems.append(f"cells of {len(groups)} islands in the layout for {len(islands)} listed")
+    inputs_per_island = sum(count * len(signal_inputs(masters, master)) for master, count in plan["mix"].items())
+    ties_per_island = -(-inputs_per_island // plan["fanout"])
+    for island in sorted(groups):
+        cells = groups[island]
+        counts = {}
+        for cell in cells:
+            counts[cell["master"]] = counts.get(cell["master"], 0) + 1
+        expected = dict(plan["mix"])
+        expected[plan["tie"]] = expected.get(plan["tie"], 0) + ties_per_island
+        if counts != expected:
+            wrong = sorted(set(counts) | set(expected), key=lambda master: counts.get(master, 0) - expected.get(master, 0))
+            master = wrong[0] if counts.get(wrong[0], 0) != expected.get(wrong[0], 0) else wrong[-1]
+            problems.append(f"{island} has {counts.get(master, 0)} {master}, the plan {expected.get(master, 0)}")
+    total = sum(len(cells) for cells in groups.values())
+    report.item("spare_islands", not problems and bool(groups),
+                f"{len(groups)} islands of {total} cells, {ties_per_island} tie cells each"
+                + (", " + "; ".join(problems[:3]) if problems else ""))
+
+    # INPUTS TIED
+    problems = []
+    spares = set()
+    for island, cells in groups.items():
+        ties = {cell["name"] for cell in cells if cell["master"] == plan["tie"] and SPARE_TIE.match(SPARE_NAME.match(cell["name"]).group(2))}
+        for cell in cells:
+            if cell["name"] in ties:
+                continue
+            spares.add(cell["name"])
+            for pin in signal_inputs(masters, cell["master"]):
+                index = net_of.get((cell["name"], pin))
+                if index is None:
+                    problems.append(f"{cell['name']}/{pin} is open")
+                    continue
+                drivers = [(instance, name) for instance, name in layout["nets"][index]
+                           if instance in ties and name in signal_outputs(masters, kinds[instance]["master"])]
+                if len(drivers) != 1:
+                    problems.append(f"{cell['name']}/{pin} is not on a tie cell of {island}")
+        for tie in ties:
+            index = net_of.get((tie, signal_outputs(masters, plan["tie"])[0]))
+            loads = [] if index is None else [connection for connection in layout["nets"][index] if connection[0] != tie]
+            strangers = [instance for instance, pin in loads if instance not in {cell["name"] for cell in cells}]
+            if len(loads) > plan["fanout"]:
+                problems.append(f"{tie} has {len(loads)} loads, above {plan['fanout']}")
+            if strangers:
+                problems.append(f"{tie} drives {strangers[0]}, outside its island")
+    report.item("spare_inputs_tied", not problems and bool(spares),
+                f"{len(spares)} spare cells, every input on a tie cell of its island with at most {plan['fanout']} loads"
+                if not problems else "; ".join(problems[:3]) + f" ({len(problems)} faults)")
+
+    # OUTPUTS OPEN
+    loaded = []
+    for name in sorted(spares):
+        for pin in signal_outputs(masters, kinds[name]["master"]):
+            index = net_of.get((name, pin))
+            if index is not None and len(layout["nets"][index]) > 1:
+                loaded.append(f"{name}/{pin}")
+    report.item("spare_outputs_open", not loaded and bool(spares),
+                f"no output of {len(spares)} spare cells is connected" if not loaded
+                else f"{len(loaded)} spare outputs are connected (first {loaded[0]})")
+
+    # KEEP-OUTS AND DRIFT
+    inside = [name for name, cells in groups.items() for cell in cells
+              if cell["x"] is None or any(overlaps(outline(cell, masters), zone) for zone in zones)]
+    drift = 0.0
+    for island, cells in groups.items():
+        if island not in islands:
+            continue
+        point_x, point_y = islands[island]
+        for cell in cells:
+            if cell["x"] is not None:
+                drift = max(drift, abs(cell["x"] - point_x) + abs(cell["y"] - point_y))
+    report.item("spare_keepouts", not inside and bool(groups) and drift <= plan["reach"] / 2,
+                f"no spare in a macro halo or placement blockage, each at most {drift:.1f} um from its island's point"
+                f" (allowed {plan['reach'] / 2:.1f})"
+                if not inside else f"{len(inside)} spares unplaced or inside a keep-out (first in {inside[0]})")
+    return spares
+
+
+# CHANGES BUILT FROM SPARES
+# Each cell of a change maps to the spares that build it, and takes the nearest
+# unused ones. A change passes when every spare it needs lies within reach.
+RECIPES = [
+    (r"^INV", ["INV"]), (r"^BUF", ["BUF"]), (r"^AND2", ["AND2"]), (r"^AND3", ["AND3"]),
+    (r"^AND4", ["NAND2", "NAND2", "NOR2"]), (r"^AND5", ["NAND3", "NAND2", "NOR2"]),
+    (r"^OR2", ["OR2"]), (r"^OR3", ["OR3"]), (r"^NOR2", ["NOR2"]), (r"^NOR3", ["NOR3"]),
+    (r"^NAND2", ["NAND2"]), (r"^NAND3", ["NAND3"]), (r"^AOI21", ["AOI21"]), (r"^OAI21", ["OAI21"]),
+    (r"^AOI22", ["AOI22"]), (r"^OAI22", ["OAI22"]), (r"^AO21", ["AOI21", "INV"]), (r"^XOR2", ["XOR2"]),
+    (r"^SDF", ["SDF"]),
+]
+
+
+def spare_kind(master):
+    match = re.match(r"^(INV|BUF|NAND\d|NOR\d|AND\d|OR\d|AOI\d+|OAI\d+|XOR\d|SDF|TIEHI|TIELO)", master)
+    return match.group(1) if match else master
+
+
+def recipe(master):
+    for pattern, spares in RECIPES:
+        if re.match(pattern, master):
+            return spares
+    return None
+
+
+def build_change(layout, masters, spares, change, reach):
+    kinds = {component["name"]: component for component in layout["components"]}
+    free = {}
+    for name in spares:
+        cell = kinds[name]
+        width = masters[cell["master"]]["width"]
+        free.setdefault(spare_kind(cell["master"]), []).append((cell["x"] + width / 2, cell["y"], name))
+    used = set()
+    distances = []
+    missing = []
+    for master, x, y in change:
+        kinds_needed = recipe(master)
+        if kinds_needed is None:
+            missing.append(f"no recipe for {master}")
+            continue
+        for kind in kinds_needed:
+            options = sorted((abs(spare_x - x) + abs(spare_y - y), name) for spare_x, spare_y, name in free.get(kind, []) if name not in used)
+            if not options or options[0][0] > reach:
+                missing.append(f"{kind} for {master} at {x:.1f} {y:.1f}")
+                continue
+            used.add(options[0][1])
+            distances.append(options[0][0])
+    return len(used), distances, missing
+
+
+def release_1_1_change(layout, masters):
+    change = []
+    for component in layout["components"]:
+        name = component["name"]
+        if re.match(r"^eco_(?!revision_|version_)", name) or name.startswith("u_registers.output_mute") \
+                or re.match(r"^rebuffer1164[89]$|^rebuffer1165[01]$", name):
+            width = masters[component["master"]]["width"]
+            change.append((component["master"], component["x"] + width / 2, component["y"]))
+    return change
+
+
+def unit_change(layout, masters, pattern, template):
+    # The same cells as release 1.1's change, set on the registers of one unit
+    # nearest to their middle.
+    registers = [component for component in layout["components"]
+                 if re.match(pattern, component["name"]) and is_register_master(component["master"])]
+    if len(registers) < len(template):
+        return None
+    xs = sorted(component["x"] for component in registers)
+    ys = sorted(component["y"] for component in registers)
+    middle_x, middle_y = xs[len(xs) // 2], ys[len(ys) // 2]
+    registers.sort(key=lambda component: (abs(component["x"] - middle_x) + abs(component["y"] - middle_y), component["name"]))
+    return [(master, registers[index]["x"], registers[index]["y"]) for index, (master, x, y) in enumerate(template)]
+
+
+def is_register_master(master):
+    return master.startswith(("SDF", "DFF"))
+
+
+def check_spare_reach(report, layout, masters, plan, spares):
+    # The FIFO's core-side control stands in the channel between two ADC
+    # record macros, so it takes the channel reach.
+    template = release_1_1_change(layout, masters)
+    fifo_core = r"^u_fifo\.(read_|fetch_|core_|queue_count|u_sync_write_pointer|u_sync_cap_status)"
+    cases = [
+        ("release_1_1", template, plan["reach"]),
+        ("trainer", unit_change(layout, masters, r"^u_control\.", template), plan["reach"]),
+        ("fifo_core", unit_change(layout, masters, fifo_core, template), plan["channel_reach"]),
+    ]
+    for case, change, reach in cases:
+        if not change or len(template) != 34:
+            report.item(f"spare_reach_{case}", False, f"no change of release 1.1's 34 cells to build ({len(template)} cells found, {len(change or [])} placed)")
+            continue
+        used, distances, missing = build_change(layout, masters, spares, change, reach)
+        detail = (f"{len(change)} cells from {used} spares, at most {max(distances):.1f} um and {sum(distances) / len(distances):.1f} um"
+                  f" on average from their cells (reach {reach:.0f} um)" if distances else "no spare used")
+        if missing:
+            detail += f", {len(missing)} spares out of reach (first {missing[0]})"
+        report.item(f"spare_reach_{case}", not missing and bool(distances), detail)
+
+
+def check_revision(report, layout, masters, revision):
+    # Each bit comes from the tie cell of its value, through one gate to its
+    # read data register, and the other tie cell of the pair stands open beside it.
+    kinds = {component["name"]: component for component in layout["components"]}
+    nets_of = {}
+    for index, connections in enumerate(layout["nets"]):
+        for instance, pin in connections:
+            nets_of.setdefault(instance, []).append((pin, index))
+
+    def output_net(instance):
+        outputs = signal_outputs(masters, kinds[instance]["master"])
+        return next((index for pin, index in nets_of.get(instance, []) if pin in outputs), None)
+
+    problems = []
+    for bit in range(REVISION_BITS):
+        prefix = f"u_registers.g_metal_revision[{bit}].u_bit"
+        high, low = kinds.get(f"{prefix}.u_high"), kinds.get(f"{prefix}.u_low")
+        if not high or not low or not high["master"].startswith("TIEHI") or not low["master"].startswith("TIELO"):
+            problems.append(f"bit {bit} lacks its TIEHI or TIELO")
+            continue
+        source, other = (high, low) if (revision >> bit) & 1 else (low, high)
+        other_net = output_net(other["name"])
+        if other_net is not None and len(layout["nets"][other_net]) > 1:
+            problems.append(f"bit {bit}'s {other['master'][:5]} is loaded")
+        if abs(high["x"] - low["x"]) + abs(high["y"] - low["y"]) > 5.0:
+            problems.append(f"bit {bit}'s tie cells stand apart")
+        target = f"u_registers.s_axil_rdata[{16 + bit}]"
+        net = output_net(source["name"])
+        gates = [] if net is None else [instance for instance, pin in layout["nets"][net] if instance != source["name"]]
+        reached = [gate for gate in gates if output_net(gate) is not None
+                   and any(name.startswith(target + "$") and pin == "D" for name, pin in layout["nets"][output_net(gate)])]
+        if len(gates) != 1 or not reached:
+            problems.append(f"bit {bit}'s {source['master'][:5]} does not reach {target}/D through one gate alone")
+    report.item("metal_revision", not problems,
+                f"METAL_REVISION {revision}: each of the {REVISION_BITS} bits from its tie cell through one gate to its read data register, the other tie cell open beside it"
+                if not problems else "; ".join(problems[:3]) + f" ({len(problems)} faults)")
 
 def natural(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
@@ -524,6 +831,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's Tcl settings")
     parser.add_argument("--lef", nargs="*", default=None, help="LEF files (default: the platform's)")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--spares", help="the flow's spare settings, to hold the spare islands to the plan")
+    parser.add_argument("--islands", help="the island points that the ECO stage wrote (with --spares)")
     arguments = parser.parse_args()
 
     report = Report(read_pending(arguments.pending))
@@ -537,6 +846,10 @@ def main():
             raise InputError(f"no LEF for {' '.join(unknown[:4])}")
         sites = read_sites(lefs)
         core = core_box(layout, sites)
+        plan = read_spare_plan(arguments.spares) if arguments.spares else None
+        if plan and not arguments.islands:
+            raise InputError("--spares needs --islands")
+        islands = read_islands(arguments.islands) if plan else None
     except InputError as error:
         print(f"FAIL floorplan.inputs: {error}")
         print("0 passed, 1 failed")
@@ -551,7 +864,13 @@ def main():
     check_keepouts(report, layout, macros, masters, settings, cells)
     check_pins(report, layout, macros, masters)
     check_layers(report, layout, settings)
-    check_chains(report, layout, masters)
+    spares = frozenset()
+    if plan:
+        zones = list(keepouts(layout, macros, masters, settings).values()) + layout["blockages"]
+        spares = frozenset(check_spares(report, layout, masters, plan, islands, zones))
+        check_spare_reach(report, layout, masters, plan, spares)
+        check_revision(report, layout, masters, plan["revision"])
+    check_chains(report, layout, masters, spares)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

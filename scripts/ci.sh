@@ -122,6 +122,48 @@ check_bad_eco_design() {
 export -f check_bad_eco_design
 step eco_design_rejects_unpatched_file 120 check_bad_eco_design
 
+# RELEASE 1.2 SPARES AND METAL REVISION
+# The second ECO stage edits the database that release 1.1's stage wrote, its
+# netlist must be equal to the twice-patched RTL, and the floorplan check holds
+# the spares to the plan.
+layout_step spares 1200 make spares
+layout_step spares_equivalence 1800 make spares-equivalence
+step spares_signoff_function 1500 bash -c 'make spares-source &&
+    signoff run signoff/guanabana_dpd_spares.toml --only lock,design,bench --out "$out/spares_signoff_function" -j 4'
+layout_step spares_floorplan 300 make spares-floorplan
+
+# The spare check must reject islands with a wrong cell, an open input and a connected output,
+# and a revision bit without its TIEHI or with its TIELO cut off.
+check_bad_spares() {
+    local good=build/guanabana_dpd_spares/6_final.def
+    python3 - "$good" "$out/spares_bad.def" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text = text.replace(" spare_00_xor2x1_0 XOR2x1_ASAP7_75t_R ", " spare_00_xor2x1_0 NAND2x1_ASAP7_75t_R ", 1)
+text, opened = re.subn(r" \( spare_01_nand2x1_0 A \)", "", text, count=1)
+text, loaded = re.subn(r"( \( spare_02_tie_0 L \))", r"\1 ( spare_02_invx1_0 Y )", text, count=1)
+text, unhigh = re.subn(r"\n\s*- u_registers\.g_metal_revision\\\[0\\\]\.u_bit\.u_high [^;]*;", "", text, count=1)
+text = re.sub(r" \( u_registers\.g_metal_revision\\\[0\\\]\.u_bit\.u_high H \)", "", text, count=1)
+text, unlow = re.subn(r" \( u_registers\.g_metal_revision\\\[1\\\]\.u_bit\.u_low L \)", "", text, count=1)
+if not (opened and loaded and unhigh and unlow):
+    sys.exit("spares_bad: the good layout lacks the cells to spoil")
+open(sys.argv[2], "w").write(text)
+PYTHON
+    [ $? -eq 0 ] || return 1
+    python3 scripts/check_floorplan.py --def "$out/spares_bad.def" --settings flow/settings.tcl \
+        --spares flow/spares.tcl --islands flow/spare_islands.txt >"$out/spares_bad.txt"
+    local status=$?
+    grep -E "spare|revision" "$out/spares_bad.txt"
+    [ "$status" -eq 1 ] &&
+        grep -q "^FAIL floorplan.spare_islands: .*spare_00 has" "$out/spares_bad.txt" &&
+        grep -q "^FAIL floorplan.spare_inputs_tied: spare_01_nand2x1_0/A is open" "$out/spares_bad.txt" &&
+        grep -q "^FAIL floorplan.spare_outputs_open" "$out/spares_bad.txt" &&
+        grep -q "^FAIL floorplan.metal_revision: bit 0 lacks its TIEHI or TIELO; bit 1's TIELO does not reach" "$out/spares_bad.txt"
+}
+export -f check_bad_spares
+layout_step spares_check_rejects_bad_islands 300 check_bad_spares
+
 # CLOCK GATING
 # The share of registers behind each gate, and the gating and power scripts failing on bad inputs.
 layout_step clock_gating 300 make clock-gating

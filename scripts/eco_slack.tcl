@@ -20,6 +20,22 @@ set groups [list \
   mute     -from    [get_pins -quiet {u_registers.output_mute*/CLK}] \
 ]
 
+# Release 1.2 touches INFO's read data: the version bit 8 and the revision bits 23:16.
+if {[info exists ::env(SLACK_GROUPS)] && $::env(SLACK_GROUPS) eq "spares"} {
+  proc rdata_pins {bits} {
+    set pins {}
+    foreach bit $bits {
+      lappend pins {*}[get_pins -quiet "u_registers.s_axil_rdata\\\[$bit\\\]*/D"]
+    }
+    return $pins
+  }
+  set groups [list \
+    rdata_version  -to [rdata_pins 8] \
+    rdata_revision -to [rdata_pins {16 17 18 19 20 21 22 23}] \
+    rdata_other    -to [rdata_pins {0 1 2 3 4 5 6 7 9 10 11 12 13 14 15}] \
+  ]
+}
+
 set report [open $::env(SLACK_REPORT) w]
 puts $report "group scene check slack_ps"
 foreach {group option pins} $groups {
