@@ -258,3 +258,68 @@ Release 1.1 adds the output mute (OUTPUT_MUTE) as an ECO on release 1.0's routed
      - "One gate" in each path, and a response "at h + 1", were not exact.
      - The specification names the gates, and the interface gives h + 2 as the earliest B handshake.
      - Document change.
+
+Review of release 1.2
+=====================
+
+Release 1.2 adds spare cell islands and a metal revision field as a second ECO, on release 1.1's routed database. Before the layout stage was written, the specification change, the RTL change and the plan (with the island finder and its output on release 1.1's database) were reviewed by a reviewer who had no part in them and got the statement of work. The cases worked through were release 1.1's change rebuilt from the nearest spares, a spare flip-flop used as a cfg_clk and as a core_clk register, the fan-out of the tie cells, islands against macro pins and strap vias, the revision field under equivalence and constant propagation, and the figures after the change. The reviewer loaded release 1.1's database with the planned islands in memory and timed them with placement estimates. Its findings are S-1 to S-10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 4 30 30 28
+
+   * - name
+     - sev
+     - finding
+     - fix
+     - test or run
+   * - S-1 macro row
+     - high
+     - The plan put no island in the macro row. About 10,000 cells lie below the macro tops, 6,182 of them more than 25 um from any island, and the FIFO's core side, which the plan said was within reach, had every spare of a rebuilt change beyond 25 um.
+     - The channels carry the memories' pins and hold buffers and stay free of spares. Points among the macros move north to the channel mouths, which get fine-grid islands of their own (7), and the rows over the low correlator macros get two. Logic inside a channel has a reach of 40 um to the mouth. The specification states which logic lies further (FIFO data queue, capture and correlator registers, up to about 60 um).
+     - Floorplan check ``spare_reach_fifo_core`` on the final layout (``make spares-floorplan``).
+   * - S-2 clock leaf
+     - high
+     - "The nearest leaf buffer of the wanted tree" picks a gated branch for about a third of the islands, and some ``clknet_leaf_*`` nets feed buffers and gates, not registers. The procedure also lacked the chain segment to join and the frozen entry for a new sink.
+     - The specification defines a leaf by its loads and branch, names chain 0's cfg_clk part and the core_clk parts, requires a frozen ``except`` for the new sink and says that cap_clk registers are out of reach.
+     - Reviewer's trial in memory (a spare joined to a cfg_clk and a core_clk leaf, hold +42.4 and +44.3 ps at FF). No run of this project uses a spare flop yet.
+   * - S-3 hold and dont_touch
+     - medium
+     - The procedure checked hold at FF only, and a dont_touch spare refuses every connection change (ODB-0370, ODB-0369). DEF does not carry the flag.
+     - The specification requires hold at SS, TT and FF in both modes, clearing dont_touch on the spares a fix uses, and setting it again on every spare when a fix starts from DEF.
+     - Reviewer's trial (the refusal seen, and shift-mode hold +39.3 to +43.5 ps at FF).
+   * - S-4 goals
+     - medium
+     - The planned bound on rerouted nets was below the nets the stage touches, and the cell bound was not a number.
+     - Both goals were set from the first routed result of the stage, with room for the router's own reroutes.
+     - Sign-off goals ``cells_added``, ``cells_moved``, ``nets_rerouted`` (``signoff/guanabana_dpd_spares.toml``).
+   * - S-5 revision structure
+     - medium
+     - Equivalence sees only the value 0, so a bit tied to a constant, a missing TIEHI, an undriven gate or crossed bits all pass it, and so does the bench. The wrapper had no way to state a raised revision in RTL.
+     - The floorplan check holds each bit's tie cell, its one gate to its read data register and the open tie cell beside it, against the revision in the flow settings. The wrapper takes a VALUE parameter from the register port's METAL_REVISION constant. The revision tie cells carry dont_touch.
+     - Floorplan check ``metal_revision``, and its failure in CI on a layout with one bit moved to a fresh tie and one TIEHI removed.
+   * - S-6 island names
+     - medium
+     - Island points came from register percentiles and their names from their order, so a rebuild that differed at all would rename or move islands that later fixes find by name.
+     - The island list is committed (``flow/spare_islands.txt``), and the stage stops when the database gives other islands.
+     - The stage's comparison (``make spares``), and ``make spare-islands`` to write the list.
+   * - S-7 mix against the change
+     - low
+     - Release 1.1's repaired cells include INVx3, OR2x4 and SLVT gates, which x1 and x2 RVT spares cannot match, and its four repair cells are two BUFx3 and two INVx1. The greedy rebuild found every type, the furthest spare 11.9 um away.
+     - The specification names the repair cells correctly and says that more drive comes from a spare BUFx4.
+     - Floorplan check ``spare_reach_release_1_1``.
+   * - S-8 reach wording
+     - low
+     - The 25 um reach was worded as a distance to every cell that a change joins, which release 1.1's own cells exceed (up to 74 um).
+     - The reach is measured from a spare to the place of the cell it stands for, as the check does.
+     - Floorplan check ``spare_reach_*``.
+   * - S-9 unclocked spares
+     - low
+     - The timer reports the spare flip-flops' clock pins as unclocked. The sign-off effect was not known.
+     - Left as is: the spare flops are tied and on no tree.
+     - The release 1.2 sign-off run (constrained, clocks, frozen and equiv checks).
+   * - S-10 mouths and flavours
+     - low
+     - Three coarse islands stood 7 um above channel mouths, and the specification called every register and tie cell LVT, which one SLVT flop and two RVT lockup latches are not.
+     - The pin-edge and channel keep-outs reach 3 um beyond the macro tops, and the specification speaks of the scan flip-flops and tie cells only.
+     - Island list and ``spare_keepouts`` in the floorplan check.
