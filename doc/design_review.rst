@@ -262,7 +262,7 @@ Release 1.1 adds the output mute (OUTPUT_MUTE) as an ECO on release 1.0's routed
 Review of release 1.2
 =====================
 
-Release 1.2 adds spare cell islands and a metal revision field as a second ECO, on release 1.1's routed database. Before the layout stage was written, the specification change, the RTL change and the plan (with the island finder and its output on release 1.1's database) were reviewed by a reviewer who had no part in them and got the statement of work. The cases worked through were release 1.1's change rebuilt from the nearest spares, a spare flip-flop used as a cfg_clk and as a core_clk register, the fan-out of the tie cells, islands against macro pins and strap vias, the revision field under equivalence and constant propagation, and the figures after the change. The reviewer loaded release 1.1's database with the planned islands in memory and timed them with placement estimates. Its findings are S-1 to S-10.
+Release 1.2 adds spare cell islands and a metal revision field as a second ECO, on release 1.1's routed database. The specification change, the RTL change and the plan (with the island finder and its output on release 1.1's database) were reviewed by a reviewer who had no part in them and got the statement of work. A first draft of the stage ran on a scratch copy while the review was under way, and everything that the findings called for went into the stage, the settings and the specification afterwards. The cases worked through were release 1.1's change rebuilt from the nearest spares, a spare flip-flop used as a cfg_clk and as a core_clk register, the fan-out of the tie cells, islands against macro pins and strap vias, the revision field under equivalence and constant propagation, and the figures after the change. The reviewer loaded release 1.1's database with the planned islands in memory and timed them with placement estimates. Its findings are S-1 to S-10.
 
 .. list-table::
    :header-rows: 1
