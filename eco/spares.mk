@@ -15,7 +15,7 @@ SPARE_MAKE       = $(MAKE) ECO_SUBMAKE=1 RESULTS=$(SPARE_RESULTS) RTL_FILES="$(S
 
 .PHONY: spares spares-source spares-synth spares-equivalence spares-checks spares-floorplan spares-handoff spares-slack
 
-spares: $(SPARE_RESULTS)/6_final.gds $(SPARE_RESULTS)/routed.png $(SPARE_VIEWS)
+spares: $(SPARE_RESULTS)/6_final.gds $(SPARE_RESULTS)/routed.png $(SPARE_RESULTS)/spares.png $(SPARE_VIEWS)
 
 # PATCHED SOURCES
 $(STAMPS)/spares_source.hash: $(SPARE_PATCHES) $(RTL_FILES) $(wildcard tb/*) $(wildcard doc/*.rst) design.json \
@@ -94,6 +94,15 @@ $(SPARE_VIEWS): $(STAMPS)/spares_views.hash
 	  VIEW_CORNER=$$corner RESULTS_DIR=$(SPARE_RESULTS) $(PNR_CMD) flow/views.tcl > $(SPARE_LOGS)/7_views_$$corner.log 2>&1 \
 	    || { tail -30 $(SPARE_LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
+
+# The spare islands in red, their tie cells in green and the revision tie cells
+# in blue, over the cells and macros.
+$(STAMPS)/spares_picture.hash: $(SPARE_RESULTS)/6_final.def scripts/spare_picture.py
+
+$(SPARE_RESULTS)/spares.png: $(STAMPS)/spares_picture.hash
+	klayout -zz -r scripts/spare_picture.py -rd def=$(abspath $(SPARE_RESULTS)/6_final.def) -rd png=$(abspath $@) \
+	  > $(SPARE_LOGS)/spares_png.log 2>&1
+	@test -s $@ || { echo "no picture written"; exit 1; }
 
 # CHECKS ON RELEASE 1.2
 # The own checks of every layout, and the spare plan held by the floorplan check.

@@ -111,7 +111,7 @@ foreach island $spare_islands {
   set tie_count [expr {([llength $inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
   for {set tie 0} {$tie < $tie_count} {incr tie} {
     set tie_cell [new_cell ${name}_tie_$tie $spare_tie_cell $x $y]
-    set tie_net [odb::dbNet_create $block ${name}_tie_$tie]
+    set tie_net [odb::dbNet_create $block ${name}_low_$tie]
     [output_iterm $tie_cell] connect $tie_net
     foreach iterm [lrange $inputs [expr {$tie * $spare_tie_fanout}] [expr {($tie + 1) * $spare_tie_fanout - 1}]] {
       $iterm connect $tie_net
