@@ -31,3 +31,19 @@ guanabana_dpd_eco,setup_slack_ns,0.012829
 guanabana_dpd_eco,synth_cells,70393
 guanabana_dpd_eco,timed_endpoints,43452
 guanabana_dpd_eco,wire_length_um,397368
+guanabana_dpd_spares,bench_latency_cycles,10
+guanabana_dpd_spares,bench_train_cycles,3981
+guanabana_dpd_spares,cell_area_um2,11401.7
+guanabana_dpd_spares,core_area_um2,23304.7
+guanabana_dpd_spares,die_area_um2,24681
+guanabana_dpd_spares,excepted_endpoints,56
+guanabana_dpd_spares,exceptions,13
+guanabana_dpd_spares,hold_slack_ns,0.009882
+guanabana_dpd_spares,latency_spread_cycles,0
+guanabana_dpd_spares,max_delays_ns,0.7
+guanabana_dpd_spares,period_ns,0.7092
+guanabana_dpd_spares,power_mw,137.574
+guanabana_dpd_spares,setup_slack_ns,0.01283
+guanabana_dpd_spares,synth_cells,70165
+guanabana_dpd_spares,timed_endpoints,43452
+guanabana_dpd_spares,wire_length_um,398863
