@@ -44,13 +44,32 @@ layout_step() {
     fi
 }
 
-# FUNCTION
-step signoff_function 1500 signoff run signoff/guanabana_dpd.toml --only lock,design,bench,coverage,mutants \
-    --out "$out/signoff_function" -j 4
+# PATCHED SOURCES
+# Both patched copies are written before the two lanes below start, so that no
+# make in the layout lane writes them while the function lane reads them.
+step sources 300 make eco-source spares-source
 
-# REFERENCE MODEL
-step model_tests 300 python3 -m pytest -q tests/test_model.py
+# FUNCTION LANE
+# The function checks need no layout, so they run beside the layout lane, in a
+# subshell with counts of its own that are added at the end. A lane that
+# leaves no counts counts as a failure.
+function_lane() {
+    passed=0
+    failed=0
+    step signoff_function 1500 signoff run signoff/guanabana_dpd.toml --only lock,design,bench,coverage,mutants \
+        --out "$out/signoff_function" -j 4
+    step model_tests 300 python3 -m pytest -q tests/test_model.py
+    step eco_signoff_function 1500 signoff run signoff/guanabana_dpd_eco.toml --only lock,design,bench \
+        --out "$out/eco_signoff_function" -j 4
+    step spares_signoff_function 1500 signoff run signoff/guanabana_dpd_spares.toml --only lock,design,bench \
+        --out "$out/spares_signoff_function" -j 4
+    echo "$passed $failed" >"$out/function_lane.counts"
+}
+rm -f "$out/function_lane.counts"
+function_lane >"$out/function_lane.txt" 2>&1 &
+function_lane_pid=$!
 
+# LAYOUT LANE
 # LAYOUT AT FULL SIZE
 step flow 2400 make finish views && flow_passed=1
 
@@ -109,8 +128,6 @@ layout_step equivalence 1800 make equivalence
 # be equal to the patched RTL. The patched bench runs on the patched RTL.
 layout_step eco 1200 make eco
 layout_step eco_equivalence 1800 make eco-equivalence
-step eco_signoff_function 1500 bash -c 'make eco-source &&
-    signoff run signoff/guanabana_dpd_eco.toml --only lock,design,bench --out "$out/eco_signoff_function" -j 4'
 
 # The patched design description must not keep an RTL file outside the patched copy.
 check_bad_eco_design() {
@@ -128,8 +145,6 @@ step eco_design_rejects_unpatched_file 120 check_bad_eco_design
 # the spares to the plan.
 layout_step spares 1200 make spares
 layout_step spares_equivalence 1800 make spares-equivalence
-step spares_signoff_function 1500 bash -c 'make spares-source &&
-    signoff run signoff/guanabana_dpd_spares.toml --only lock,design,bench --out "$out/spares_signoff_function" -j 4'
 layout_step spares_floorplan 300 make spares-floorplan
 
 # The spare check must reject islands with a wrong cell, an open input and a connected output,
@@ -214,6 +229,19 @@ check_missing_input() {
 }
 export -f check_missing_input
 step floorplan_rejects_missing_input 120 check_missing_input
+
+# END OF THE FUNCTION LANE
+wait "$function_lane_pid"
+echo "=== function lane"
+cat "$out/function_lane.txt"
+if read -r lane_passed lane_failed <"$out/function_lane.counts" 2>/dev/null &&
+    [[ "$lane_passed" =~ ^[0-9]+$ && "$lane_failed" =~ ^[0-9]+$ ]]; then
+    passed=$((passed + lane_passed))
+    failed=$((failed + lane_failed))
+else
+    failed=$((failed + 1))
+    echo "FAIL function_lane (it left no counts)"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
