@@ -34,7 +34,7 @@ Release 1.1 is release 1.0 with the output mute, added by the ECO of ``runs/eco_
       PASS  record       18 of 18 items passed, 0 s
       SIGNOFF PASS guanabana_dpd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-* ``make signoff`` from a clean clone: a clone of commit 51ae33b with an empty ``build/`` built both layouts, whose final DEFs were byte for byte those of the working build, and was brought to 3a2dbf0, which adds only the release 1.1 sign-off record, before ``make signoff``, which then rebuilt nothing. Release 1.0 gave SIGNOFF PASS with 28 checks and release 1.1 29 checks (lock is not applicable outside this workspace), and the own checks passed 21 of 21 on each layout (21 and 21), in 6434 s.
+* ``make signoff`` from a clean clone: a clone of commit 51ae33b with an empty ``build/`` built both layouts, whose final DEFs were byte for byte those of the working build, and was brought to 3a2dbf0, which adds only the release 1.1 sign-off record, before ``make signoff``, which then rebuilt nothing. Release 1.0 gave SIGNOFF PASS with 28 checks and release 1.1 29 checks (the lock check had nothing to compare in that clone, whose parent folder held no locked files, so it reported N/A), and the own checks passed 21 of 21 on each layout (21 and 21), in 6434 s.
 * ``make handoff`` gathered release 1.1's 13 views from the ECO's database and read each back, and ``make eco-equivalence`` proved the ECO's netlist equal to the patched RTL.
 
 Open at release 1.1: the fake memories as for release 1.0, a mute on the swap edge and a TRIGGER soon after an unmute with an uncalibrated TRIGGER_OFFSET without a test, and one draw of DRC windows on the ECO's layout.

@@ -21,3 +21,10 @@ eco_stage,c7f8f75,eco,12,77342,11241,62.1,9.5,0,11.4,0,0,release 1.1 ECO on rele
 eco_signoff_record,c7f8f75,signoff --record PASS,12,77342,11241,62.1,12.8,0,9.9,0,0,29 checks; frozen 7 of 7; cells_added 34; nets_rerouted 71
 eco_signoff_release,c7f8f75,signoff --release PASS,12,77342,11241,62.1,12.8,0,9.9,0,0,30 checks; nothing open
 make_signoff_clean_clone_11,3a2dbf0,signoff PASS,12,77342,11241,62.1,12.8,0,9.9,0,0,make signoff from a clean clone; both releases PASS; own checks 21 of 21 on each; 6434 s
+spares_stage,15485e4,eco,12,78991,11402,63.0,,,,0,0,release 1.2 stage on release 1.1's routed database in the clean clone; 1649 cells added; 259 nets touched; detailed route 0 violations; timing in the sign-off rows
+spares_signoff_record,15485e4,signoff --record PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,29 checks; frozen 7 of 7; cells_added 1593; cells_moved 0; nets_rerouted 330
+make_signoff_clean_clone_12_first,15485e4,signoff FAIL,12,78991,11402,63.0,12.8,0,9.9,0,0,make signoff from a clean clone with an empty build; releases 1.0 and 1.1 PASS; release 1.2 failed the record check only (no record yet); own checks 21 of 21 on each; 2505 s
+make_signoff_clean_clone_12_oom,a5bf181,signoff FAIL,12,78991,11402,63.0,12.8,0,9.9,0,0,a fourth sign-off run beside make signoff ran the machine out of memory and release 1.1's run was killed; releases 1.0 and 1.2 PASS
+make_signoff_clean_clone_12,a5bf181,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make signoff alone; all three releases PASS (29; 30; 30 checks); lock check passing; own checks 21 of 21 on each and floorplan 24 of 24; 1899 s
+spares_signoff_release,a5bf181,signoff --release PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,30 checks; nothing open; layout built from 15485e4
+ci_local_12,a5bf181,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone with the two-lane CI script of b032100 and an empty HOME; 30 of 30 steps; 821 s
