@@ -148,7 +148,7 @@ Sign-off
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS guanabana_dpd_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The goals were ``cells_added 1593 (at most 1660)``, ``cells_moved 0 (at most 0)`` and ``nets_rerouted 330 (at most 360)``; no start cell was removed or resized either. The sign-off command counts 1,593 added cells where the stage counts 1,649. The difference, 56, equals the number of spare flip-flops that ``frozen.except`` names (and also that of the islands' spare TIEHI cells); the report does not list which cells it left out of the count, so the cause was not confirmed. The 56 changes that ``frozen.except`` allows are those flip-flops (``spare_*_sdfhx1_*``), new registers that the clock tree entry counts though their clock pins are tied low and join no tree. The router rerouted 71 nets more than the 259 that the stage touched.
+The goals were ``cells_added 1593 (at most 1660)``, ``cells_moved 0 (at most 0)`` and ``nets_rerouted 330 (at most 360)``; no start cell was removed or resized either. The sign-off command counts 1,593 added cells where the stage counts 1,649. The difference is the islands' 56 spare TIEHI cells, which have no connected pin. On 2026-12-23, in the clean clone of 65e13d8, the frozen check alone on two scratch copies of the configuration, kept outside the repository, showed it. Without ``frozen.except`` it failed on the 56 flip-flops and still gave ``cells_added=1593``, so the flip-flops are counted. With the final DEF less the 56 TIEHI cells it also gave ``cells_added=1593``, so those cells were never counted. The 56 changes that ``frozen.except`` allows are those flip-flops (``spare_*_sdfhx1_*``), new registers that the clock tree entry counts though their clock pins are tied low and join no tree. The router rerouted 71 nets more than the 259 that the stage touched.
 
 ``signoff run signoff/guanabana_dpd_spares.toml --release -j 8`` in the same clone at a5bf181, after the record was committed (output folder ``spares_release``), then gave:
 
@@ -223,6 +223,8 @@ The clone stood in ``/work/release12`` beside the working checkout, so that the 
     24 passed, 0 failed
 
 The lock check passed on each configuration, and each record check passed 18 of 18 items. The own checks on release 1.2's layout give utilization 63.0%, SLVT share 16.7%, hold cells 2.64%, skew 21.1 / 19.3 / 10.0 ps on core_clk, cfg_clk and cap_clk, insertion 289.8 / 292.9 ps and TT hold +19.5 ps in both modes; the README's targets table takes release 1.2's figures from this run.
+
+On 2026-12-23 the work above was repeated on a new machine of the same kind (Debian 13), with the sign-off command at version 1.6d. A fresh clone of 65e13d8 stood again in ``/work/release12`` with the locked limits in its parent folder and an empty ``build/``, and ``make signoff`` rebuilt the three releases and gave the same verdict lines as above in 2,447 s. The lock check passed on each configuration, each record check passed 18 of 18 items, so every recorded figure came out the same, and the own checks passed 21 of 21 on each layout and the floorplan check 24 of 24. ``.ci/run`` in another fresh clone of 65e13d8, with an empty HOME, passed 30 of 30 steps in 733 s.
 
 Hand-off
 --------

@@ -28,3 +28,5 @@ make_signoff_clean_clone_12_oom,a5bf181,signoff FAIL,12,78991,11402,63.0,12.8,0,
 make_signoff_clean_clone_12,a5bf181,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make signoff alone; all three releases PASS (29; 30; 30 checks); lock check passing; own checks 21 of 21 on each and floorplan 24 of 24; 1899 s
 spares_signoff_release,a5bf181,signoff --release PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,30 checks; nothing open; layout built from 15485e4
 ci_local_12,a5bf181,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone with the two-lane CI script of b032100 and an empty HOME; 30 of 30 steps; 821 s
+make_signoff_clean_clone_12_rerun,65e13d8,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make signoff from a clean clone on a new machine (Debian 13; sign-off command 1.6d); all three releases PASS (29; 30; 30 checks); lock and record checks passing; own checks 21 of 21 on each and floorplan 24 of 24; 2447 s
+ci_local_12_rerun,65e13d8,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone on a new machine (Debian 13) with an empty HOME; 30 of 30 steps; 733 s

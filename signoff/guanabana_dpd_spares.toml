@@ -17,9 +17,10 @@ reason = "the 56 spare scan flip-flops are new registers, which the clock tree e
 
 # ECO SIZE
 # 56 islands of 25 spares and 4 tie cells, 16 revision tie cells and 9 gates
-# at INFO's read data: 1,649 cells, of which the figure leaves out the 56 spare
-# flip-flops. The stage touches 259 nets, and the first routed result of the
-# stage had 330 rerouted with the router's own.
+# at INFO's read data: 1,649 cells. The figure leaves out the islands' 56
+# spare TIEHI cells, which have no connected pin. The stage touches 259 nets,
+# and the first routed result of the stage had 330 rerouted with the router's
+# own.
 [[goal]]
 figure = "cells_added"
 max = 1660
