@@ -138,6 +138,35 @@ The default draw ran again with the twelve runs, in ``signoff run signoff/guanab
             note: survivor 7 (all): rtl/bin_correlator.sv:248: u_correlator.gradient_valid stuck at 0
             note: control: 85.0% by the design's own bench alone, which is what binds at a release
 
+Release 1.2, seeds 2 and 3
+--------------------------
+
+On 2026-12-23 we ran seeds 2 and 3 on release 1.2's RTL and bench (``build/spares/src``, the frozen sources with both patches), with ``signoff run signoff/guanabana_dpd_spares.toml --only mutants --seed N -j 4`` in the clean clone of 65e13d8 and output folders ``spares_mut_seed2`` and ``spares_mut_seed3``. The default draw had run inside the configuration's ``--release`` run (``runs/eco_spares.rst``). The aim was a draw that reaches the METAL_REVISION wrappers or INFO's read gates, and neither seed drew one there. The register port drew 5 and 4 mutants, all caught, and seed 2 drew the east data's mute term (``'output_mute == 2'b00' stuck at 0``), caught by ``scan``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - all, own bench
+     - control, own bench
+     - check time
+   * - seed 2
+     - 29 of 30
+     - 20 of 20
+     - 93.3%
+     - 100.0%
+     - 362 s
+   * - seed 3
+     - 30 of 30
+     - 17 of 20
+     - 100.0%
+     - 80.0%
+     - 394 s
+
+The survivors are those of release 1.0's draws with the same seeds: the bridge's ``pending`` set during a core reset (seed 2), and ``window_bank`` stuck at 0, the reset term of ``response_toggle`` and the FIFO probe's ``hold`` (seed 3). The capture's ``lo_invalid`` reset inverted, a seed 3 survivor on release 1.0, is now caught by ``bands``, and the skip bit's reset constant (mutant 92), set aside by rule before, was proved equivalent. As before, the engine gate's test enable (seed 2) and ``read_valid`` reset to 1 (seed 3) are caught only by the clock gate top.
+
 Unchecked
 ---------
 

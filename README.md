@@ -20,7 +20,7 @@ Open or estimated:
 
 - The 16 memories are fake macros with typical-only views, so paths through them, their power and the drop are estimates.
 - The DRC deck checked about 113 of the 260 windows over three draws of release 1.0 ([runs/drc_draws.rst](runs/drc_draws.rst)), and one draw of 52 windows each of releases 1.1 and 1.2.
-- Surviving mutants are listed and explained in [tb/README.rst](tb/README.rst) and [runs/mutants.rst](runs/mutants.rst). No mutant run was aimed at the METAL_REVISION logic beyond the sign-off command's own draw.
+- Surviving mutants are listed and explained in [tb/README.rst](tb/README.rst) and [runs/mutants.rst](runs/mutants.rst). The sign-off command cannot aim its draw, and neither its default draw nor seeds 2 and 3 on release 1.2 placed a mutant in the METAL_REVISION logic; two faults made by hand there were caught (tb/README.rst in the release 1.2 patch).
 - A TRIGGER soon after an unmute with an uncalibrated TRIGGER_OFFSET has no test (review finding M-6 in [doc/design_review.rst](doc/design_review.rst)). A mute on the edge of a swap is tested from release 1.2's bench on (finding M-7, case `mute_swap` in the `bands` run).
 - The record memories' clocks and the filter lanes stay ungated, with the reasons in [runs/clock_gating.rst](runs/clock_gating.rst).
 - The equivalence step proves each netlist with the split clock gate merged back into its original ([tools/](tools/README.rst)).
