@@ -38,7 +38,7 @@ The sign-off command runs the kit's DRC deck on 52 of the die's 260 windows of 1
             note: the deck ran on 52 of the die's 260 windows; --seed draws others
             note: 27478 markers lie in 15 rules that stock blocks break too, and are not judged
 
-The windows of each draw are listed below by their centres in um, as ``scripts/drc_windows.py`` reads them from the window GDS files of the run. Binned on the 10 um grid, the three draws cover 113 distinct windows of the 260, so more than half of the die was not checked by the deck. The memories are black boxes in the GDS, so no window checks their inside.
+The windows of each draw are listed below by their centres in um, as ``scripts/drc_windows.py`` reads them from the window GDS files of the run. Binned on the 10 um grid, the three draws cover 113 distinct windows of the 260, so more than half of the die was not checked by the deck. The windows split the die evenly into 20 by 13, 9.94 x 9.55 um each, and binned on that grid the centres listed below fall in 115 windows; ``scripts/drc_windows.py`` now bins so. The memories are black boxes in the GDS, so no window checks their inside.
 
 Default draw::
 
@@ -51,3 +51,28 @@ Seed 2::
 Seed 3::
 
     (7,53) (7,62) (7,109) (15,72) (15,110) (23,118) (23,34) (25,62) (34,81) (35,119) (36,33) (45,91) (45,52) (45,62) (55,81) (55,100) (55,110) (64,110) (64,5) (64,72) (64,81) (74,6) (74,62) (84,33) (84,91) (94,100) (94,119) (104,62) (104,110) (105,72) (114,62) (114,100) (125,100) (125,91) (134,62) (134,72) (134,81) (134,91) (134,119) (144,71) (144,43) (144,52) (154,90) (154,43) (155,52) (164,43) (164,62) (174,53) (174,81) (184,24) (184,33) (192,52)
+
+Release 1.2
+-----------
+
+On 2026-12-23 we drew the deck over release 1.2's final layout 23 times, in the clean clone of 65e13d8: the default draw inside ``make signoff`` and ``signoff run signoff/guanabana_dpd_spares.toml --only drc --seed N`` for N from 2 to 23, each with its own output folder (``spares_drc_seedN``). The default draw took 1,585 s beside the other two releases' runs, seeds 2 and 3 ran with four jobs (683 and 684 s), seeds 4 to 13 side by side with two jobs (1,317 to 1,373 s), and seeds 14 to 23 side by side with one job (1,590 to 1,783 s). Every draw passed 3 of 3 items with no marker outside the rules that stock blocks break too, of which there were 25,152 to 28,362 in 12 to 16 rules. Release 1.1's layout got a second draw too, ``--seed 2`` on ``signoff/guanabana_dpd_eco.toml`` (682 s), which also passed, so its two draws cover 86 windows.
+
+The union of the 23 draws, from ``scripts/drc_windows.py`` with the final DEF and ``flow/spare_islands.txt``::
+
+    23 draws: 224 of 260 windows of 9.94 x 9.55 um checked; map, north up, # checked:
+     114.6 ############.#######
+     105.1 ####################
+      95.5 ####################
+      86.0 ####################
+      76.4 ####################
+      66.9 ####################
+      57.3 ####################
+      47.8 ####################
+      38.2 .######.############
+      28.7 .####.#.##.#########
+      19.1 .#.#..#....#.####.#.
+       9.6 ......###..######.##
+       0.0 ...##.######.#..#.#.
+    56 of 56 points inside a checked window; outside: none
+
+Every window above the macro row but one, at the north edge, has been checked, and the point of each of the 56 spare islands lies in a checked window. The 36 unchecked windows are that one and 35 in the two rows of windows below 47.8 um, over the macro row (its top edge is at 44.16 um), whose memories are black boxes in the GDS.

@@ -238,5 +238,5 @@ Not run or not checked
 * The FIFO's data queue, the capture and the correlator registers stand in the macro row's channels, up to about 60 um from the nearest island, and the cap_clk registers are outside the 25 um reach. A fix there needs the channel mouths' islands and longer wires.
 * The 56 spare flip-flops are unclocked, so the timer does not time them. A used one takes a clock tree leaf as the specification's Using a spare flip-flop section says, and its hold at FF must then be checked by the change's own sign-off.
 * The mutant draw does not aim at the new logic. None of its mutants fell in the revision wrappers or the INFO read gates, nor did any of seeds 2 and 3, run later on the same RTL (``runs/mutants.rst``).
-* The DRC deck ran on one draw of 52 of the 260 windows.
+* The DRC deck ran on one draw of 52 of the 260 windows in the sign-off runs above. Later draws, 23 in all, checked 224 windows, every one above the macro row but one (``runs/drc_draws.rst``).
 * ``.ci/run`` ran once locally, in a fresh clone of a5bf181 with the two-lane ``scripts/ci.sh`` of the next commit, an empty ``build/`` and an empty HOME: 30 of 30 steps passed in 821 s, among them ``spares`` (134 s), ``spares_equivalence`` (26 s), ``spares_signoff_function`` (33 s), ``spares_floorplan`` and ``spares_check_rejects_bad_islands``. CI's own machine took 2,170 s for release 1.1's steps alone, one after another, so its time with release 1.2 is not known until the landing's run.

@@ -17,7 +17,7 @@ Release 1.0 is the layout of the 1.6:1 outline, built from the design inputs of 
 Open at release:
 
 * The memories are fake macros, so every path through them, their power and the static drop are estimates.
-* The DRC deck has checked about 113 of the die's 260 windows over three draws (``runs/drc_draws.rst``).
+* The DRC deck has checked about 115 of the die's 260 windows over three draws (``runs/drc_draws.rst``).
 
 Release 1.1
 -----------

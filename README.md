@@ -19,7 +19,7 @@ Release 1.2 is the current release: release 1.1 with 56 islands of spare cells i
 Open or estimated:
 
 - The 16 memories are fake macros with typical-only views, so paths through them, their power and the drop are estimates.
-- The DRC deck checked about 113 of the 260 windows over three draws of release 1.0 ([runs/drc_draws.rst](runs/drc_draws.rst)), and one draw of 52 windows each of releases 1.1 and 1.2.
+- The DRC deck checks 52 of the die's 260 windows a draw. Over 23 draws of release 1.2 it checked 224 windows, every one above the macro row but one and each spare island, and over three draws of release 1.0 and two of release 1.1 about 115 and 86 ([runs/drc_draws.rst](runs/drc_draws.rst)). Every draw passed.
 - Surviving mutants are listed and explained in [tb/README.rst](tb/README.rst) and [runs/mutants.rst](runs/mutants.rst). The sign-off command cannot aim its draw, and neither its default draw nor seeds 2 and 3 on release 1.2 placed a mutant in the METAL_REVISION logic; two faults made by hand there were caught (tb/README.rst in the release 1.2 patch).
 - A TRIGGER soon after an unmute with an uncalibrated TRIGGER_OFFSET has no test (review finding M-6 in [doc/design_review.rst](doc/design_review.rst)). A mute on the edge of a swap is tested from release 1.2's bench on (finding M-7, case `mute_swap` in the `bands` run).
 - The record memories' clocks and the filter lanes stay ungated, with the reasons in [runs/clock_gating.rst](runs/clock_gating.rst).
