@@ -156,6 +156,7 @@ include scripts/power.mk
 ifndef ECO_SUBMAKE
 include eco/eco.mk
 include eco/spares.mk
+include eco/revision_trial.mk
 endif
 
 # Releases 1.0, 1.1 and 1.2 are signed off side by side, each at 4 threads,
