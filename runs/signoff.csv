@@ -47,3 +47,19 @@ guanabana_dpd_spares,setup_slack_ns,0.01283
 guanabana_dpd_spares,synth_cells,70165
 guanabana_dpd_spares,timed_endpoints,43452
 guanabana_dpd_spares,wire_length_um,398863
+guanabana_dpd_trial,bench_latency_cycles,10
+guanabana_dpd_trial,bench_train_cycles,3981
+guanabana_dpd_trial,cell_area_um2,11401.7
+guanabana_dpd_trial,core_area_um2,23304.7
+guanabana_dpd_trial,die_area_um2,24681
+guanabana_dpd_trial,excepted_endpoints,56
+guanabana_dpd_trial,exceptions,13
+guanabana_dpd_trial,hold_slack_ns,0.009882
+guanabana_dpd_trial,latency_spread_cycles,0
+guanabana_dpd_trial,max_delays_ns,0.7
+guanabana_dpd_trial,period_ns,0.7092
+guanabana_dpd_trial,power_mw,137.574
+guanabana_dpd_trial,setup_slack_ns,0.01283
+guanabana_dpd_trial,synth_cells,70217
+guanabana_dpd_trial,timed_endpoints,43452
+guanabana_dpd_trial,wire_length_um,398862
