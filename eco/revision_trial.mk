@@ -19,9 +19,10 @@ trial: $(TRIAL_RESULTS)/6_final.gds
 
 # PATCHED SOURCES
 # Release 1.2's sources with the revision raised in the RTL and the testbench.
-$(STAMPS)/trial_source.hash: $(SPARE_SOURCE)/applied $(TRIAL_PATCH) scripts/eco_design.py
+# The copy follows the content of release 1.2's sources through their stamp.
+$(STAMPS)/trial_source.hash: $(STAMPS)/spares_source.hash $(TRIAL_PATCH) scripts/eco_design.py
 
-$(TRIAL_SOURCE)/applied: $(STAMPS)/trial_source.hash
+$(TRIAL_SOURCE)/applied: $(STAMPS)/trial_source.hash $(SPARE_SOURCE)/applied
 	rm -rf $(TRIAL_SOURCE)
 	mkdir -p $(TRIAL_SOURCE)
 	cp -r $(SPARE_SOURCE)/rtl $(SPARE_SOURCE)/tb $(SPARE_SOURCE)/doc $(SPARE_SOURCE)/design.json $(TRIAL_SOURCE)/
