@@ -324,4 +324,4 @@ Release 1.2 adds spare cell islands and a metal revision field as a second ECO, 
      - The pin-edge and channel keep-outs reach 3 um beyond the macro tops, and the specification speaks of the scan flip-flops and tie cells only.
      - Island list and ``spare_keepouts`` in the floorplan check.
 
-The covering checks ran on release 1.2's final layout in ``make signoff`` from the clean clone (commit a5bf181, layouts built from 15485e4, ``runs/eco_spares.rst``): the floorplan check passed 24 of 24, including ``spare_reach_release_1_1``, ``spare_reach_trainer``, ``spare_reach_fifo_core``, ``spare_keepouts`` and ``metal_revision`` (S-1, S-5, S-7, S-8, S-10); the stage matched the committed island list (S-6); and the sign-off command passed the goals, frozen, constrained, clocks and equiv checks (S-4, S-9), with the spare flip-flops as the frozen table's one written exception. S-2 and S-3 rest on the reviewer's trials alone: no change of this project uses a spare yet.
+The covering checks ran on release 1.2's final layout in ``make signoff`` from the clean clone (commit a5bf181, layouts built from 15485e4, ``runs/eco_spares.rst``): the floorplan check passed 24 of 24, including ``spare_reach_release_1_1``, ``spare_reach_trainer``, ``spare_reach_fifo_core``, ``spare_keepouts`` and ``metal_revision`` (S-1, S-5, S-7, S-8, S-10); the stage matched the committed island list (S-6); and the sign-off command passed the goals, frozen, constrained, clocks and equiv checks (S-4, S-9), with the spare flip-flops as the frozen table's one written exception. S-2 and S-3 rest on the reviewer's trials alone: no change of this project uses a spare yet. The metal-only trial (``runs/revision_trial.rst``) raised METAL_REVISION to 1 on release 1.2's final database with the base layers frozen, and the floorplan check with the raised revision passed on its layout and failed on release 1.2's (S-5).

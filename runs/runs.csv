@@ -30,3 +30,6 @@ spares_signoff_release,a5bf181,signoff --release PASS,12,78991,11402,63.0,12.8,0
 ci_local_12,a5bf181,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone with the two-lane CI script of b032100 and an empty HOME; 30 of 30 steps; 821 s
 make_signoff_clean_clone_12_rerun,65e13d8,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make signoff from a clean clone on a new machine (Debian 13; sign-off command 1.6d); all three releases PASS (29; 30; 30 checks); lock and record checks passing; own checks 21 of 21 on each and floorplan 24 of 24; 2447 s
 ci_local_12_rerun,65e13d8,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone on a new machine (Debian 13) with an empty HOME; 30 of 30 steps; 733 s
+revision_trial_first,84cd21d,signoff FAIL,12,78991,11402,63.0,12.8,0,9.9,0,0,metal-only trial (METAL_REVISION 1) on release 1.2's final database with the trial's files uncommitted; 29 passed; failed only the record check (no record yet); frozen base layers held; cells added 0; nets rerouted 2; own checks 21 of 21 and floorplan 24 of 24
+revision_trial_record,84cd21d,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,--record run of the trial; 29 checks; record written and committed as b629bf4
+revision_trial_signoff,b629bf4,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make trial-signoff with the record committed; 30 checks; record 18 of 18; frozen base layers 7 of 7; 1132 s

@@ -13,6 +13,7 @@ Release 1.2 is the current release: release 1.1 with 56 islands of spare cells i
 - `make signoff` from a clean clone: a clone of commit 15485e4, with an empty `build/` and the locked limits in its parent folder, rebuilt releases 1.0, 1.1 and 1.2 and signed off all three side by side at 4 threads each, 2,505 s in all. Release 1.2 then failed only the record check, since its record did not exist yet. The clone was brought to a5bf181, whose two commits since add only the tools table's release 1.2 rows and release 1.2's sign-off record, and `make signoff` rebuilt nothing and gave SIGNOFF PASS on the three configurations (release 1.0 29 checks, release 1.1 30, release 1.2 30), with the lock check passing on each, the own checks 21 of 21 on each layout and the floorplan check 24 of 24 on release 1.2's, in 1,899 s. (A run between these two, with a fourth sign-off run beside it, lost release 1.1's run to the memory limit; [runs/eco_spares.rst](runs/eco_spares.rst).) On a new machine, a fresh clone of 65e13d8 placed the same way gave the same three verdicts from an empty `build/` in 2,447 s, with every recorded figure the same and the own checks passing.
 - CI: `.ci/run` passed 30 of 30 steps in 821 s in a fresh clone with an empty HOME, with the function checks in a lane beside the layout, and in 733 s on the new machine (commit 65e13d8); CI's own machine is slower (2,170 s for release 1.1's steps in one lane), so whether it keeps to its 30-minute aim shows at the landing.
 - Release 1.2: `signoff run signoff/guanabana_dpd_spares.toml` gave SIGNOFF PASS with `--record` (29 checks, in the clean clone) and with `--release` (30 checks, nothing open). Its frozen table held ports, pins, pin order, outline, placement and the clock trees against release 1.1's routed database, with the 56 spare flip-flops, whose clock pins are tied, as the one written exception; 1,593 cells were added (the stage's 1,649 less the 56 spare TIEHI cells, which have no connected pin and which the count leaves out), none moved, and 330 nets rerouted.
+- Metal-only trial, no release: METAL_REVISION raised to 1 on release 1.2's final database by moving bit 0's gate input from its TIELO to its TIEHI. Its sign-off configuration ([signoff/guanabana_dpd_trial.toml](signoff/guanabana_dpd_trial.toml)) held the base layers frozen, with no cell added or moved and 2 nets rerouted, and `make trial-signoff` gave SIGNOFF PASS (30 checks, record compared) at commit b629bf4 ([runs/revision_trial.rst](runs/revision_trial.rst)).
 - Release 1.1: SIGNOFF PASS with `--record` (29 checks) and `--release` (30 checks, nothing open), its frozen table held against release 1.0's routed database.
 - Release 1.0: SIGNOFF PASS with `--release` (29 checks) on the layout of commit 393234e ([runs/release.rst](runs/release.rst)).
 
@@ -24,7 +25,7 @@ Open or estimated:
 - A TRIGGER soon after an unmute with an uncalibrated TRIGGER_OFFSET has no test (review finding M-6 in [doc/design_review.rst](doc/design_review.rst)). A mute on the edge of a swap is tested from release 1.2's bench on (finding M-7, case `mute_swap` in the `bands` run).
 - The record memories' clocks and the filter lanes stay ungated, with the reasons in [runs/clock_gating.rst](runs/clock_gating.rst).
 - The equivalence step proves each netlist with the split clock gate merged back into its original ([tools/](tools/README.rst)).
-- Spares (release 1.2): no change has yet been built from them, so the reach figures are from the floorplan check's rebuild of three changes by nearest free spare, not from a routed fix. The FIFO's data queue, capture and correlator registers stand deep in the macro row's channels, up to about 60 um from the nearest island, and the cap_clk registers are out of the 25 um reach; a fix there needs longer wires or the channel mouths' islands. The spare flip-flops are unclocked, so the timer does not time them; a used one joins a clock tree leaf as the specification's Using a spare flip-flop section says, and its hold must then be checked at SS, TT and FF in both modes.
+- Spares (release 1.2): no change has yet been built from them (the metal-only trial moved a revision tie alone), so the reach figures are from the floorplan check's rebuild of three changes by nearest free spare, not from a routed fix. The FIFO's data queue, capture and correlator registers stand deep in the macro row's channels, up to about 60 um from the nearest island, and the cap_clk registers are out of the 25 um reach; a fix there needs longer wires or the channel mouths' islands. The spare flip-flops are unclocked, so the timer does not time them; a used one joins a clock tree leaf as the specification's Using a spare flip-flop section says, and its hold must then be checked at SS, TT and FF in both modes.
 
 ## Targets
 
@@ -77,6 +78,7 @@ The project needs the installed sign-off command `signoff`, the synthesis, place
 | `make spares` | the release 1.2 stage on release 1.1's routed database, then fill, GDS, views and the picture of the islands |
 | `make spares-equivalence`, `make spares-checks`, `make spares-floorplan`, `make spares-slack` | release 1.2's netlist against the twice-patched RTL, the own checks and the floorplan check with the spare plan on its layout, and the slack of the paths it touched |
 | `make spare-islands` | the island points by query on release 1.1's database, to compare with `flow/spare_islands.txt` |
+| `make trial`, `make trial-checks`, `make trial-signoff` | the metal-only trial on release 1.2's final database (METAL_REVISION 1), its own and floorplan checks, and its sign-off run; `make signoff` leaves it out |
 | `make handoff`, `make handoff-1.1`, `make handoff-1.0` | the hand-off views of release 1.2, 1.1 or 1.0, read back, with a manifest |
 | `make clock-gating power-activity` | clock gating share and power from the testbench's activity |
 | `make signoff` | the whole flow and both ECOs from a clean build, then the sign-off command on the three releases side by side and the own checks on each |
@@ -94,5 +96,6 @@ The project needs the installed sign-off command `signoff`, the synthesis, place
 - [doc/model_study.rst](doc/model_study.rst): convergence of the training loop (generated)
 - [eco/output_mute.patch](eco/output_mute.patch): release 1.1's changes to the RTL, the testbench and the documents above, which `make eco-source` applies to a copy in `build/eco/src`
 - [eco/metal_revision.patch](eco/metal_revision.patch): release 1.2's changes, applied after it by `make spares-source` in `build/spares/src`
+- [eco/revision_trial.patch](eco/revision_trial.patch): the metal-only trial's change, METAL_REVISION 1 in the RTL and the testbench, applied after both
 - [doc/spares.png](doc/spares.png): the spare islands on release 1.2's layout (generated)
 - [runs/](runs/): run table and records
