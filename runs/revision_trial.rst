@@ -30,6 +30,8 @@ On 2026-12-23, in the clean clone of 84cd21d (``/work/release12``, with the lock
 
 The flow's slack figures are those of release 1.2's finish step. In the DEF the bit's gate input now reaches the TIEHI over 0.16 um of M2 with two V1 vias, and the TIELO's wire (M2, M3, V1 and V2) is gone, so the change needs new V1, M2, V2 and M3 masks.
 
+From an empty ``build/`` of the working checkout at 20cadec, ``make trial trial-checks`` rebuilt releases 1.0 to 1.2 (without their views) and the trial in 453 s, with the same stage lines and a final DEF equal byte for byte to the clone's. The own and floorplan checks below passed there too.
+
 Checks
 ------
 
