@@ -33,3 +33,4 @@ ci_local_12_rerun,65e13d8,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh 
 revision_trial_first,84cd21d,signoff FAIL,12,78991,11402,63.0,12.8,0,9.9,0,0,metal-only trial (METAL_REVISION 1) on release 1.2's final database with the trial's files uncommitted; 29 passed; failed only the record check (no record yet); frozen base layers held; cells added 0; nets rerouted 2; own checks 21 of 21 and floorplan 24 of 24
 revision_trial_record,84cd21d,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,--record run of the trial; 29 checks; record written and committed as b629bf4
 revision_trial_signoff,b629bf4,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make trial-signoff with the record committed; 30 checks; record 18 of 18; frozen base layers 7 of 7; 1132 s
+ci_local_12_final,bf2a9ba,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone on the new machine with an empty HOME and nothing else running; 30 of 30 steps; 1074 s (733 s at 65e13d8 earlier the same day)

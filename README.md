@@ -11,7 +11,7 @@ guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection 
 Release 1.2 is the current release: release 1.1 with 56 islands of spare cells in the base layers and the metal-programmable METAL_REVISION field (INFO[23:16], 0), added as a second ECO on release 1.1's routed database ([runs/eco_spares.rst](runs/eco_spares.rst)). Release 1.1 is release 1.0 with the output mute (OUTPUT_MUTE at 0x040), added as an ECO on release 1.0's routed database ([runs/eco_output_mute.rst](runs/eco_output_mute.rst)). All three releases are **signed off**:
 
 - `make signoff` from a clean clone: a clone of commit 15485e4, with an empty `build/` and the locked limits in its parent folder, rebuilt releases 1.0, 1.1 and 1.2 and signed off all three side by side at 4 threads each, 2,505 s in all. Release 1.2 then failed only the record check, since its record did not exist yet. The clone was brought to a5bf181, whose two commits since add only the tools table's release 1.2 rows and release 1.2's sign-off record, and `make signoff` rebuilt nothing and gave SIGNOFF PASS on the three configurations (release 1.0 29 checks, release 1.1 30, release 1.2 30), with the lock check passing on each, the own checks 21 of 21 on each layout and the floorplan check 24 of 24 on release 1.2's, in 1,899 s. (A run between these two, with a fourth sign-off run beside it, lost release 1.1's run to the memory limit; [runs/eco_spares.rst](runs/eco_spares.rst).) On a new machine, a fresh clone of 65e13d8 placed the same way gave the same three verdicts from an empty `build/` in 2,447 s, with every recorded figure the same and the own checks passing.
-- CI: `.ci/run` passed 30 of 30 steps in 821 s in a fresh clone with an empty HOME, with the function checks in a lane beside the layout, and in 733 s on the new machine (commit 65e13d8); CI's own machine is slower (2,170 s for release 1.1's steps in one lane), so whether it keeps to its 30-minute aim shows at the landing.
+- CI: `.ci/run` passed 30 of 30 steps in 821 s in a fresh clone with an empty HOME, with the function checks in a lane beside the layout, and in 733 s and 1,074 s on the new machine (commits 65e13d8 and bf2a9ba, with nothing else running, so the machine's own speed varies that much); CI's own machine is slower (2,170 s for release 1.1's steps in one lane), so whether it keeps to its 30-minute aim shows at the landing.
 - Release 1.2: `signoff run signoff/guanabana_dpd_spares.toml` gave SIGNOFF PASS with `--record` (29 checks, in the clean clone) and with `--release` (30 checks, nothing open). Its frozen table held ports, pins, pin order, outline, placement and the clock trees against release 1.1's routed database, with the 56 spare flip-flops, whose clock pins are tied, as the one written exception; 1,593 cells were added (the stage's 1,649 less the 56 spare TIEHI cells, which have no connected pin and which the count leaves out), none moved, and 330 nets rerouted.
 - Metal-only trial, no release: METAL_REVISION raised to 1 on release 1.2's final database by moving bit 0's gate input from its TIELO to its TIEHI. Its sign-off configuration ([signoff/guanabana_dpd_trial.toml](signoff/guanabana_dpd_trial.toml)) held the base layers frozen, with no cell added or moved and 2 nets rerouted, and `make trial-signoff` gave SIGNOFF PASS (30 checks, record compared) at commit b629bf4 ([runs/revision_trial.rst](runs/revision_trial.rst)).
 - Release 1.1: SIGNOFF PASS with `--record` (29 checks) and `--release` (30 checks, nothing open), its frozen table held against release 1.0's routed database.
