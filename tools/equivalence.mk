@@ -29,6 +29,8 @@ equiv_list   = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(foreach ite
 # coefficient set's clock gate in two, which the search cannot pair, so the
 # copy of the netlist has the clone merged back into its original, once a
 # script has found both with one enable and one clock and test-enable root.
+# The search pairs registers by name, so for a metal-only fix the copy gives
+# the spare flip-flops that EQUIV_USED lists the names of their RTL registers.
 equivalence: $(RESULTS)/synth.v $(RESULTS)/views/$(DESIGN)_SS.lib
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
@@ -41,6 +43,8 @@ equivalence: $(RESULTS)/synth.v $(RESULTS)/views/$(DESIGN)_SS.lib
 	@! grep -q -E '^\s*(output .*)?scan_out[,;)]' $(EQUIV_DIR)/inputs/netlist.v \
 	  || { echo "equivalence: scan_out is still a port of the netlist copy"; exit 1; }
 	python3 scripts/merge_gate_clones.py --netlist $(EQUIV_DIR)/inputs/netlist.v --out $(EQUIV_DIR)/inputs/netlist.v
+	$(if $(EQUIV_USED),python3 scripts/name_spare_registers.py --netlist $(EQUIV_DIR)/inputs/netlist.v \
+	  --out $(EQUIV_DIR)/inputs/netlist.v --used $(EQUIV_USED) --to rtl)
 	cp -r $(RESULTS)/synth_stages $(EQUIV_DIR)/inputs/stages
 	sed -e "s|@DESIGN@|$(DESIGN)|" -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|" \
 	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
