@@ -151,27 +151,32 @@ include scripts/handoff.mk
 # CLOCK GATING AND POWER FROM THE TESTBENCH'S ACTIVITY
 include scripts/power.mk
 
-# RELEASES 1.1 AND 1.2
+# RELEASES 1.1, 1.2 AND 1.3
 # The ECOs' own rules stay out of the runs that reuse release 1.0's rules on them.
 ifndef ECO_SUBMAKE
 include eco/eco.mk
 include eco/spares.mk
-include eco/revision_trial.mk
+include eco/holdoff.mk
 endif
 
-# Releases 1.0, 1.1 and 1.2 are signed off side by side, each at 4 threads,
-# and then by the own checks. Every one runs before make reports a failure.
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spares
+# Releases 1.0 to 1.3 are signed off at 4 threads each, at most three side by
+# side, because four at once ran the machine out of memory. The own checks
+# follow, and every run ends before make reports a failure.
+SIGNOFF_CONFIGS := $(DESIGN)_holdoff $(DESIGN)_spares $(DESIGN)_eco $(DESIGN)
+SIGNOFF_LANES   := 3
 
 .PHONY: signoff
-signoff: finish views check-power-sources eco eco-synth spares spares-synth
+signoff: finish views check-power-sources eco eco-synth spares spares-synth holdoff holdoff-synth
 	@mkdir -p build/signoff_logs
-	pids=; for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j 4 > build/signoff_logs/$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	verdicts=0; for pid in $$pids; do wait $$pid || verdicts=1; done; \
+	@start=$$(date +%s); \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_LANES) -I CONFIG sh -c \
+	  'signoff run signoff/CONFIG.toml -j 4 > build/signoff_logs/CONFIG.log 2>&1; echo "CONFIG exit $$?"' \
+	  > build/signoff_logs/verdicts.txt; \
+	echo "signoff: $$(( $$(date +%s) - start )) s for $(words $(SIGNOFF_CONFIGS)) runs in $(SIGNOFF_LANES) lanes"; \
 	for config in $(SIGNOFF_CONFIGS); do tail -2 build/signoff_logs/$$config.log; done; \
+	verdicts=0; test $$(grep -c " exit 0$$" build/signoff_logs/verdicts.txt) -eq $(words $(SIGNOFF_CONFIGS)) || verdicts=1; \
 	$(MAKE) checks; checks=$$?; \
 	$(MAKE) eco-checks; eco_checks=$$?; \
 	$(MAKE) spares-checks; spare_checks=$$?; \
-	test $$verdicts -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0 -a $$spare_checks -eq 0
+	$(MAKE) holdoff-checks; holdoff_checks=$$?; \
+	test $$verdicts -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0 -a $$spare_checks -eq 0 -a $$holdoff_checks -eq 0

@@ -231,8 +231,8 @@ Release 1.1 adds the output mute (OUTPUT_MUTE) as an ECO on release 1.0's routed
    * - M-6 unmute followed by TRIGGER
      - medium
      - With a small TRIGGER_OFFSET, the ADC words of a record started right after an unmute are the response to muted east words, so the claim that no coefficient learns from a muted output did not hold.
-     - The interface states the condition: with TRIGGER_OFFSET calibrated to the loop no ADC word of the record saw a muted output, and software with a smaller offset waits the loop delay after the unmute's response.
-     - Bench run ``output_mute`` (TRIGGER as soon as the unmute is answered, with the bench's calibrated offset, trains normally). The uncalibrated case is a software rule and has no test.
+     - Releases 1.1 and 1.2 stated the condition as a software rule (with TRIGGER_OFFSET calibrated to the loop no ADC word of the record saw a muted output, and software with a smaller offset waits the loop delay). Release 1.3 removes the rule in hardware: the trainer holds off every record after an unmute for the longest loop that TRIGGER_OFFSET can calibrate (specification, Hold-off after an unmute), built in metal from release 1.2's spares.
+     - Bench run ``bands``, release 1.3's hold-off case: TRIGGER as soon as the unmute is answered with TRIGGER_OFFSET 0, 65 (q one cycle below the bench plant's loop) and 87 (calibrated), each record swapped and none of its ADC samples traced to a muted east word. The offset-0 record fails that trace on release 1.2's RTL. Releases 1.1 and 1.2 cover only the calibrated case (run ``output_mute``).
    * - M-7 abort edges
      - medium
      - The abort was said to happen at the edge of the first muted word, which holds for the trainer state but not for the restore and the capture stop, and a swap at the mute was not covered.
@@ -325,3 +325,109 @@ Release 1.2 adds spare cell islands and a metal revision field as a second ECO, 
      - Island list and ``spare_keepouts`` in the floorplan check.
 
 The covering checks ran on release 1.2's final layout in ``make signoff`` from the clean clone (commit a5bf181, layouts built from 15485e4, ``runs/eco_spares.rst``): the floorplan check passed 24 of 24, including ``spare_reach_release_1_1``, ``spare_reach_trainer``, ``spare_reach_fifo_core``, ``spare_keepouts`` and ``metal_revision`` (S-1, S-5, S-7, S-8, S-10); the stage matched the committed island list (S-6); and the sign-off command passed the goals, frozen, constrained, clocks and equiv checks (S-4, S-9), with the spare flip-flops as the frozen table's one written exception. S-2 and S-3 rest on the reviewer's trials alone: no change of this project uses a spare yet. The metal-only trial (``runs/revision_trial.rst``) raised METAL_REVISION to 1 on release 1.2's final database with the base layers frozen, and the floorplan check with the raised revision passed on its layout and failed on release 1.2's (S-5).
+
+Release 1.3
+-----------
+
+Release 1.3 fixes M-6 in metal and via layers alone, from release 1.2's spares: a two-bit hold-off on bit 11 of the FIFO's expected count and a register for a waiting TRIGGER, on three spare flip-flops and 16 spare gates. The statement of work, the specification change, the RTL change and the plan (the spares chosen by query on release 1.2's final database, their clock leaves and scan links, and the slack of a first run of the stage on a scratch copy) went to a reviewer who had no part in them. That first run of the stage had been made to give the plan its spares and slack figures, and the stage was changed afterwards for what the findings called for. The reviewer wrote a unit testbench of the trainer, swept 123 phases of the prescaler, ran the project's ``output_mute`` case on both RTLs and compared the connections of the two layouts. Its findings are T-1 to T-18, each below with what we did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 4 30 30 28
+
+   * - name
+     - sev
+     - finding
+     - fix
+     - test or run
+   * - T-1 bound
+     - note
+     - The bound holds with one cycle to spare: the first ADC word of a record armed at the end is registered at e + 2, so loops up to 2,051 cycles are covered against the 2,038-cycle longest calibrated path. The specification gave the tail of 12 cycles no reason.
+     - The Bound paragraph defines a as the capture start, gives 2,051 cycles and 13 more than the calibrated path, and sets the tail against the trained span (P = 5 samples).
+     - The reviewer's unit testbench over 123 prescaler phases (arms from h + 2,051 to h + 6,146). Bench hold-off case, longest and shortest hold-off (arms 6,146 and 2,051 cycles after h).
+   * - T-2 edges of the end
+     - note
+     - A TRIGGER at e - 2 or e - 1 waits and arms at e + 1, one at e or later arms at once, and none is counted as ignored.
+     - None.
+     - Bench hold-off case, edge trials on both sides of the end (ADC_STAMP 0x802 in bits 11:0).
+   * - T-3 drops and single resets
+     - note
+     - A second mute, a cleared CTRL.enable, a core reset and a cfg reset each drop the waiting TRIGGER with STATUS.aborted clear. A core or cap reset holds a running hold-off until the stream runs, and it then counts in full.
+     - None.
+     - Bench hold-off case, each reset alone with a TRIGGER waiting and an access in the first cycle after each reset.
+   * - T-4 both resets together
+     - medium
+     - A core and a cfg reset together end the hold-off, also when the cfg reset is what clears a set mute, and a record can then arm 26 cycles after the mute clears and take muted responses. A core reset alone zeroes the east words for its length, and neither release covers the response to them.
+     - Not changed. The proposed fix, a core reset that starts the hold-off, would also hold off the first record after every power-up and core reset, which release 1.2's software and its bit-exact training cases (TRIGGER at a set line after the reset) do not expect. The specification and the integration notes state the case: after a core reset software calibrates TRIGGER_OFFSET, as the specification already asks, and a calibrated offset takes no muted response. The zeroed east words of a core reset are as in release 1.2.
+     - The reviewer's unit testbench, both resets while muted (arm at h + 26). No bench case; this remains a listed weakness.
+   * - T-5 dropped TRIGGER
+     - low
+     - A dropped waiting TRIGGER leaves no trace, where release 1.2's aborted capture set STATUS.aborted.
+     - Stated in the specification, the interface description and the integration notes.
+     - Bench hold-off case, drops by a mute and by a cleared CTRL.enable, STATUS.aborted checked both set and clear beforehand.
+   * - T-6 stream standing
+     - low
+     - A waiting TRIGGER waits for as long as the ADC stream does not run, where release 1.2 armed and rejected the record.
+     - Stated in the specification, the interface description and the integration notes.
+     - The reviewer's unit testbench with the stream held. No bench case at the ports.
+   * - T-7 continuous mode
+     - note
+     - The waiting TRIGGER starts continuous training at the end, later captures follow swaps or rejections, and a mute stops the training.
+     - None.
+     - The reviewer's unit testbench, continuous case.
+   * - T-8 bench
+     - high
+     - The project's ``output_mute`` case failed on the 1.3 RTL (a TRIGGER after an unmute now waits past the case's 5,000-cycle limit), and the bench had no hold-off case.
+     - The 1.2 cases wait out the hold-off before their timed TRIGGERs, with no check dropped, and a hold-off case runs inside ``bands``.
+     - All twelve bench runs pass on the 1.3 RTL (``tb/README.rst`` in the patch).
+   * - T-9 compatibility wording
+     - medium
+     - Software that waited the loop delay after an unmute does not see the same records: its record can start up to 6,146 cycles after the clearing edge, and a TRIGGER timed by release 1.2's record length can fall into the wait and be ignored.
+     - The specification, the interface description and the integration notes say so, and tell software to poll STATUS.phase or RECORD_COUNT.
+     - Bench run ``bands``: the release 1.2 mute cases, which timed their TRIGGERs so, failed until they waited out the hold-off.
+   * - T-10 writes during the wait
+     - low
+     - STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT written during the wait apply to the waiting record, which the interface description did not say.
+     - The interface description and the specification say so.
+     - Bench hold-off case, parameters written during the wait, the record matching the reference model bit for bit.
+   * - T-11 tapped nets
+     - low
+     - The FIFO count bit, its inverter, the FIFO phase bit and the cfg reset synchronizer gain branches of 29 to 38 um, and their existing paths were not in the slack record.
+     - The slack record has groups through each tapped net's driver (``fifo_count``, ``fifo_phase``, ``cfg_seen``, ``mute_enable``, ``trigger``). No spare buffer was added: the ``fifo_count`` group lost 47 ps of setup at SS, above the 20 ps the finding proposed as a bound, but keeps +72.5 ps, and every group keeps positive slack at every corner (``runs/eco_holdoff.rst``).
+     - ``make holdoff-slack``, before and after, SS, TT and FF in both modes.
+   * - T-12 hold
+     - note
+     - Hold meets without a spare buffer: 60.9 ps on the new D paths and 20.7 ps on the SI links at FF.
+     - None.
+     - ``make holdoff-slack``.
+   * - T-13 chains and leaves
+     - note
+     - Clock leaves, chains and polarity follow the Using a spare flip-flop section. The leaves drive mostly filter registers, so "the trainer's branch" described them loosely, and the scan shift simulation of the 1.3 netlist had not run.
+     - The specification and the frozen entry say "ungated core_clk leaves". The scan shift test runs on the 1.3 netlist with the new scan list.
+     - ``make holdoff-checks`` (scan shift through every chain with the new lengths and polarity).
+   * - T-14 equivalence
+     - high
+     - The equivalence job of the 1.3 netlist ended with no proof, where release 1.2's passed.
+     - Two causes were found. The first stage gave the arm gate (free and (idle or held)), equal to the RTL only where a held TRIGGER implies idle, while release 1.2's state logic takes an arm only in idle: the arm gate now takes (free and idle), and the sign-off command's equivalence check, which had failed on the state registers, passes. The checks pair registers by name, so the netlist copies name the three registers from the committed list. A fault run (held_gate's A moved to the hold-off's end) was added to the project's job.
+     - Sign-off checks ``equiv`` and ``rtl`` passed (``runs/eco_holdoff.rst``). The project's equivalence job still ends without a proof on release 1.3 in every form tried, and its fault run gives no verdict either, so both remain listed misses.
+   * - T-15 comment and roles
+     - low
+     - The RTL comment gave 2,049 cycles, and the comment, the specification's table and the plan's role names had the two bits' roles the wrong way round.
+     - Corrected. The roles are ``holdoff_1`` and ``holdoff_0``.
+     - Reading.
+   * - T-16 documents
+     - low
+     - The M-6 row, the integration notes' calibration step and INFO text still described release 1.2.
+     - Updated, with a Release 1.3 section in the integration notes.
+     - Reading.
+   * - T-17 X and power-up
+     - note
+     - If the core reset ends before the core sees the cfg reset, the hold-off stays unknown in a four-state simulation until the prescaler has gone high, low and high. In silicon that costs at most one hold-off.
+     - None. Power-up asserts both resets together for longer than the synchronizer's two cycles, as the bench does.
+     - Every bench run starts from both resets together.
+   * - T-18 metal only
+     - note
+     - Every metal and via layer from M1 to M7 changes (58 nets rewired in the final layout), the base layers of 295,253 cells stay, and three flip-flops are the fewest that meet the request.
+     - None.
+     - ``make holdoff-masks`` and the sign-off command's ``frozen`` check (base layers).
+

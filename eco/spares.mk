@@ -122,11 +122,6 @@ spares-checks: $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/scan_chains.txt $(S
 spares-handoff: $(SPARE_BUILT)
 	$(SPARE_MAKE) handoff-views
 
-# HAND-OFF
-# make handoff gives release 1.2's views.
-.PHONY: handoff
-handoff: spares-handoff
-
 # SLACK OF THE TOUCHED PATHS
 spares-slack: $(ECO_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.odb
 	SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_REPORT=$(SPARE_RESULTS)/spares_slack_before.txt SLACK_GROUPS=spares \

@@ -86,3 +86,9 @@ Not run or not checked
 
 * The trial uses no spare cell. A change that takes spare gates or a spare flip-flop from the islands, and the clock leaf, scan and hold steps of the specification's Using a spare flip-flop section, has still not been built.
 * No hand-off views were written for the trial, and the project's own equivalence step was not run on it; the sign-off command's equiv check was.
+
+Retired
+-------
+
+Release 1.3 superseded the trial. Its stage folds the trial's revision move in (``flow/eco_holdoff.tcl``), and the trial's make targets, patch, configuration and stage were removed with it. This record and the trial's rows of ``runs/signoff.csv`` stay as they were.
+

@@ -34,3 +34,6 @@ revision_trial_first,84cd21d,signoff FAIL,12,78991,11402,63.0,12.8,0,9.9,0,0,met
 revision_trial_record,84cd21d,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,--record run of the trial; 29 checks; record written and committed as b629bf4
 revision_trial_signoff,b629bf4,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make trial-signoff with the record committed; 30 checks; record 18 of 18; frozen base layers 7 of 7; 1132 s
 ci_local_12_final,bf2a9ba,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone on the new machine with an empty HOME and nothing else running; 30 of 30 steps; 1074 s (733 s at 65e13d8 earlier the same day)
+holdoff_stage,working tree of release 1.3,metal-only eco,12,78991,11402,63.0,,,,0,0,release 1.3 stage on release 1.2's final database; 0 cells added or moved; 57 nets touched; detailed route 0 violations; masks M1 to M7
+holdoff_signoff_record,working tree of release 1.3,signoff --record PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,29 checks; frozen 8 of 8 with base layers; cells_added 0; cells_moved 0; nets_rerouted 58
+holdoff_signoff_release,working tree of release 1.3,signoff --release PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,30 checks; nothing open; record 18 of 18

@@ -31,6 +31,22 @@ guanabana_dpd_eco,setup_slack_ns,0.012829
 guanabana_dpd_eco,synth_cells,70393
 guanabana_dpd_eco,timed_endpoints,43452
 guanabana_dpd_eco,wire_length_um,397368
+guanabana_dpd_holdoff,bench_latency_cycles,10
+guanabana_dpd_holdoff,bench_train_cycles,3981
+guanabana_dpd_holdoff,cell_area_um2,11401.7
+guanabana_dpd_holdoff,core_area_um2,23304.7
+guanabana_dpd_holdoff,die_area_um2,24681
+guanabana_dpd_holdoff,excepted_endpoints,56
+guanabana_dpd_holdoff,exceptions,13
+guanabana_dpd_holdoff,hold_slack_ns,0.009878
+guanabana_dpd_holdoff,latency_spread_cycles,0
+guanabana_dpd_holdoff,max_delays_ns,0.7
+guanabana_dpd_holdoff,period_ns,0.7092
+guanabana_dpd_holdoff,power_mw,137.58
+guanabana_dpd_holdoff,setup_slack_ns,0.01283
+guanabana_dpd_holdoff,synth_cells,70614
+guanabana_dpd_holdoff,timed_endpoints,43464
+guanabana_dpd_holdoff,wire_length_um,399360
 guanabana_dpd_spares,bench_latency_cycles,10
 guanabana_dpd_spares,bench_train_cycles,3981
 guanabana_dpd_spares,cell_area_um2,11401.7

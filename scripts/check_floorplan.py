@@ -575,7 +575,55 @@ def signal_outputs(masters, master):
                   if way == "OUTPUT" and pin not in ("VDD", "VSS"))
 
 
-def check_spares(report, layout, masters, plan, islands, zones):
+def read_used(path):
+    # The spares that a metal-only fix took, as its stage's list gives them.
+    used = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) < 3 or not SPARE_NAME.match(words[1]):
+                    raise InputError(f"{path}: cannot read '{line.strip()}'")
+                used[words[1]] = words[2]
+    except OSError as error:
+        raise InputError(f"cannot read the used spare list {path}: {error}")
+    if not used:
+        raise InputError(f"{path} lists no spare")
+    return used
+
+
+def check_used(report, layout, masters, used):
+    # A used spare is of the listed kind, every input is driven and never open,
+    # and its output has a load.
+    kinds = {component["name"]: component["master"] for component in layout["components"]}
+    net_of = {}
+    for index, connections in enumerate(layout["nets"]):
+        for connection in connections:
+            net_of[connection] = index
+    problems = []
+    for name, kind in sorted(used.items()):
+        master = kinds.get(name)
+        if master is None or not master.startswith(kind):
+            problems.append(f"{name} is {master or 'missing'}, not {kind}")
+            continue
+        for pin in signal_inputs(masters, master):
+            index = net_of.get((name, pin))
+            drivers = [] if index is None else [(instance, other) for instance, other in layout["nets"][index]
+                                                if instance != "PIN" and other in signal_outputs(masters, kinds[instance])]
+            if not drivers:
+                problems.append(f"{name}/{pin} is undriven")
+        for pin in signal_outputs(masters, master):
+            index = net_of.get((name, pin))
+            if index is None or len(layout["nets"][index]) < 2:
+                problems.append(f"{name}/{pin} drives nothing")
+    report.item("spare_used", not problems,
+                f"{len(used)} used spares as listed, every input driven and every output loaded"
+                if not problems else "; ".join(problems[:3]) + f" ({len(problems)} faults)")
+
+
+def check_spares(report, layout, masters, plan, islands, zones, used=frozenset()):
     kinds = {component["name"]: component for component in layout["components"]}
     net_of = {}
     for index, connections in enumerate(layout["nets"]):
@@ -618,7 +666,7 @@ def check_spares(report, layout, masters, plan, islands, zones):
     for island, cells in groups.items():
         ties = {cell["name"] for cell in cells if cell["master"] == plan["tie"] and SPARE_TIE.match(SPARE_NAME.match(cell["name"]).group(2))}
         for cell in cells:
-            if cell["name"] in ties:
+            if cell["name"] in ties or cell["name"] in used:
                 continue
             spares.add(cell["name"])
             for pin in signal_inputs(masters, cell["master"]):
@@ -833,6 +881,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--spares", help="the flow's spare settings, to hold the spare islands to the plan")
     parser.add_argument("--islands", help="the island points that the ECO stage wrote (with --spares)")
+    parser.add_argument("--used", help="the spares that a metal-only fix took (with --spares)")
     arguments = parser.parse_args()
 
     report = Report(read_pending(arguments.pending))
@@ -850,6 +899,9 @@ def main():
         if plan and not arguments.islands:
             raise InputError("--spares needs --islands")
         islands = read_islands(arguments.islands) if plan else None
+        used = read_used(arguments.used) if arguments.used else {}
+        if used and not plan:
+            raise InputError("--used needs --spares")
     except InputError as error:
         print(f"FAIL floorplan.inputs: {error}")
         print("0 passed, 1 failed")
@@ -867,7 +919,9 @@ def main():
     spares = frozenset()
     if plan:
         zones = list(keepouts(layout, macros, masters, settings).values()) + layout["blockages"]
-        spares = frozenset(check_spares(report, layout, masters, plan, islands, zones))
+        spares = frozenset(check_spares(report, layout, masters, plan, islands, zones, frozenset(used)))
+        if used:
+            check_used(report, layout, masters, used)
         check_spare_reach(report, layout, masters, plan, spares)
         check_revision(report, layout, masters, plan["revision"])
     check_chains(report, layout, masters, spares)

@@ -45,9 +45,9 @@ layout_step() {
 }
 
 # PATCHED SOURCES
-# Both patched copies are written before the two lanes below start, so that no
+# The patched copies are written before the two lanes below start, so that no
 # make in the layout lane writes them while the function lane reads them.
-step sources 300 make eco-source spares-source
+step sources 300 make eco-source spares-source holdoff-source
 
 # FUNCTION LANE
 # The function checks need no layout, so they run beside the layout lane, in a
@@ -63,6 +63,8 @@ function_lane() {
         --out "$out/eco_signoff_function" -j 4
     step spares_signoff_function 1500 signoff run signoff/guanabana_dpd_spares.toml --only lock,design,bench \
         --out "$out/spares_signoff_function" -j 4
+    step holdoff_signoff_function 1500 signoff run signoff/guanabana_dpd_holdoff.toml --only lock,design,bench \
+        --out "$out/holdoff_signoff_function" -j 4
     echo "$passed $failed" >"$out/function_lane.counts"
 }
 rm -f "$out/function_lane.counts"
@@ -178,6 +180,17 @@ PYTHON
 }
 export -f check_bad_spares
 layout_step spares_check_rejects_bad_islands 300 check_bad_spares
+
+# RELEASE 1.3 HOLD-OFF IN METAL
+# The metal-only stage edits the final database of release 1.2 that this run
+# built, from its spares. Its netlist is compared with the synthesized netlist
+# of the three-times-patched RTL by the sign-off command's checks, and the
+# floorplan check holds the used spares and must fail on release 1.2's layout.
+layout_step holdoff 1200 make holdoff holdoff-synth
+layout_step holdoff_equivalence 1800 signoff run signoff/guanabana_dpd_holdoff.toml --only equiv \
+    --out "$out/holdoff_equivalence" -j 4
+layout_step holdoff_floorplan 300 make holdoff-floorplan
+layout_step holdoff_floorplan_rejects_release_1_2 300 make holdoff-floorplan-selftest
 
 # CLOCK GATING
 # The share of registers behind each gate, and the gating and power scripts failing on bad inputs.

@@ -36,6 +36,34 @@ if {[info exists ::env(SLACK_GROUPS)] && $::env(SLACK_GROUPS) eq "spares"} {
   ]
 }
 
+# Release 1.3 touches the trainer's arm, idle and STATUS phase terms, and
+# clocks three spare flip-flops, which join three scan links. The spares are
+# named by the committed list, so the groups read the same in both databases.
+if {[info exists ::env(SLACK_GROUPS)] && $::env(SLACK_GROUPS) eq "holdoff"} {
+  set registers {}
+  set links {}
+  set list [open $::env(HOLDOFF_SPARES)]
+  foreach line [split [read $list] \n] {
+    if {[llength $line] >= 3 && [lindex $line 2] eq "SDF"} {
+      lappend registers [lindex $line 1]
+    }
+  }
+  close $list
+  set groups [list \
+    holdoff_d    -to      [get_pins -quiet [lmap name $registers {string cat $name /D}]] \
+    holdoff_si   -to      [get_pins -quiet [lmap name $registers {string cat $name /SI}]] \
+    holdoff_out  -from    [get_pins -quiet [lmap name $registers {string cat $name /CLK}]] \
+    arm          -through [get_pins -quiet {_128887_/Y}] \
+    idle         -through [get_pins -quiet {_113697_/Y _124296_/Y rebuffer3649/Y rebuffer5695/Y}] \
+    status_phase -through [get_pins -quiet {_136527_/Y}] \
+    fifo_count   -through [get_pins -quiet {u_fifo.expected_count\[11\]*/QN _084864_/Y}] \
+    fifo_phase   -through [get_pins -quiet {u_fifo.phase\[2\]*/QN}] \
+    cfg_seen     -through [get_pins -quiet {u_bridge.u_sync_cfg_reset.second_stage*/QN}] \
+    mute_enable  -through [get_pins -quiet {eco_mute_0/Y eco_mute_1/Y eco_trainer_enable/Y eco_trainer_enable_n/Y}] \
+    trigger      -through [get_pins -quiet {_123842_/Y}] \
+  ]
+}
+
 set report [open $::env(SLACK_REPORT) w]
 puts $report "group scene check slack_ps"
 foreach {group option pins} $groups {

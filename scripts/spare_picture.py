@@ -1,4 +1,4 @@
-# Picture of a layout's spare islands: klayout -zz -r scripts/spare_picture.py -rd def=DEF -rd png=PNG
+# Picture of a layout's spare islands: klayout -zz -r scripts/spare_picture.py -rd def=DEF -rd png=PNG [-rd used=LIST]
 import re
 
 import pya
@@ -27,7 +27,10 @@ def main():
     layout = pya.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    layers = {name: layout.layer(index, 0) for index, name in enumerate(["die", "macro", "cell", "spare", "tie", "revision"], 1)}
+    layers = {name: layout.layer(index, 0) for index, name in enumerate(["die", "macro", "cell", "spare", "tie", "revision", "used"], 1)}
+    used = set()
+    if USED_FILE:
+        used = {line.split()[1] for line in open(USED_FILE) if line.strip() and not line.startswith("#")}
     top.shapes(layers["die"]).insert(pya.DBox(*die))
 
     body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
@@ -37,7 +40,9 @@ def main():
             continue
         x, y = int(match.group(3)) / scale, int(match.group(4)) / scale
         width, height = LEF_SIZES[master]
-        if name.startswith("spare_"):
+        if name in used:
+            layer = "used"
+        elif name.startswith("spare_"):
             layer = "tie" if "_tie_" in name else "spare"
         elif "g_metal_revision" in name:
             layer = "revision"
@@ -51,7 +56,7 @@ def main():
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
-    colors = {"die": 0x808080, "macro": 0x6070a0, "cell": 0xc8c8c8, "spare": 0xe02020, "tie": 0x20a020, "revision": 0x2040ff}
+    colors = {"die": 0x808080, "macro": 0x6070a0, "cell": 0xc8c8c8, "spare": 0xe02020, "tie": 0x20a020, "revision": 0x2040ff, "used": 0x000000}
     for name, layer in layers.items():
         info = layout.get_info(layer)
         properties = pya.LayerPropertiesNode()
@@ -69,4 +74,5 @@ def main():
 
 DEF_FILE = globals()["def"]
 PNG_FILE = globals()["png"]
+USED_FILE = globals().get("used")
 main()
