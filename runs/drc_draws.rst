@@ -76,3 +76,29 @@ The union of the 23 draws, from ``scripts/drc_windows.py`` with the final DEF an
     56 of 56 points inside a checked window; outside: none
 
 Every window above the macro row but one, at the north edge, has been checked, and the point of each of the 56 spare islands lies in a checked window. The 36 unchecked windows are that one and 35 in the two rows of windows below 47.8 um, over the macro row (its top edge is at 44.16 um), whose memories are black boxes in the GDS.
+
+Release 1.3
+-----------
+
+On 2026-12-23 we drew the deck over release 1.3's final layout five times, in the working tree that became commit 6c26a8f: the default draw inside the ``--release`` run (``signoff_13_release``) and ``signoff run signoff/guanabana_dpd_holdoff.toml --only drc --seed N`` for N from 2 to 5, side by side with two jobs each (950 to 984 s, output folders ``so13_drc_seedN``). Every draw passed 3 of 3 items with no marker outside the rules that stock blocks break too (26,318 to 27,840 markers in 13 to 15 rules). Two more draws (seeds 6 and 7) were stopped unfinished, because four draws beside ``make signoff``'s three lanes had run the machine out of memory.
+
+The union of the five draws, with the points of the 19 used spares::
+
+    5 draws: 154 of 260 windows of 9.94 x 9.55 um checked; map, north up, # checked:
+     114.6 .#####.###.#.#######
+     105.1 ###.####.###.##.#.#.
+      95.5 #.#####.##.####.##.#
+      86.0 ..#.######..########
+      76.4 .###.######.##..####
+      66.9 ####.##..#######..##
+      57.3 ###.###########.###.
+      47.8 ###.##..#..#########
+      38.2 .............######.
+      28.7 .####.#.#....#..###.
+      19.1 .#.#.......#.#.#..#.
+       9.6 ...........#.#.##.#.
+       0.0 ...#..###..#........
+    13 of 19 points inside a checked window; outside: spare_46_sdfhx1_0 spare_11_sdfhx1_0 spare_46_nand2x1_0 spare_46_and2x2_0 spare_46_oai21x1_0 spare_54_or2x2_0
+
+The spares of islands 46, 11 and 54 that the fix took lie outside every window of these draws, so the wiring at 6 of the 19 used spares was not drawn. Release 1.2's draws checked the same places before the change.
+

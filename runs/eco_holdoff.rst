@@ -202,5 +202,20 @@ Sign-off
 
 The mutants check's default draw on the three-times-patched RTL left the survivors that ``tb/README.rst`` explains for release 1.0 (``gradient_valid`` held at 0, ``train_count`` counting in idle and capture, the correlator's run in the update phase, and the transform engine's gate enable, which only the clock gate top catches). The goals gave cells_added 0 (at most 0), cells_moved 0 (at most 0) and nets_rerouted 58 (at most 62), and the frozen table 8 of 8 with its one written exception, the three spare flip-flops' new clock sinks.
 
-Not run for release 1.3: seeded DRC draws beyond the sign-off command's default draw, and the gate-level bench top on the patched bench beyond what the sign-off ``gatesim`` check runs.
+Not run for release 1.3: DRC draws over the used spares of islands 11, 46 and 54 (``runs/drc_draws.rst``), and the gate-level bench top on the patched bench beyond what the sign-off ``gatesim`` check runs.
+
+Clean clone
+-----------
+
+``make signoff`` in a clean clone of commit 6c26a8f (``/work/release13``, the locked limits in its parent folder, an empty ``build/``) rebuilt the four releases and signed them off in three lanes of 4 threads:
+
+.. code-block:: text
+
+    signoff: 3115 s for 4 runs in 3 lanes
+    SIGNOFF PASS guanabana_dpd_holdoff: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS guanabana_dpd_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS guanabana_dpd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS guanabana_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed 21 of 21 on each layout, and the floorplan check 24 of 24 on release 1.2's and 25 of 25 on release 1.3's. The first attempt in the clone built every stage in about 11 minutes and then lost its release 1.3 and 1.1 sign-off runs to the memory limit, because four seeded DRC draws ran beside its three lanes; the second, alone, rebuilt nothing and took 3,205 s.
 

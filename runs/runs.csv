@@ -34,6 +34,8 @@ revision_trial_first,84cd21d,signoff FAIL,12,78991,11402,63.0,12.8,0,9.9,0,0,met
 revision_trial_record,84cd21d,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,--record run of the trial; 29 checks; record written and committed as b629bf4
 revision_trial_signoff,b629bf4,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make trial-signoff with the record committed; 30 checks; record 18 of 18; frozen base layers 7 of 7; 1132 s
 ci_local_12_final,bf2a9ba,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone on the new machine with an empty HOME and nothing else running; 30 of 30 steps; 1074 s (733 s at 65e13d8 earlier the same day)
-holdoff_stage,working tree of release 1.3,metal-only eco,12,78991,11402,63.0,,,,0,0,release 1.3 stage on release 1.2's final database; 0 cells added or moved; 57 nets touched; detailed route 0 violations; masks M1 to M7
-holdoff_signoff_record,working tree of release 1.3,signoff --record PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,29 checks; frozen 8 of 8 with base layers; cells_added 0; cells_moved 0; nets_rerouted 58
-holdoff_signoff_release,working tree of release 1.3,signoff --release PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,30 checks; nothing open; record 18 of 18
+holdoff_stage,6c26a8f (working tree),metal-only eco,12,78991,11402,63.0,,,,0,0,release 1.3 stage on release 1.2's final database; 0 cells added or moved; 57 nets touched; detailed route 0 violations; masks M1 to M7
+holdoff_signoff_record,6c26a8f (working tree),signoff --record PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,29 checks; frozen 8 of 8 with base layers; cells_added 0; cells_moved 0; nets_rerouted 58
+holdoff_signoff_release,6c26a8f (working tree),signoff --release PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,30 checks; nothing open; record 18 of 18
+make_signoff_clean_clone_13_oom,6c26a8f,signoff FAIL,12,78991,11402,63.0,,,,0,0,make signoff from a clean clone with an empty build; built in about 11 minutes; four seeded DRC draws beside its three lanes ran the machine out of memory and the release 1.3 and 1.1 runs were killed
+make_signoff_clean_clone_13,6c26a8f,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make signoff alone in the same clone; all four releases PASS (29; 30; 30; 30 checks); lock and record checks passing; own checks 21 of 21 on each; floorplan 24 of 24 (1.2) and 25 of 25 (1.3); 3115 s for the four runs in three lanes; 3205 s in all

@@ -192,6 +192,30 @@ layout_step holdoff_equivalence 1800 signoff run signoff/guanabana_dpd_holdoff.t
 layout_step holdoff_floorplan 300 make holdoff-floorplan
 layout_step holdoff_floorplan_rejects_release_1_2 300 make holdoff-floorplan-selftest
 
+# The plan must refuse a database without spares, and the mask comparison a
+# change that moves cells: release 1.1's routed DEF against release 1.2's.
+check_bad_holdoff_plan() {
+    python3 scripts/holdoff_plan.py --def build/guanabana_dpd_eco/5_route.def \
+        --lef $FLOW_HOME/platforms/asap7/lef/*.lef \
+        --chains build/guanabana_dpd_eco/scan_chains.txt --chains-out "$out/holdoff_bad_chains.txt" \
+        --out "$out/holdoff_bad_plan.tcl" --list "$out/holdoff_bad_list.txt" >"$out/holdoff_plan_bad.txt"
+    local status=$?
+    cat "$out/holdoff_plan_bad.txt"
+    [ "$status" -eq 1 ] && grep -q "^holdoff plan: no free SDF spare" "$out/holdoff_plan_bad.txt"
+}
+export -f check_bad_holdoff_plan
+layout_step holdoff_plan_rejects_database_without_spares 300 check_bad_holdoff_plan
+
+check_bad_masks() {
+    python3 scripts/mask_diff.py --before build/guanabana_dpd_eco/5_route.def \
+        --after build/guanabana_dpd_spares/6_final.def >"$out/masks_bad.txt"
+    local status=$?
+    tail -n 3 "$out/masks_bad.txt"
+    [ "$status" -eq 1 ] && grep -q "^FAIL masks: .* cells changed master or place" "$out/masks_bad.txt"
+}
+export -f check_bad_masks
+layout_step masks_reject_base_layer_change 300 check_bad_masks
+
 # CLOCK GATING
 # The share of registers behind each gate, and the gating and power scripts failing on bad inputs.
 layout_step clock_gating 300 make clock-gating

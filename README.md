@@ -10,13 +10,13 @@ guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection 
 
 Release 1.3 is the current release: release 1.2 with a hold-off of the trainer after an unmute (review finding M-6), made in metal and via layers alone from release 1.2's spare cells, and METAL_REVISION 1 ([runs/eco_holdoff.rst](runs/eco_holdoff.rst)). Releases 1.0, 1.1 and 1.2 stay buildable and signed off; their figures and sign-off record are in [runs/releases.rst](runs/releases.rst).
 
-- Release 1.3: `signoff run signoff/guanabana_dpd_holdoff.toml` gave SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks, nothing open), on the layout built in the working tree of the commit that added release 1.3 (runs/runs.csv, rows `holdoff_*`). Its frozen table held ports, pins, pin order, outline, placement, base layers and clock trees against release 1.2's final DEF, with the three spare flip-flops of the fix as the one written exception; no cell was added or moved, and 58 nets were rerouted.
-- `make signoff` from a clean clone of the release commit, which signs off all four releases, had not run when this commit was made; the README is updated with its result.
+- Release 1.3: `signoff run signoff/guanabana_dpd_holdoff.toml` gave SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks, nothing open), on the layout built in the working tree of commit 6c26a8f (runs/runs.csv, rows `holdoff_*`), and again in the clean clone below. Its frozen table held ports, pins, pin order, outline, placement, base layers and clock trees against release 1.2's final DEF, with the three spare flip-flops of the fix as the one written exception; no cell was added or moved, and 58 nets were rerouted.
+- `make signoff` from a clean clone of the release commit 6c26a8f (`/work/release13`, with the locked limits in its parent folder and an empty `build/`) rebuilt releases 1.0 to 1.3 and gave SIGNOFF PASS on all four (release 1.0 29 checks, 1.1, 1.2 and 1.3 30 each), with the lock and record checks passing on each, the own checks 21 of 21 on each layout and the floorplan check 24 of 24 on release 1.2's and 25 of 25 on release 1.3's. The four sign-off runs took 3,115 s in three lanes at 4 threads each. A first attempt in the same clone built everything in about 11 minutes, but four seeded DRC draws that ran beside its lanes in another checkout ran the machine out of memory and two of its sign-off runs were killed; `make signoff` was then run again alone, with nothing to rebuild (3,205 s). The commits after 6c26a8f change the README, run records, review table and the CI script, not the build.
 - CI: `.ci/run` had not run on release 1.3 when this commit was made.
 
 ## Targets
 
-Release 1.3, from the sign-off command (S) and the own checks (C) in the `--record` run above; the earlier releases' figures are in [runs/releases.rst](runs/releases.rst).
+Release 1.3 at commit 6c26a8f, from the sign-off command (S) and the own checks (C) in the `--record` run above, which the clean clone's `make signoff` gave again; the earlier releases' figures are in [runs/releases.rst](runs/releases.rst).
 
 | target | limit | release 1.3 | source |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Release 1.3, from the sign-off command (S) and the own checks (C) in the `--reco
 
 ## Release 1.3
 
-The RTL, testbench and document change is a third patch ([eco/trigger_holdoff.patch](eco/trigger_holdoff.patch)), applied under `build/holdoff/src` after the two earlier ones. After OUTPUT_MUTE clears, the trainer arms no record for 2,050 to 6,145 core cycles, which covers every loop that TRIGGER_OFFSET can calibrate, whatever TRIGGER_OFFSET is, and a TRIGGER in that time waits and is armed at the end (specification, Hold-off after an unmute). [scripts/holdoff_plan.py](scripts/holdoff_plan.py) chooses the spares by query on release 1.2's final DEF and must give the committed list [flow/holdoff_spares.txt](flow/holdoff_spares.txt): three spare flip-flops and 16 spare gates from eight islands, each within 8 um of its place. [flow/eco_holdoff.tcl](flow/eco_holdoff.tcl) reconnects them on release 1.2's final database, with seven loads of release 1.2 moved and revision bit 0 moved to its TIEHI, and routes the touched nets incrementally. The registers join ungated core_clk leaves and chains 1, 2 and 3, whose new lengths and polarity the scan shift test takes from the scan list. The review of the change is T-1 to T-18 in [doc/design_review.rst](doc/design_review.rst), the integration notes give what changed for software and the spare inventory left, and [signoff/guanabana_dpd_holdoff.toml](signoff/guanabana_dpd_holdoff.toml) holds the same locked limits.
+The RTL, testbench and document change is a third patch ([eco/trigger_holdoff.patch](eco/trigger_holdoff.patch)), applied under `build/holdoff/src` after the two earlier ones. After OUTPUT_MUTE clears, the trainer holds off every record until 2,050 to 6,145 core cycles after the clearing write's handshake, which covers every loop that TRIGGER_OFFSET can calibrate, whatever TRIGGER_OFFSET is, and a TRIGGER in that time waits and its capture starts one cycle after the end (specification, Hold-off after an unmute). [scripts/holdoff_plan.py](scripts/holdoff_plan.py) chooses the spares by query on release 1.2's final DEF and must give the committed list [flow/holdoff_spares.txt](flow/holdoff_spares.txt): three spare flip-flops and 16 spare gates from eight islands, each within 8 um of its place. [flow/eco_holdoff.tcl](flow/eco_holdoff.tcl) reconnects them on release 1.2's final database, with seven loads of release 1.2 moved and revision bit 0 moved to its TIEHI, and routes the touched nets incrementally. The registers join ungated core_clk leaves and chains 1, 2 and 3, whose new lengths and polarity the scan shift test takes from the scan list. The review of the change is T-1 to T-18 in [doc/design_review.rst](doc/design_review.rst), the integration notes, which the patch changes like the specification (in `build/holdoff/src/doc/integration.rst` once applied, and in the hand-off), give what changed for software and the spare inventory left, and [signoff/guanabana_dpd_holdoff.toml](signoff/guanabana_dpd_holdoff.toml) holds the same locked limits.
 
 Open or estimated in release 1.3:
 
@@ -48,7 +48,7 @@ Open or estimated in release 1.3:
 - Every metal and via mask from M1 to M7 changes, because the router rewires whole nets; no stage holds the upper masks.
 - The FIFO's data queue, capture and correlator registers stand up to about 60 um from an island, and the cap_clk registers are out of the spares' reach.
 - The 16 memories are fake macros with typical-only views, so paths through them, their power and the drop are estimates.
-- The DRC deck checks 52 of the die's 260 windows a draw; release 1.3's own draws are in [runs/drc_draws.rst](runs/drc_draws.rst) only as far as listed there.
+- The DRC deck checks 52 of the die's 260 windows a draw. Five draws of release 1.3 passed and checked 154 windows, with 13 of the 19 used spares inside one; the spares of islands 11, 46 and 54 were not drawn ([runs/drc_draws.rst](runs/drc_draws.rst)).
 - Surviving mutants are listed in [tb/README.rst](tb/README.rst) and [runs/mutants.rst](runs/mutants.rst). The record memories' clocks and the filter lanes stay ungated ([runs/clock_gating.rst](runs/clock_gating.rst)).
 
 ## Earlier releases
