@@ -39,3 +39,5 @@ holdoff_signoff_record,6c26a8f (working tree),signoff --record PASS,12,78991,114
 holdoff_signoff_release,6c26a8f (working tree),signoff --release PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,30 checks; nothing open; record 18 of 18
 make_signoff_clean_clone_13_oom,6c26a8f,signoff FAIL,12,78991,11402,63.0,,,,0,0,make signoff from a clean clone with an empty build; built in about 11 minutes; four seeded DRC draws beside its three lanes ran the machine out of memory and the release 1.3 and 1.1 runs were killed
 make_signoff_clean_clone_13,6c26a8f,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make signoff alone in the same clone; all four releases PASS (29; 30; 30; 30 checks); lock and record checks passing; own checks 21 of 21 on each; floorplan 24 of 24 (1.2) and 25 of 25 (1.3); 3115 s for the four runs in three lanes; 3205 s in all
+ci_local_13,03ec796,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone with an empty HOME; 37 of 37 steps; 1084 s
+handoff_13,6c26a8f,handoff PASS,12,,,,,,,,,make handoff handoff-1.2 handoff-1.1 handoff-1.0 in the clean clone; every view read back with 0 failures; four manifests

@@ -12,7 +12,7 @@ Release 1.3 is the current release: release 1.2 with a hold-off of the trainer a
 
 - Release 1.3: `signoff run signoff/guanabana_dpd_holdoff.toml` gave SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks, nothing open), on the layout built in the working tree of commit 6c26a8f (runs/runs.csv, rows `holdoff_*`), and again in the clean clone below. Its frozen table held ports, pins, pin order, outline, placement, base layers and clock trees against release 1.2's final DEF, with the three spare flip-flops of the fix as the one written exception; no cell was added or moved, and 58 nets were rerouted.
 - `make signoff` from a clean clone of the release commit 6c26a8f (`/work/release13`, with the locked limits in its parent folder and an empty `build/`) rebuilt releases 1.0 to 1.3 and gave SIGNOFF PASS on all four (release 1.0 29 checks, 1.1, 1.2 and 1.3 30 each), with the lock and record checks passing on each, the own checks 21 of 21 on each layout and the floorplan check 24 of 24 on release 1.2's and 25 of 25 on release 1.3's. The four sign-off runs took 3,115 s in three lanes at 4 threads each. A first attempt in the same clone built everything in about 11 minutes, but four seeded DRC draws that ran beside its lanes in another checkout ran the machine out of memory and two of its sign-off runs were killed; `make signoff` was then run again alone, with nothing to rebuild (3,205 s). The commits after 6c26a8f change the README, run records, review table and the CI script, not the build.
-- CI: `.ci/run` had not run on release 1.3 when this commit was made.
+- CI: `.ci/run` passed 37 of 37 steps in 1,084 s in a fresh clone of 03ec796 with an empty HOME, with release 1.3's stage, its sign-off equivalence check, its patched bench, its floorplan check and the bad-input tests of the floorplan check, the plan and the mask comparison. CI's own machine has been slower (2,170 s for release 1.1's steps in one lane), so whether it keeps to its 30-minute aim shows at the landing. `make handoff`, `handoff-1.2`, `handoff-1.1` and `handoff-1.0` built and read back every view in the clean clone.
 
 ## Targets
 
