@@ -16,6 +16,7 @@
     "rtl/cross_band_fir.sv",
     "rtl/fifo_ram.sv",
     "rtl/guanabana_dpd.sv",
+    "rtl/metal_revision_bit.sv",
     "rtl/precorrection_filter.sv",
     "rtl/record_capture.sv",
     "rtl/record_ram.sv",
@@ -92,9 +93,9 @@
       "+test=reset_cfg",
       "+test=reset_cap",
       "+test=fifo",
-      "+test=idle_band",
       "+test=registers",
-      "+test=scan"
+      "+test=scan",
+      "+test=bands"
     ]
   },
   "spec": "doc/specification.rst",

@@ -120,6 +120,15 @@ Playback
 
 Playback ports are sampled on every rising edge of core_clk. A word registered at rising edge n leaves on the east ports after rising edge n + 10, with its valid. Data is zero while valid is low, and an invalid west word enters the filter as zero. There is no back-pressure. While core_rst_n is asserted, and for the cycles that the west word of a reset cycle needs to reach the east, the east ports carry valid low and zero data.
 
+Output mute
+-----------
+
+While OUTPUT_MUTE[0] is set, play_out_lo_data is zero, and while OUTPUT_MUTE[1] is set, play_out_hi_data is zero. The valid outputs are not muted, so the DAC keeps its sample timing, and data is still zero while valid is low. The mute acts on whole words at the east register. The west registers, the delay lines and the active coefficients are the same as without it, so every word that is not muted leaves exactly 10 cycles after it entered, with the value it would have had without the mute. No record starts while a bit is set (see below), so a band cannot be recorded alone through RECORD_DATA.
+
+A write to OUTPUT_MUTE takes effect one core cycle after the cfg_clk edge at which its AW and W handshake completes. Counting that edge as core edge h, the east words registered at edges up to h carry the old setting and the words from edge h + 1 on carry the new one. The earliest B handshake is at h + 2, so software that waits for the response knows the mute is in force. Two writes are at least 6 core edges apart, so a mute lasts at least 6 words.
+
+Chip integration uses the mute to calibrate one band's DAC path while the other band sends zero codes. Because a muted band never reaches the ADC as it would in playback, the trainer is held while any bit is set (see below).
+
 Capture
 =======
 
@@ -142,7 +151,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - INFO
      - RO
      - cfg
-     - [7:0] TAPS, [15:8] version 1
+     - [7:0] TAPS, [15:8] version 3, [23:16] METAL_REVISION
    * - 0x004
      - CTRL
      - RW
@@ -187,7 +196,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - STATUS
      - RO, W1C
      - core
-     - [1:0] phase (0 idle, 1 capture, 2 transform, 3 update), [4] fifo_error, [5] lo_skipped, [6] hi_skipped, [7] aborted; write 1 clears bits 7:4; 0
+     - [1:0] phase (0 idle, 1 capture or a TRIGGER waiting for the hold-off, 2 transform, 3 update), [4] fifo_error, [5] lo_skipped, [6] hi_skipped, [7] aborted; write 1 clears bits 7:4; 0
    * - 0x02C
      - TRIGGER_IGNORED
      - RO, clear on write
@@ -213,6 +222,11 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - RO
      - core
      - [23:0] word RECORD_ADDR of the readable bank; SLVERR when that bank is busy or no record has ended since core reset
+   * - 0x040
+     - OUTPUT_MUTE
+     - RW
+     - cfg
+     - [0] mute the low band, [1] mute the high band; 0
    * - 0x100 + 4i
      - SHADOW_LO[i]
      - RW
@@ -234,6 +248,8 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - core
      - the same for the high band
 
+INFO identifies the block. Its version is 3, and METAL_REVISION is 0 in the base-layer release (1.2), 1 in release 1.3, and is raised by every later change made in metal and via layers alone, so software can tell such revisions apart. INFO is read like any cfg register, also in the first cfg_clk cycle after a cfg reset.
+
 Coefficient i is lag ``i - P`` with ``P = TAPS - 1 - floor(TAPS / 2)``. Indices i of TAPS and above read as zero and ignore writes. The readable bank is the bank of the last record that was swapped or rejected. It is busy while a new record is captured or trained in it, which never happens while another record is trained, because records alternate banks.
 
 Register accesses
@@ -241,9 +257,12 @@ Register accesses
 
 * The register port handles one transaction at a time. A write needs both AW and W, which are accepted together. When a write and a read are both presented in the same cycle, the write is handled first and the read returns the value after the write.
 * An access to a core register takes a few cfg_clk cycles, because it crosses to the core and back. Every accepted access gets exactly one response.
-* TRIGGER written while the trainer is not idle, or with CTRL.enable clear, is answered with OKAY, has no other effect and increments TRIGGER_IGNORED.
-* Shadow writes and COEF_SWAP are answered with SLVERR, with no effect, while the trainer is capturing, transforming or updating. Software therefore never meets the update engine on a shadow coefficient.
-* Register writes during a record apply to the next record, because the trainer samples STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT when capture starts. Clearing CTRL.enable during a record aborts it (see below).
+* TRIGGER written while the trainer is not idle, while a TRIGGER waits for the hold-off after an unmute, or with CTRL.enable clear, is answered with OKAY, has no other effect and increments TRIGGER_IGNORED.
+* Shadow writes and COEF_SWAP are answered with SLVERR, with no effect, while the trainer is capturing, transforming or updating, and while a TRIGGER waits for the hold-off. Software therefore never meets the update engine on a shadow coefficient.
+* While any bit of OUTPUT_MUTE is set, the trainer acts as if CTRL.enable were clear, and CTRL reads back as written. A TRIGGER is answered with OKAY, has no other effect and increments TRIGGER_IGNORED. A record in flight, in capture, transform or update, is aborted as when CTRL.enable clears: no swap, the shadow set is restored from the active set and STATUS.aborted is set. In continuous mode no further record starts, and after the mute is cleared the trainer stays idle until the next TRIGGER. COEF_SWAP and shadow writes behave as without the mute.
+* The trainer sees a mute set at handshake edge h from core edge h + 1 on, the edge of the first muted east word. A record whose swap falls on edge h + 1 or earlier is swapped, and the record that such a swap starts in continuous mode is aborted. A later record is aborted: STATUS.aborted is set and the trainer is idle at edge h + 1, and the capture stops and the shadow set is restored at edge h + 2.
+* After the mute clears, by a write or by a cfg reset, the trainer holds off every record, long enough for the longest loop that TRIGGER_OFFSET can calibrate (specification, Hold-off after an unmute). A TRIGGER accepted in that time waits, and its record's capture starts 2,051 to 6,146 core cycles after the handshake edge h, with the STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT of that time, so writes during the wait apply to the waiting record. While it waits, STATUS.phase reads 1, a further TRIGGER is ignored and counted, and shadow writes and COEF_SWAP get SLVERR. A mute, a cleared CTRL.enable or a core reset drops it and leaves no trace: STATUS returns to idle with aborted clear and RECORD_COUNT unchanged. A waiting TRIGGER needs a running ADC stream. So software needs no wait after an unmute, and no ADC word of a record saw a muted output, whatever TRIGGER_OFFSET is, but it learns the end of a record from STATUS or RECORD_COUNT and not from a fixed wait.
+* Register writes during a record apply to the next record, because the trainer samples STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT when capture starts. Writes while a TRIGGER waits for the hold-off apply to the waiting record. Clearing CTRL.enable during a record aborts it (see below).
 * A RECORD_DATA read of a busy bank is answered with SLVERR and data zero. An aborted record does not end a record for this rule, so RECORD_DATA answers SLVERR until a record has been swapped or rejected since core reset.
 * A status bit that the trainer sets in the same core cycle as a STATUS write clears it stays set.
 * A read of a write-only register returns zero, and a write to a read-only register is ignored, both with OKAY.
@@ -258,13 +277,13 @@ Resets
    * - reset alone
      - effect
    * - cfg_rst_n
-     - cfg registers return to their reset values, so CTRL.enable clears and a busy trainer aborts the record without a swap and restores the shadow set from the active set. AXI ready and valid outputs are low during the reset, and a response that was pending is lost with the reset. The filter and its active coefficients carry on.
+     - cfg registers return to their reset values, so CTRL.enable clears and a busy trainer aborts the record without a swap and restores the shadow set from the active set. OUTPUT_MUTE clears at the first cfg_clk rising edge at which the synchronized reset is high (the first or second edge after cfg_rst_n falls), and the east words from the next core edge on carry data again, while the reset is still asserted. AXI ready and valid outputs are low during the reset, and a response that was pending is lost with the reset. The filter and its active coefficients carry on. A TRIGGER that waits for the hold-off is dropped with CTRL.enable, and a mute that the reset clears starts the hold-off.
    * - core_rst_n
-     - east valid and data low, coefficients zero, trainer idle, FIFO flushed, status and counters zero. Core register accesses get SLVERR during the reset, including one that was waiting for the core when it began. Commands in flight are dropped on both sides, so the end of the reset never replays or invents a TRIGGER or COEF_SWAP.
+     - east valid and data low, coefficients zero, trainer idle, FIFO flushed, status and counters zero. OUTPUT_MUTE, a cfg register, keeps its value and applies to the first words after the reset. Core register accesses get SLVERR during the reset, including one that was waiting for the core when it began. Commands in flight are dropped on both sides, so the end of the reset never replays or invents a TRIGGER or COEF_SWAP. A TRIGGER that waits for the hold-off is dropped, and a running hold-off starts again once the ADC stream runs. With cfg_rst_n asserted too, as at power-up, the hold-off ends.
    * - cap_rst_n
-     - the FIFO is flushed and the cap count restarts at zero with the end of the reset. A record that needed ADC words during the reset or before the elastic start is rejected.
+     - the FIFO is flushed and the cap count restarts at zero with the end of the reset. A record that needed ADC words during the reset or before the elastic start is rejected. A running hold-off starts again once the stream runs, and a waiting TRIGGER keeps waiting.
 
-The first access after a reset ends is served normally: an AXI access in the first cfg_clk cycle after cfg_rst_n is released (as seen by the synchronizer), a playback word in the first core cycle after core reset, and a cap word in the first cap cycle after cap reset.
+The first access after a reset ends is served normally: an AXI access in the first cfg_clk cycle after cfg_rst_n is released (as seen by the synchronizer), an OUTPUT_MUTE write among them, a playback word in the first core cycle after core reset, and a cap word in the first cap cycle after cap reset.
 
 Figures
 =======

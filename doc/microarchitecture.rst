@@ -63,6 +63,10 @@ precorrection_filter
      - in
      - 1, 1, 4, 16
      - write one shadow coefficient (band 0 lo, 1 hi)
+   * - mute
+     - in
+     - 2
+     - OUTPUT_MUTE (bit 0 low band, bit 1 high band), a cfg register read directly (timed at one core period); an east data register of a muted band loads zero
    * - swap
      - in
      - 1
@@ -263,6 +267,7 @@ The sequencer and the core side of the register port. It drives the engine input
 * Gradient reads go out 3 cycles ahead of their engine slot, because the engine input is registered in the sequencer.
 * STATUS.phase is 2 for the block frames and the wait for the correlator, and 3 for the gradient frames, the wait for the update and the swap.
 * Core register accesses answer one cycle after the command, or three for RECORD_DATA. A software COEF_SWAP changes neither the counters nor the readable bank.
+* From release 1.3 a two-bit hold-off register runs after a mute clears. It waits for bit 11 of the FIFO's expected count to be high, then low, then high again, stands at its start while a mute bit is set or, once running, while the FIFO does not stream, and is cleared when the core and the cfg resets are seen together. A TRIGGER accepted while it runs sets ``trigger_held_n`` low, and the arm follows in the first cycle with the hold-off clear. Held, the trainer answers TRIGGER, shadow writes and COEF_SWAP as when it is not idle, and STATUS.phase bit 0 reads 1.
 
 .. list-table::
    :header-rows: 1
@@ -282,15 +287,20 @@ The sequencer and the core side of the register port. It drives the engine input
    * - enable, continuous, step, band_edge, band_width, trigger_offset, grad_shift, record_word, record_stream
      - in
      - 1, 1, 16, 6, 6, 12, 5, 9, 2
-     - cfg registers CTRL, STEP, BAND_EDGE, TRIGGER_OFFSET, GRAD_SHIFT and RECORD_ADDR, read directly (timed at one core period)
+     - cfg registers CTRL, STEP, BAND_EDGE, TRIGGER_OFFSET, GRAD_SHIFT and RECORD_ADDR, read directly (timed at one core period). The top gives ``enable`` as CTRL.enable with no OUTPUT_MUTE bit set
+   * - mute, cfg_reset_seen, stream_running, prescale
+     - in
+     - 2, 1, 1, 1
+     - OUTPUT_MUTE (read directly), the bridge's synchronized cfg reset, the FIFO's STREAMING phase and bit 11 of its expected count (release 1.3)
 
 cfg_core_bridge and axil_registers
 ==================================
 
-axil_registers handles one AXI transaction at a time. Addresses 0x000 to 0x01F are its own registers. Every other mapped address is a core access: it asks the bridge with ``request`` (a one-cfg-cycle pulse with write, address and data) and answers the AXI master when the bridge gives ``reply`` (with error and data). The bridge flips a request toggle in the cfg domain, the core turns the change into ``command_valid``, and training_control's response flips the reply toggle. When the core is in reset, the bridge replies at once with an error, both to a new request and to one that was waiting when the reset began. Each side of the bridge uses its own two-stage synchronized copy of the other domain's reset.
+axil_registers handles one AXI transaction at a time. Addresses 0x000 to 0x01F and 0x040 (OUTPUT_MUTE) are its own registers, answered without the bridge, so OUTPUT_MUTE is served during a core reset too. Every other mapped address is a core access: it asks the bridge with ``request`` (a one-cfg-cycle pulse with write, address and data) and answers the AXI master when the bridge gives ``reply`` (with error and data). The bridge flips a request toggle in the cfg domain, the core turns the change into ``command_valid``, and training_control's response flips the reply toggle. When the core is in reset, the bridge replies at once with an error, both to a new request and to one that was waiting when the reset began. Each side of the bridge uses its own two-stage synchronized copy of the other domain's reset.
 
 * The register port registers its ready outputs, so a write waits until AW and W are both valid. A cfg register access answers in 2 cfg cycles and a core access in about 5.
-* Address bits 1:0 are ignored. Addresses 0x020 to 0x03F and 0x100 to 0x1FF go to the core, which answers indices of TAPS and above itself.
+* Address bits 1:0 are ignored. Addresses 0x020 to 0x03F and 0x100 to 0x1FF go to the core, which answers indices of TAPS and above itself. 0x044 to 0x0FF and 0x200 and above are unmapped.
+* OUTPUT_MUTE has its own two registers on the ungated cfg clock, loaded in ACCEPT at the handshake edge, and its output goes straight to the filter and to the trainer enable.
 * Ready and valid outputs are gated with the cfg reset, so they fall as the reset asserts.
 * The command payload is held in the register port from request to reply. A response that arrives for a command that a cfg reset cut off is discarded, and no new command is sent until it has arrived.
 

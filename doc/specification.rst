@@ -13,6 +13,10 @@ The RTL was frozen at commit 3882817, after the first routed layout met timing i
 
 The outline first fixed at the freeze had a 1.6:1 core in a die of 198.72 x 125.82 um, which is 1.579:1. The statement of work fixes the outline that the chip floorplan sees, which is the die, so the die was brought to exactly 1.6:1 after the freeze by taking six rows (1.62 um) off the core. The RTL did not change, and the layout was closed again on the new outline (``runs/outline.rst``).
 
+Release 1.1 adds the output mute (OUTPUT_MUTE) as an ECO on the routed database of release 1.0. The frozen RTL and scripts stay as they are, and the change stands as a patch in ``eco/`` that the build applies to a copy. The ECO adds the two mute registers at the head of scan chain 0, their decode and read-back, a gate ahead of the east data gates of each band and a gate pair in the trainer's enable. Everything else in this specification holds for both releases.
+
+Release 1.2 prepares the block for a full-mask tape-out. A second ECO on the routed database of release 1.1 adds islands of spare cells in the base layers, so that a later fix needs new metal and via masks only, and a metal revision field in INFO that such a fix raises. Its RTL change is a second patch in ``eco/``, applied after the first. Release 1.2 is the start of every later metal-only change.
+
 Sizing parameter
 ================
 
@@ -45,6 +49,13 @@ The sum is formed at full width, so the only rounding is the final one, to neare
 * The filter is direct form. All products of one output pair are formed in the same cycle from the operand delay line and one coefficient set, so every output uses wholly the old or wholly the new set. The filter never stalls.
 * Two coefficient sets are held: active (used by the multipliers) and shadow (written by the trainer and by software). A swap copies every shadow coefficient into the active set on one edge. A restore copies every active coefficient into the shadow set on one edge. A core reset clears both sets to zero.
 
+Output mute
+-----------
+
+* OUTPUT_MUTE is a cfg register, reset by cfg reset only. Its bits act on the east data registers of their bands, which load zero while their band's bit is set, in the same way as while the word's valid is low. Valid and everything upstream of the east registers are unchanged, so the latency stays 10 cycles and the swap rule holds for every word that is not muted.
+* The register's output reaches the east registers in the same core cycle, like the other cfg-to-core transfers. A write takes effect at the core edge after the cfg_clk edge of its handshake, so each east word is wholly muted or not.
+* The two OUTPUT_MUTE registers are scan flip-flops at the head of chain 0, which starts in the cfg_clk domain, so that the east data and the trainer enable stay testable. Chain 0 grows by two flip-flops. Shift leaves the mute in a random state, so a cfg reset must follow test, as for every other cfg register.
+
 Trainer
 =======
 
@@ -63,6 +74,31 @@ Record sequence
 The update of band b is skipped, and STATUS.lo_skipped or STATUS.hi_skipped is set, when band b's west valid was low in any of the 512 capture cycles. The cross term of that band then never reached the DAC, so its gradient says nothing about its coefficients.
 
 Clearing CTRL.enable, by software or by a cfg reset, while the trainer is busy aborts the record. The trainer stops the capture, restores the shadow set from the active set in one cycle, sets STATUS.aborted and returns to idle. Frames already inside the transform engine drain out with the engine running, and update results that leave its pipeline after the abort are never written, because the trainer passes update writes to the shadow set only during the update phase. An aborted record therefore leaves the active set unchanged and the shadow set equal to the active set, even when the update had started. Shadow coefficients that software wrote without a swap before the record are discarded with it. No swap follows an abort, and an aborted record does not count as ended for the record window.
+
+A muted band never reaches the ADC as it would in playback, so a record that sees a muted output would train the coefficients on a wrong error. The trainer therefore takes its enable as CTRL.enable with no OUTPUT_MUTE bit set. Setting a mute bit aborts a busy trainer as clearing CTRL.enable does, in every phase, and makes TRIGGER count as ignored. The trainer sees the mute at the core edge of the first muted east word, and the edges that follow are given in the interface description. The mute does not touch COEF_SWAP and shadow writes, because after the abort the shadow set holds only the active set or what software wrote.
+
+Hold-off after an unmute
+------------------------
+
+A record's ADC words are the loop's response to earlier east words: the DACs, the analog crossover, the ADC and the capture FIFO lie between the east register and the ADC stream. A record that starts soon after a mute clears can therefore take ADC words that respond to muted east words, whatever its band words are. From release 1.3 on the trainer arms no record until every ADC word that the record can take responds to unmuted east words, for every TRIGGER_OFFSET and every loop that software can calibrate.
+
+*Bound.* Let L be the delay, in core cycles, from an east word in the east register to the last ADC stream word that it moves. A calibrated TRIGGER_OFFSET makes ADC record word k the response to band record word k. Band word k is in the west register in capture cycle k and reaches the east register 10 cycles later, and ADC record word k is the stream word of capture cycle q + k, and of q + k + 1 too for an odd offset. TRIGGER_OFFSET is at most 4,095, so q is at most 2,047, and the longest loop path that software can calibrate is 2,047 + 1 - 10 = 2,038 cycles. Let a be a record's arm cycle, the cycle of its capture start, so that capture cycle k is core cycle a + 1 + k. The earliest ADC word that any record takes is the stream word of capture cycle 0 (TRIGGER_OFFSET 0), in core cycle a + 1. With the mute cleared at edge h, so that east words from edge h + 1 on are unmuted, that word and every later one respond to unmuted words when a + 1 - L >= h + 1, that is a >= h + L. The earliest arm after a hold-off is h + 2,051, so the hold-off covers every loop whose response ends within 2,051 cycles of the east word: the longest calibrated path of 2,038 cycles and 13 cycles (26 samples) more. The trained lags reach P = 5 samples, three words, behind the aligned sample at TAPS = 12, so the 13 cycles leave the loop's response more than four times the span that the trainer uses.
+
+*Length.* The hold-off counts with bit 11 of the capture FIFO's expected count, the count of the ADC stream word that the FIFO gives in the next cycle. The count rises by one in every core cycle and is loaded only at the FIFO's start, so while the stream runs the bit toggles every 2,048 cycles. The trainer sees the mute clear at edge h + 1, as it sees a mute set, and the hold-off then waits for the bit to be high, then for it to be low, then for it to be high again, which takes at least one whole low half period. It ends at the edge e that follows the first cycle, after that low half period, in which the expected count reads 2,048 modulo 4,096, and e lies 2,050 to 6,145 core cycles after h, as the count's phase falls. A TRIGGER command in the cycle after e or later is taken at once. A TRIGGER that waits is taken in the cycle after e too, so its arm cycle, the capture start, is e + 1, 2,051 to 6,146 cycles (1.45 to 4.36 us) after h. With TRIGGER_OFFSET 0 such a record's ADC_STAMP reads 2,050 modulo 4,096.
+
+* A mute bit set again starts the hold-off again.
+* While the ADC stream does not run, after a core reset or a cap reset until the FIFO's start, a running hold-off stands at its beginning, and it counts in full once the stream runs. The start reloads the count, so the hold-off never counts across it.
+* A core reset and a cfg reset together, as at power-up, end it, so the first record after power-up needs none.
+
+*TRIGGER during the hold-off.* A TRIGGER that the trainer accepts (idle, CTRL.enable set, no mute bit set) during the hold-off waits, and its record starts at e + 1, with STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT as they are in the cycle after e, so writes during the wait apply to the waiting record. While it waits, the trainer answers as in capture: STATUS.phase reads 1, a further TRIGGER is ignored and counted in TRIGGER_IGNORED, and shadow writes and COEF_SWAP get SLVERR without effect. A mute, a cleared CTRL.enable (by a write or by a cfg reset) or a core reset drops the waiting TRIGGER, and the trainer returns to idle with STATUS.aborted unchanged, because no record had started and no shadow coefficient had changed. A TRIGGER outside a hold-off is armed at once, as in release 1.2. A TRIGGER after an unmute is still accepted, but its record may start up to 6,146 cycles after the clearing edge, later than in release 1.2, so software learns the end of a record from STATUS.phase or RECORD_COUNT rather than from a fixed wait, and a further TRIGGER that such a wait times falls into the waiting TRIGGER and is ignored. A waiting TRIGGER that a mute, a cleared CTRL.enable or a core reset drops leaves no trace: STATUS returns to idle with aborted clear, and RECORD_COUNT and the shadow set are unchanged. It also needs a running ADC stream: with cap_clk stopped or cap_rst_n held, it waits until it is dropped, where release 1.2 armed the record and rejected it. In continuous mode every capture after the first starts from a swap or a rejection, never from idle, so the hold-off bears only on the TRIGGER that starts the training.
+
+*Each reset alone.*
+
+* cfg reset: CTRL.enable clears, so a waiting TRIGGER is dropped. A mute that was set clears at the reset, and the hold-off runs from that edge, as after a write that clears it.
+* core reset: a waiting TRIGGER is dropped and the trainer is idle. The FIFO restarts, so a running hold-off stands at its beginning until the stream runs again and then counts in full. A hold-off that was not running stays so, and a TRIGGER after the reset is armed at once.
+* cap reset: the FIFO restarts. A running hold-off stands at its beginning until the stream runs again and then counts in full, and a waiting TRIGGER keeps waiting.
+
+A core and a cfg reset together are taken as power-up and end the hold-off, so that the first TRIGGER after power-up arms at once, as in release 1.2. If OUTPUT_MUTE was set, the cfg reset clears it, and a record after both resets can take responses to muted words when TRIGGER_OFFSET is below the loop. The core reset moves the ADC stream's alignment too, so software calibrates TRIGGER_OFFSET after it before it trains, and a calibrated offset takes no such response.
 
 Blocks
 ------
@@ -184,7 +220,7 @@ Reset of one domain alone
 -------------------------
 
 * core reset: the filter clears its valid pipeline, its west and east registers and both coefficient sets, playback inputs are ignored, the trainer returns to idle, and the FIFO is flushed. On the cfg side, every register access that needs the core is answered with SLVERR while the core is in reset, including an access that was waiting for the core when the reset began.
-* cfg reset: the registers return to their defaults, so CTRL.enable clears and a running record is aborted without a swap. The AXI ready and valid outputs are low during the reset. The filter keeps its active coefficients.
+* cfg reset: the registers return to their defaults, so CTRL.enable clears and a running record is aborted without a swap. OUTPUT_MUTE clears at the first cfg_clk edge of the reset, so playback carries data in both bands during and after the reset. The AXI ready and valid outputs are low during the reset. The filter keeps its active coefficients.
 * cap reset: the FIFO is flushed and the core side waits for 16 words again. A record that was using the ADC stream is rejected.
 
 Floorplan
@@ -218,6 +254,160 @@ Timing budgets
 * The port registers sit at their edges. West inputs have 709.2 - 285 ps inside the block, east outputs 709.2 - 320 ps, and the register port 1,418.4 - 780 ps in each direction. The capture inputs are timed against the cap_clk pin with 355 ps outside.
 * Hold is repaired with 8 ps of uncertainty at SS, TT and FF in both modes. Cells added for hold must stay under 7% of standard-cell area.
 * SLVT cells are at most 32% of all cells. Clock, hold and repair buffers are never SLVT.
+
+Spare cells
+-----------
+
+Spare cells stand in islands in free sites of the standard-cell rows. Every island holds the same mix, its inputs are tied low and its outputs are left open, so a later fix can build logic there by changing metal and vias alone.
+
+The mix follows release 1.1's change, which took 30 cells and 4 repair cells: 7 inverters, 5 AND3, 5 AND2, one AND4, one AND5, 2 AOI22, 2 AO21, 3 OR2, one OR3, one NOR3, 2 scan flip-flops, and 2 BUFx3 and 2 INVx1 from repair. Built from spares, the AND4 and AND5 become NAND-NOR pairs and each AO21 an AOI21 and an inverter, which makes 40 spares. An island therefore carries mostly inverters, two-input gates and AND3, one scan flip-flop and the complex gates once each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per island
+     - sites
+   * - INVx1, INVx2
+     - 3, 1
+     - 9, 4
+   * - BUFx2, BUFx4
+     - 1, 1
+     - 5, 7
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 2, 2, 2, 1
+     - 12, 12, 12, 6
+   * - NAND3x1, NOR3x1, AND3x1, OR3x1
+     - 1, 1, 2, 1
+     - 11, 11, 12, 6
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - 8, 8, 10, 10
+   * - XOR2x1
+     - 1
+     - 12
+   * - SDFHx1
+     - 1
+     - 25
+   * - TIEHIx1 (spare)
+     - 1
+     - 3
+   * - TIELOx1 (ties the island's inputs)
+     - 4
+     - 12
+
+The gates are RVT, which leaks least and lowers the SLVT share a little. The scan flip-flop and the tie cells are LVT, as the netlist's scan flip-flops and tie cells are. An island has 25 spare cells and 4 tie cells in 195 sites (2.84 um2). Its 55 spare inputs are spread over the four TIELO cells, at most 14 loads each, on a tie net of a few microns. Spares cannot be resized in metal, so release 1.1's INVx3, OR2x4 and SLVT cells become x1 or x2 RVT spares, with a spare BUFx4 where a net needs more drive.
+
+Placement
+---------
+
+The islands stand on grids, found on the database by query:
+
+* A coarse grid of 27.0 x 21.6 um, centred on the core, so that no point above the macro row is further than 13.5 + 10.8 = 24.3 um from a grid point. A point that falls on a macro moves north to the first free row above it when no island stands within half a pitch there, which gives the rows above the low correlator macros two islands.
+* A fine grid of 13.5 x 10.8 um over the middle 80% of the registers of the control units (u_registers, u_bridge, u_control, u_fifo and u_update), wherever no island stands within half a fine pitch. The register port alone spans 63 um of height, so it gets islands along its length.
+* Where a fine point falls among the macros, it moves north to the mouth of the channel that holds the unit's logic. The mouths are spaced against each other alone, because they are the only spares that logic in the channels can draw from.
+
+A point is refused within 3 um of a macro (its 1.08 um halo and the wires to its pins), within 8 um of a macro's pin edge and 3 um beyond its ends, in a channel under 12 um wide between two macros, on a placement blockage and within 2.16 um of the core's edge. The macro channels carry the memories' pins and their hold buffers, so they hold no spares. On release 1.1's database this gives 56 islands: 34 coarse, 15 fine and 7 at channel mouths, with 1,400 spare cells and 224 tie cells. The islands, their names and points are committed with the flow, and the stage stops if the database gives others, so a later change finds every spare where this release put it.
+
+A change is built from the spares nearest to the places of its cells. The reach is 25 um from a spare to the place of the cell it stands for, and 40 um for logic inside a macro channel, which draws from the mouth. The floorplan check builds three changes of release 1.1's size from the spares of the final layout and requires every spare within reach: release 1.1's change itself, the same cells at the registers of the trainer's control, and the same at the FIFO's core-side control (its pointers, fetch, flags and core-side synchronizers, in the channel between two ADC record macros). The data queue of the FIFO and the capture and correlator registers deep in the macro row lie further from any island, up to about 60 um, and a change there needs longer wires or spares taken from more than one island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without spares
+     - with spares
+   * - spare and tie cells
+     - 0
+     - 1,624 (56 islands)
+   * - their area
+     - 0
+     - 159 um2, 1.4% of the standard-cell area
+   * - utilization of the core less macros
+     - 62.1%
+     - 63.0%
+
+Spares carry dont_touch in the database, so no later repair removes or resizes them. DEF does not carry the flag, so an ECO that starts from DEF sets it again on every ``spare_*`` cell before any repair. Their names give the island and the cell (``spare_07_nand2x1_1``, ``spare_07_tie_0``), so that an ECO script can find them by query.
+
+Using a spare flip-flop
+-----------------------
+
+A spare scan flip-flop has its clock, D, SI and SE tied low, and is on no clock tree and no scan chain. A fix that uses one as a register first clears its dont_touch, which otherwise refuses every connection change, and then connects:
+
+* CLK to the output net of a leaf buffer, that is a clock buffer whose net drives register clock pins directly, on the same branch as the logic that the register joins: behind the same clock gate, or ungated. Nets are chosen by their loads, never by their names, because some ``clknet_leaf_*`` nets feed buffers and gates. The ungated cfg_clk leaves stand only around the register port. The new sink goes under ``except`` in the fix's frozen clock tree entry.
+* D from its logic, with a spare buffer ahead of D where hold is short. Hold is checked at SS, TT and FF in both modes, SI's shift path included.
+* SE to the scan enable net of its neighbours, and SI between two neighbouring flip-flops of the same clock on one chain: chain 0's cfg_clk part for a cfg_clk register, and any core_clk part of the eight chains for a core_clk register. The scan list then gains the register, and since each SDFHx1 inverts along the chain, the shift test takes the new length and polarity from that list.
+
+The cap-side counters lie 40 to 50 um from the nearest island, so a cap_clk register is out of reach of this procedure.
+
+Hold-off in spare cells
+-----------------------
+
+Release 1.3 builds the hold-off from release 1.2's spares, in metal and via layers alone. It takes three spare flip-flops and 16 spare gates, moves seven loads of release 1.2 to the fix and bit 0 of METAL_REVISION to its TIEHI. No cell is added, removed, resized or moved.
+
+Each flip-flop holds its register as its D pin takes it and gives the complement at QN, so the logic reads the registers inverted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - D
+     - QN
+   * - holdoff[1], set until the prescaler's low half period starts (states 11 and 10)
+     - clear_n and (restart or (holdoff[1] and (holdoff[0] or prescale)))
+     - not holdoff[1]
+   * - holdoff[0], set while the hold-off waits for the prescaler high (states 11 and 01)
+     - clear_n and (restart or (not prescale and busy))
+     - not holdoff[0]
+   * - trigger_held_n, low while a TRIGGER waits
+     - not (not free and not rst and enable and (held or TRIGGER))
+     - held
+
+with free = not holdoff[1] and not holdoff[0], busy = not free, restart = mute[0] or mute[1] or (not streaming and busy), and clear_n = not rst or not cfg_reset_seen. Three nets of release 1.2 move to the fix:
+
+* The trainer's arm gate, an AND3 of the TRIGGER decode, the trainer enable and the idle term, takes (TRIGGER or held) and (free and idle) in place of the decode and the idle term. Its output is then the arm, with one gate more on the TRIGGER decode's path. The arm keeps the idle term, because release 1.2's state logic takes an arm in idle alone.
+* The idle term's other loads (shadow write, COEF_SWAP, their SLVERR and the TRIGGER_IGNORED count) take idle and not held.
+* The STATUS read's phase bit 0 takes the phase bit or held.
+
+The inputs come from release 1.2's nets: the two mute bits (``eco_mute_0_out``, ``eco_mute_1_out``), the trainer enable and its complement, the QN of ``u_fifo.expected_count[11]`` and its inverter, the QN of ``u_fifo.phase[2]`` (STREAMING is the only phase with bit 2 set), the QN of the cfg reset synchronizer on core_clk, and the core reset tree in both polarities, taken at the net nearest the cell. The stage finds each spare by query, the nearest free one of its kind to the mean of the pins that it joins, and holds the result to a committed list. On release 1.2's layout that gives, from ``scripts/holdoff_plan.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - spare
+     - distance (um)
+   * - holdoff[1], holdoff[0], trigger_held_n
+     - spare_34, spare_46, spare_11 SDFHx1
+     - 7.5, 5.2, 5.7
+   * - free, gate_0, held_window, trigger_or
+     - spare_34 AND2, AND2, NOR3, OR2
+     - 4.9, 7.0, 5.5, 7.3
+   * - busy, standing, low_count, term_0
+     - spare_46 NAND2, AND2, AND2, OAI21
+     - 4.6, 4.9, 6.9, 3.3
+   * - restart_n, term_1
+     - spare_35 NOR3, OAI21
+     - 3.5, 6.6
+   * - clear_n
+     - spare_37 OR2
+     - 4.0
+   * - gate_1
+     - spare_55 AND2
+     - 5.8
+   * - held_gate, ready, arm_window
+     - spare_36 NAND2, NOR2, AND2
+     - 6.9, 6.8, 7.4
+   * - phase
+     - spare_54 OR2
+     - 1.5
+
+Every spare lies within 8 um of its place, well inside the 25 um reach. The registers take their clocks from the ungated core_clk leaves nearest them (``clknet_leaf_103``, ``_107`` and ``_97`` of the core tree, chosen by their loads), their scan enable from the flip-flop that follows them, and join the core_clk parts of chains 2, 1 and 3 between two neighbouring flip-flops, so those chains grow by one flip-flop and one inversion each. The FIFO's count and phase bits come from the macro channel, about 35 um south of the islands.
+
+Metal revision
+--------------
+
+INFO[23:16] is METAL_REVISION. It reads 0 in release 1.2 and 1 in release 1.3, and every later metal-only change raises it. INFO[15:8], the version, reads 3 from release 1.2 on. Each revision bit comes from its own ``metal_revision_bit`` wrapper, which holds a TIEHIx1 and a TIELOx1 and drives the bit from the one that its VALUE parameter names. Synthesis keeps both cells, like the other wrappers, so a metal-only change flips a bit by moving its net from one tie output to the other, and its RTL patch changes the METAL_REVISION constant of the register port to match. The 16 tie cells stand next to the register port's read data registers. An equivalence check sees only the value, so the floorplan check holds each bit's structure: its tie cell, one gate, its read data register, and the other tie cell open beside it.
 
 Test and clock gating
 =====================

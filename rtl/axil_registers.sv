@@ -39,10 +39,12 @@ module axil_registers #(
   output logic [11:0] trigger_offset,
   output logic [4:0]  grad_shift,
   output logic [8:0]  record_word,
-  output logic [1:0]  record_stream
+  output logic [1:0]  record_stream,
+  output logic [1:0]  output_mute
 );
 
-  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [7:0] VERSION        = 8'd3;
+  localparam logic [7:0] METAL_REVISION = 8'd1;   // raised by every metal-only change
   localparam logic [1:0] OKAY    = 2'b00;
   localparam logic [1:0] SLVERR  = 2'b10;
 
@@ -54,6 +56,7 @@ module axil_registers #(
   localparam logic [2:0] TRIGGER_OFFSET = 3'd4;
   localparam logic [2:0] GRAD_SHIFT     = 3'd5;
   localparam logic [2:0] RECORD_ADDR    = 3'd6;
+  localparam logic [9:0] OUTPUT_MUTE    = 10'h010;   // word address of 0x040
 
   typedef enum logic [2:0] {
     IDLE,
@@ -241,6 +244,28 @@ module axil_registers #(
     end
   end
 
+  // OUTPUT MUTE
+  // The mute loads at the edge of the AW and W handshake, as the register file
+  // does, but on the ungated clock with a load enable.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_mute <= '0;
+    end else if (state == ACCEPT && access_write && access_address[11:2] == OUTPUT_MUTE) begin
+      output_mute <= access_data[1:0];
+    end
+  end
+
+  // METAL REVISION
+  logic [7:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_metal_revision
+    metal_revision_bit #(
+      .VALUE (METAL_REVISION[bit_index])
+    ) u_bit (
+      .value (metal_revision[bit_index])
+    );
+  end
+
   // GRAD_SHIFT reads back as written and acts as 16 above 16.
   assign grad_shift = grad_shift_field > 5'd16 ? 5'd16 : grad_shift_field;
 
@@ -251,6 +276,7 @@ module axil_registers #(
       INFO: begin
         register_value[7:0]  = 8'(TAPS);
         register_value[15:8] = VERSION;
+        register_value[23:16] = metal_revision;
       end
       CTRL: begin
         register_value[0] = enable;
@@ -278,6 +304,9 @@ module axil_registers #(
     endcase
     if (!is_register(access_address[11:5])) begin
       register_value = '0;
+    end
+    if (access_address[11:2] == OUTPUT_MUTE) begin
+      register_value[1:0] = output_mute;
     end
   end
 

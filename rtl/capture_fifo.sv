@@ -10,7 +10,9 @@ module capture_fifo (
   output logic        adc_valid,
   output logic        adc_missing,
   output logic [21:0] adc_count,
-  output logic [23:0] adc_data
+  output logic [23:0] adc_data,
+  output logic        streaming,          // the stream runs (phase STREAMING)
+  output logic        count_bit           // bit 11 of the expected count, the trainer's prescaler
 );
 
   localparam int START_WORDS = 16;
@@ -345,6 +347,14 @@ module capture_fifo (
       adc_data    <= head_valid && head_matches ? head_data : 24'd0;
     end
   end
+
+  // TRAINER HOLD-OFF
+  // The expected count rises by one every core cycle and is loaded only in the
+  // start's LOADING phase, so its bit 11 serves the trainer's hold-off as a
+  // prescaler with a period of 4,096 cycles while the stream runs. STREAMING
+  // is the only phase with bit 2 set.
+  assign streaming = phase[2];
+  assign count_bit = expected_count[11];
 
   // INVARIANTS
   always_ff @(posedge clk) begin

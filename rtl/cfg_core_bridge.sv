@@ -18,7 +18,8 @@ module cfg_core_bridge (
   output logic [31:0] command_data,
   input  logic        response_valid,
   input  logic        response_error,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+  output logic        cfg_reset_seen     // cfg reset on core_clk, from the synchronizer
 );
 
   // The two clocks are divided from one source with aligned rising edges, so
@@ -29,7 +30,6 @@ module cfg_core_bridge (
   logic        request_toggle;
   logic        reply_toggle_seen;
   logic        pending;
-  logic        cfg_reset_seen;    // cfg reset on core_clk
   logic        request_toggle_seen;
   logic        response_toggle;
   logic        response_error_held;

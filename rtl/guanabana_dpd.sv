@@ -167,6 +167,11 @@ module guanabana_dpd #(
   logic [4:0]  grad_shift;
   logic [8:0]  record_word;
   logic [1:0]  record_stream;
+  logic [1:0]  output_mute;
+  logic        trainer_enable;    // CTRL.enable with no band muted
+  logic        adc_streaming;     // the capture FIFO's stream runs
+  logic        adc_count_bit;     // bit 11 of the FIFO's expected count
+  logic        cfg_reset_seen;    // cfg reset on core_clk
 
   // CLOCK SELECTION
   clock_mux u_core_clock_mux (
@@ -214,6 +219,7 @@ module guanabana_dpd #(
     .clk                 (core_clock),
     .rst                 (core_rst),
     .scan_enable         (scan_en),
+    .mute                (output_mute),
     .play_in_lo_valid    (play_in_lo_valid),
     .play_in_lo_data     (play_in_lo_data),
     .play_in_hi_valid    (play_in_hi_valid),
@@ -247,7 +253,9 @@ module guanabana_dpd #(
     .adc_valid    (adc_valid),
     .adc_missing  (adc_missing),
     .adc_count    (adc_count),
-    .adc_data     (adc_data)
+    .adc_data     (adc_data),
+    .streaming    (adc_streaming),
+    .count_bit    (adc_count_bit)
   );
 
   record_capture u_capture (
@@ -344,6 +352,10 @@ module guanabana_dpd #(
   );
 
   // SEQUENCER
+  // A muted band never reaches the ADC as in playback, so the trainer is held
+  // while either band is muted.
+  assign trainer_enable = enable && output_mute == 2'b00;
+
   training_control #(.TAPS(TAPS)) u_control (
     .clk                 (core_clock),
     .rst                 (core_rst),
@@ -354,7 +366,11 @@ module guanabana_dpd #(
     .response_valid      (response_valid),
     .response_error      (response_error),
     .response_data       (response_data),
-    .enable              (enable),
+    .enable              (trainer_enable),
+    .mute                (output_mute),
+    .cfg_reset_seen      (cfg_reset_seen),
+    .stream_running      (adc_streaming),
+    .prescale            (adc_count_bit),
     .continuous          (continuous),
     .step                (step),
     .band_edge           (band_edge),
@@ -456,7 +472,8 @@ module guanabana_dpd #(
     .trigger_offset  (trigger_offset),
     .grad_shift      (grad_shift),
     .record_word     (record_word),
-    .record_stream   (record_stream)
+    .record_stream   (record_stream),
+    .output_mute     (output_mute)
   );
 
   cfg_core_bridge u_bridge (
@@ -477,7 +494,8 @@ module guanabana_dpd #(
     .command_data    (command_data),
     .response_valid  (response_valid),
     .response_error  (response_error),
-    .response_data   (response_data)
+    .response_data   (response_data),
+    .cfg_reset_seen  (cfg_reset_seen)
   );
 
   // TEST

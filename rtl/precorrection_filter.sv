@@ -5,6 +5,7 @@ module precorrection_filter #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_enable,
+  input  logic [1:0]           mute,                        // OUTPUT_MUTE, cfg_clk register
 
   // PLAYBACK
   input  logic                 play_in_lo_valid,
@@ -142,8 +143,8 @@ module precorrection_filter #(
     end else begin
       play_out_lo_valid <= valid_lo[LATENCY-1];
       play_out_hi_valid <= valid_hi[LATENCY-1];
-      play_out_lo_data <= valid_lo[LATENCY-1] ? result_lo : '0;
-      play_out_hi_data <= valid_hi[LATENCY-1] ? result_hi : '0;
+      play_out_lo_data <= valid_lo[LATENCY-1] && !mute[0] ? result_lo : '0;
+      play_out_hi_data <= valid_hi[LATENCY-1] && !mute[1] ? result_hi : '0;
     end
   end
 

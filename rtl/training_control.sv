@@ -17,6 +17,10 @@ module training_control
   output logic [31:0]          response_data,
 
   input  logic                 enable,
+  input  logic [1:0]           mute,            // OUTPUT_MUTE
+  input  logic                 cfg_reset_seen,  // cfg reset on core_clk
+  input  logic                 stream_running,  // the ADC stream runs
+  input  logic                 prescale,        // bit 11 of the ADC stream's expected count
   input  logic                 continuous,
   input  logic [15:0]          step,
   input  logic [5:0]           band_edge,
@@ -156,8 +160,17 @@ module training_control
   logic       issue_end;
   logic [1:0] in_flight;
 
+  logic       accept;
+  logic       ready;
+  logic       holdoff_free;
+  logic       trigger_held;
+
+  // While a TRIGGER waits for the hold-off, the trainer answers TRIGGER, shadow
+  // writes and COEF_SWAP as in a capture.
+  assign ready = idle && !trigger_held;
   assign abort = !idle && !enable;
-  assign arm = trigger_write && idle && enable;
+  assign accept = trigger_write && ready && enable;
+  assign arm = holdoff_free && idle && enable && (trigger_write || trigger_held);
   assign record_end = state == CAPTURE && capture_done && !abort;
   assign record_rejected = record_end && capture_rejected;
   assign transform_begin = record_end && !capture_rejected;
@@ -209,6 +222,44 @@ module training_control
       endcase
     end
   end
+
+  // HOLD-OFF AFTER AN UNMUTE
+  // After a mute clears, no record is armed until the loop's longest response
+  // has passed: the hold-off ends once the prescaler, which toggles every 2,048
+  // cycles, has been high and then low for a whole half period since the mute
+  // cleared. It ends 2,050 to 6,145 cycles after the clearing edge. A mute,
+  // or the ADC stream standing while the hold-off runs (a core or cap reset,
+  // whose start also reloads the count), starts it again. A core and a cfg
+  // reset together, as at power-up, end it. The states are 11 (wait for the
+  // prescaler high), 10 (wait for it low), 01 (wait for it high again) and 00.
+  logic [1:0] holdoff;
+  logic       holdoff_restart;
+  logic       holdoff_clear;
+  logic       trigger_held_n;   // low while an accepted TRIGGER waits for the end
+
+  assign holdoff_free = holdoff == 2'b00;
+  assign holdoff_restart = mute != 2'b00 || (!stream_running && !holdoff_free);
+  assign holdoff_clear = rst && cfg_reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (holdoff_clear) begin
+      holdoff <= 2'b00;
+    end else if (holdoff_restart) begin
+      holdoff <= 2'b11;
+    end else begin
+      holdoff[1] <= holdoff[1] && (holdoff[0] || prescale);
+      holdoff[0] <= !prescale && !holdoff_free;
+    end
+  end
+
+  // A TRIGGER that the trainer accepts during the hold-off waits for its end,
+  // unless a mute, a cleared CTRL.enable or a reset comes first. The register
+  // holds the complement, as the spare flip-flop that carries it gives it.
+  always_ff @(posedge clk) begin
+    trigger_held_n <= !(!rst && enable && !holdoff_free && (trigger_held || trigger_write));
+  end
+
+  assign trigger_held = !trigger_held_n;
 
   // RECORD START
   logic record_bank;
@@ -425,7 +476,7 @@ module training_control
       software_band <= 1'b0;
       software_index <= '0;
     end else begin
-      software_write <= shadow_access_write && idle && coefficient_index < 4'(TAPS);
+      software_write <= shadow_access_write && ready && coefficient_index < 4'(TAPS);
       software_band <= coefficient_band;
       software_index <= coefficient_index;
     end
@@ -447,7 +498,7 @@ module training_control
       swap <= 1'b0;
       restore <= 1'b0;
     end else begin
-      swap <= training_end || (swap_write && idle);
+      swap <= training_end || (swap_write && ready);
       restore <= abort;
     end
   end
@@ -498,7 +549,7 @@ module training_control
       ignored_count <= '0;
     end else if (command_valid && command_write && command_word == WORD_TRIGGER_IGNORED) begin
       ignored_count <= '0;
-    end else if (trigger_write && !arm && ignored_count != '1) begin
+    end else if (trigger_write && !accept && ignored_count != '1) begin
       ignored_count <= ignored_count + 16'd1;
     end
   end
@@ -561,7 +612,7 @@ module training_control
       read_value = {{16{coefficient_value[15]}}, coefficient_value};
     end else begin
       case (command_word)
-        WORD_STATUS:          read_value = {24'd0, aborted, hi_skipped, lo_skipped, fifo_error, 2'd0, phase};
+        WORD_STATUS:          read_value = {24'd0, aborted, hi_skipped, lo_skipped, fifo_error, 2'd0, phase[1], phase[0] || trigger_held};
         WORD_TRIGGER_IGNORED: read_value = {16'd0, ignored_count};
         WORD_RECORD_COUNT:    read_value = {rejected_count, swapped_count};
         WORD_ADC_STAMP:       read_value = {10'd0, adc_stamp};
@@ -600,7 +651,7 @@ module training_control
       response_data <= {8'd0, window_data};
     end else if (command_valid && !(record_data_read && !record_refused)) begin
       response_valid <= 1'b1;
-      response_error <= (record_data_read && record_refused) || ((swap_write || shadow_access_write) && !idle);
+      response_error <= (record_data_read && record_refused) || ((swap_write || shadow_access_write) && !ready);
       response_data <= command_write || record_data_read ? '0 : read_value;
     end else begin
       response_valid <= 1'b0;

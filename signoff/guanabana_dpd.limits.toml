@@ -93,3 +93,8 @@ max = 0
 [[goal]]
 figure = "die_area_um2"             # 198.72 x 124.2 um, 1.6:1, for 62% use of the core less macros
 max = 24682
+
+# POWER, RELEASE 2.0
+[[goal]]
+figure = "power_mw"                 # the workload at SS; release 1.3 drew 137.6 mW
+max = 110

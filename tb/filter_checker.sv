@@ -60,6 +60,14 @@ module filter_checker
   int latency_count = 0;
   int latency_epoch_count [$];
 
+  // Output mute, as the east registers load it
+  logic [1:0] mute = '0;
+  int         mute_edges [$];        // handshake edges of changes not yet in force
+  logic [1:0] mute_values [$];
+  logic [1:0] east_mute [HISTORY_SIZE];
+  int         mute_changes = 0;      // band changes checked at the east
+  int         mute_sharp = 0;        // of those, with valid non-zero words on both sides
+
   initial begin
     active_set = '0;
     next_set = '0;
@@ -71,6 +79,7 @@ module filter_checker
         east_valid[b][e] = 1'b0;
         east_data[b][e] = '0;
       end
+      east_mute[e] = '0;
     end
     latency_epoch_count.push_back(0);
   end
@@ -121,6 +130,14 @@ module filter_checker
     return {band_word[0], band_word[1]};
   endfunction
 
+  function automatic logic [49:0] muted_word(input logic [49:0] word, input logic [1:0] bits);
+    logic [49:0] result;
+    result = word;
+    if (bits[0]) result[48:25] = '0;
+    if (bits[1]) result[23:0] = '0;
+    return result;
+  endfunction
+
   function automatic logic [49:0] east_word(input int east_edge);
     int entry;
     entry = east_edge & MASK;
@@ -143,7 +160,33 @@ module filter_checker
     return text;
   endfunction
 
+  // Say whether the east word carries the mute of the word before or after, to tell a word early or late.
+  function automatic string mute_text(input int east_edge, input logic [49:0] got, input coefficient_set_t set);
+    logic [49:0] word;
+    logic [1:0] bits;
+    logic [1:0] earlier;
+    logic [1:0] later;
+    string text;
+    word = model_word(east_edge - LATENCY, set);
+    bits = east_mute[east_edge & MASK];
+    earlier = east_mute[(east_edge - 1) & MASK];
+    later = bits;
+    if (east_edge < core_edge) later = east_mute[(east_edge + 1) & MASK];
+    else if (mute_edges.size() > 0 && mute_edges[0] <= east_edge) later = mute_values[0];
+    if ((bits | earlier | later) == '0) return "";
+    text = $sformatf(" (mute %b", bits);
+    if (earlier != bits && got === muted_word(word, earlier)) text = {text, ", matches the mute of the word before"};
+    if (later != bits && got === muted_word(word, later)) text = {text, ", matches the mute of the word after"};
+    return {text, ")"};
+  endfunction
+
   // CONTROL FROM THE TESTS
+  // An OUTPUT_MUTE change at core edge h acts on the east words from edge h + 1 on.
+  function automatic void mute_change(input int change_edge, input logic [1:0] value);
+    mute_edges.push_back(change_edge);
+    mute_values.push_back(value);
+  endfunction
+
   function automatic void set_active(input coefficient_set_t set);
     active_set = set;
   endfunction
@@ -194,6 +237,9 @@ module filter_checker
     logic [49:0] got;
     logic [49:0] old_word;
     logic [49:0] new_word;
+    logic [49:0] before_word;
+    logic [1:0] bits;
+    logic [1:0] changed;
     int west_edge;
 
     done = 1'b1;
@@ -232,16 +278,32 @@ module filter_checker
     end
     if (!armed) return;
 
-    old_word = model_word(west_edge, active_set);
+    bits = east_mute[east_edge & MASK];
+    old_word = muted_word(model_word(west_edge, active_set), bits);
     checked++;
+
+    // A mute change counts as sharp when both words beside it carry valid non-zero data in the band.
+    changed = bits ^ east_mute[(east_edge - 1) & MASK];
+    if (changed != '0 && swap_mode != SWAP_UNKNOWN) begin
+      new_word = model_word(west_edge, active_set);
+      before_word = model_word(west_edge - 1, active_set);
+      for (int b = 0; b < 2; b++) begin
+        if (changed[b]) begin
+          mute_changes++;
+          if (b == 0 && new_word[49] && new_word[48:25] != '0 && before_word[49] && before_word[48:25] != '0) mute_sharp++;
+          if (b == 1 && new_word[24] && new_word[23:0] != '0 && before_word[24] && before_word[23:0] != '0) mute_sharp++;
+        end
+      end
+    end
+
     case (swap_mode)
       SWAP_NONE: begin
         if (got !== old_word)
-          fail($sformatf("edge %0d: east %s, expected %s%s", east_edge, word_text(got), word_text(old_word),
-                         diagnose(east_edge, active_set)));
+          fail($sformatf("edge %0d: east %s, expected %s%s%s", east_edge, word_text(got), word_text(old_word),
+                         diagnose(east_edge, active_set), mute_text(east_edge, got, active_set)));
       end
       SWAP_KNOWN: begin
-        new_word = model_word(west_edge, next_set);
+        new_word = muted_word(model_word(west_edge, next_set), bits);
         if (got === new_word && got !== old_word) begin
           last_first_new = east_edge;
           last_last_old = pending_last_old;
@@ -252,8 +314,9 @@ module filter_checker
         end else if (got === old_word) begin
           if (got !== new_word) pending_last_old = east_edge;
         end else begin
-          fail($sformatf("edge %0d: east %s matches neither set (old %s, new %s)%s", east_edge, word_text(got),
-                         word_text(old_word), word_text(new_word), diagnose(east_edge, active_set)));
+          fail($sformatf("edge %0d: east %s matches neither set (old %s, new %s)%s%s", east_edge, word_text(got),
+                         word_text(old_word), word_text(new_word), diagnose(east_edge, active_set),
+                         mute_text(east_edge, got, active_set)));
         end
       end
       default: begin
@@ -339,6 +402,11 @@ module filter_checker
     east_data[0][entry] = east_lo_data;
     east_valid[1][entry] = east_hi_valid;
     east_data[1][entry] = east_hi_data;
+    while (mute_edges.size() > 0 && mute_edges[0] < core_edge) begin
+      mute = mute_values.pop_front();
+      void'(mute_edges.pop_front());
+    end
+    east_mute[entry] = mute;
 
     if (armed && !recovering && !in_reset) begin
       for (int b = 0; b < 2; b++) begin
@@ -369,6 +437,8 @@ module filter_checker
     foreach (latency_epoch_count[i]) epochs = {epochs, $sformatf(" %0d", latency_epoch_count[i])};
     $display("filter_checker: %0d east words compared, %0d swaps seen, latency %0d to %0d over %0d valid changes (per set:%s)",
              checked, swaps_seen, latency_min, latency_max, latency_count, epochs);
+    if (mute_changes > 0)
+      $display("filter_checker: %0d band mute changes, %0d of them between valid non-zero words", mute_changes, mute_sharp);
     if (swap_mode == SWAP_UNKNOWN)
       fail("a training swap was left unresolved at the end");
   endtask

@@ -45,6 +45,7 @@ module guanabana_dpd_gate_tb;
 
   // PORT STATE
   bit trainer_enabled = 1'b0;
+  bit muted = 1'b0;
   bit swap_open = 1'b0;
   bit shadow_open = 1'b0;
   bit register_write = 1'b0;
@@ -92,6 +93,7 @@ module guanabana_dpd_gate_tb;
     if (bench.s_axil_awvalid === 1'b1 && bench.s_axil_awready === 1'b1) begin
       register_write = bench.s_axil_awaddr[11:5] == '0;
       if (bench.s_axil_awaddr[11:2] == CTRL_ADDR[11:2]) trainer_enabled = bench.s_axil_wdata[0];
+      if (bench.s_axil_awaddr[11:2] == OUTPUT_MUTE_ADDR[11:2]) muted = bench.s_axil_wdata[1:0] != '0;
       if (bench.s_axil_awaddr[11:2] == COEF_SWAP_ADDR[11:2]) swap_open = 1'b1;
       if (bench.s_axil_awaddr[11:8] == 4'h1 && !bench.s_axil_awaddr[7]) shadow_open = 1'b1;
     end else if (bench.s_axil_bvalid === 1'b1 && bench.s_axil_bready === 1'b1) begin
@@ -122,12 +124,14 @@ module guanabana_dpd_gate_tb;
     if (bench.cfg_rst_n !== 1'b1) begin
       cfg_settled = 0;
       trainer_enabled = 1'b0;
+      muted = 1'b0;
     end else if (!bench.cfg_clk) begin
       cfg_settled++;
     end
     if (!bench.cfg_clk) sample_port();
 
-    core_idle = core_settled >= SETTLE && !trainer_enabled;
+    // A set OUTPUT_MUTE bit holds the trainer as a clear CTRL.enable does.
+    core_idle = core_settled >= SETTLE && (!trainer_enabled || muted);
     check_gate(ENGINE, core_idle, core_settled < SETTLE);
     check_gate(CORRELATOR, core_idle, core_settled < SETTLE);
     check_gate(UPDATE, core_idle, core_settled < SETTLE);

@@ -16,6 +16,7 @@ package guanabana_dpd_tb_pkg;
   localparam logic [11:0] ADC_STAMP_ADDR       = 12'h034;
   localparam logic [11:0] TRAIN_CYCLES_ADDR    = 12'h038;
   localparam logic [11:0] RECORD_DATA_ADDR     = 12'h03C;
+  localparam logic [11:0] OUTPUT_MUTE_ADDR     = 12'h040;
   localparam logic [11:0] SHADOW_LO_ADDR       = 12'h100;
   localparam logic [11:0] SHADOW_HI_ADDR       = 12'h140;
   localparam logic [11:0] ACTIVE_LO_ADDR       = 12'h180;
@@ -32,6 +33,10 @@ package guanabana_dpd_tb_pkg;
   localparam logic [31:0] STATUS_HI_SKIPPED = 32'h40;
   localparam logic [31:0] STATUS_ABORTED    = 32'h80;
 
+  // INFO fields other than TAPS
+  localparam logic [7:0] INFO_VERSION        = 8'd3;
+  localparam logic [7:0] INFO_METAL_REVISION = 8'd1;
+
   localparam int PHASE_IDLE      = 0;
   localparam int PHASE_CAPTURE   = 1;
   localparam int PHASE_TRANSFORM = 2;
@@ -44,6 +49,7 @@ package guanabana_dpd_tb_pkg;
   // SIZES
   localparam int MAX_TAPS      = 12;
   localparam int LATENCY       = 10;    // west register to east register
+  localparam int SWAP_LATENCY  = 6;     // swap edge to the first east word with the new set
   localparam int RECORD_WORDS  = 512;
   localparam int HISTORY_BITS  = 16;
   localparam int HISTORY_SIZE  = 1 << HISTORY_BITS;
@@ -53,6 +59,18 @@ package guanabana_dpd_tb_pkg;
   // start without losing a word, at the bench's cap_clk phase
   localparam int FIFO_LEAD_WORDS = 11;
   localparam int FIFO_LAG_WORDS  = 14;
+
+  // Hold-off after an unmute. The hold-off ends at an edge HOLDOFF_MIN to HOLDOFF_MAX core cycles after the handshake
+  // edge of the write that clears the mute, and a waiting TRIGGER is armed HOLDOFF_ARM_DELAY cycles after that edge.
+  // Once the ADC stream runs again after a core or cap reset, a running hold-off counts in full and ends at most
+  // HOLDOFF_FULL cycles after the FIFO's start.
+  localparam int HOLDOFF_MIN       = 2050;
+  localparam int HOLDOFF_MAX       = 6145;
+  localparam int HOLDOFF_ARM_DELAY = 1;
+  localparam int HOLDOFF_FULL      = 6145;
+  localparam int HOLDOFF_STAMP     = 2050;  // ADC_STAMP modulo COUNT_BLOCK of a waiting record at TRIGGER_OFFSET 0
+  localparam int COUNT_BLOCK       = 4096;  // period of bit 11 of the FIFO's expected count
+  localparam int FIFO_START_CYCLES = 64;    // bench allowance from a reset release to the FIFO's start
 
   // Coefficient i of band b is bits 16 (b MAX_TAPS + i) +: 16.
   typedef logic [2 * MAX_TAPS * 16 - 1:0] coefficient_set_t;
