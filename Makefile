@@ -148,35 +148,63 @@ include scripts/checks.mk
 # HAND-OFF PACKAGE
 include scripts/handoff.mk
 
+.PHONY: handoff
+handoff: handoff-views
+
 # CLOCK GATING AND POWER FROM THE TESTBENCH'S ACTIVITY
 include scripts/power.mk
 
-# RELEASES 1.1, 1.2 AND 1.3
-# The ECOs' own rules stay out of the runs that reuse release 1.0's rules on them.
-ifndef ECO_SUBMAKE
-include eco/eco.mk
-include eco/spares.mk
-include eco/holdoff.mk
-endif
-
-# Releases 1.0 to 1.3 are signed off at 4 threads each, at most three side by
-# side, because four at once ran the machine out of memory. The own checks
-# follow, and every run ends before make reports a failure.
-SIGNOFF_CONFIGS := $(DESIGN)_holdoff $(DESIGN)_spares $(DESIGN)_eco $(DESIGN)
-SIGNOFF_LANES   := 3
+# SIGN-OFF
+# One run at 8 threads, then the own checks and the floorplan check; every
+# run ends before make reports a failure.
+SIGNOFF_CONFIG  := $(DESIGN)
+SIGNOFF_THREADS := 8
 
 .PHONY: signoff
-signoff: finish views check-power-sources eco eco-synth spares spares-synth holdoff holdoff-synth
+signoff: finish views check-power-sources
 	@mkdir -p build/signoff_logs
 	@start=$$(date +%s); \
-	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_LANES) -I CONFIG sh -c \
-	  'signoff run signoff/CONFIG.toml -j 4 > build/signoff_logs/CONFIG.log 2>&1; echo "CONFIG exit $$?"' \
-	  > build/signoff_logs/verdicts.txt; \
-	echo "signoff: $$(( $$(date +%s) - start )) s for $(words $(SIGNOFF_CONFIGS)) runs in $(SIGNOFF_LANES) lanes"; \
-	for config in $(SIGNOFF_CONFIGS); do tail -2 build/signoff_logs/$$config.log; done; \
-	verdicts=0; test $$(grep -c " exit 0$$" build/signoff_logs/verdicts.txt) -eq $(words $(SIGNOFF_CONFIGS)) || verdicts=1; \
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_THREADS) > build/signoff_logs/$(SIGNOFF_CONFIG).log 2>&1; verdict=$$?; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
+	tail -2 build/signoff_logs/$(SIGNOFF_CONFIG).log; \
 	$(MAKE) checks; checks=$$?; \
-	$(MAKE) eco-checks; eco_checks=$$?; \
-	$(MAKE) spares-checks; spare_checks=$$?; \
-	$(MAKE) holdoff-checks; holdoff_checks=$$?; \
-	test $$verdicts -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0 -a $$spare_checks -eq 0 -a $$holdoff_checks -eq 0
+	$(MAKE) floorplan-check; floorplan=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0 -a $$floorplan -eq 0
+
+# RELEASES 1.0 TO 1.3
+# They are rebuilt from release 1.3's commit in a clone of their own under
+# build/, whose make signoff builds the four layouts and signs them off at
+# most three side by side. The clone's build/ is a plain folder inside it.
+RELEASE_1X_COMMIT := 6c26a8f
+RELEASE_1X_DIR    := build/release_1x
+RELEASE_1X_SOURCE := $(RELEASE_1X_DIR)/guanabana-dpd
+
+.PHONY: release-1x release-1x-source release-1x-handoff
+
+$(RELEASE_1X_SOURCE)/.git:
+	rm -rf $(RELEASE_1X_SOURCE)
+	@mkdir -p $(RELEASE_1X_DIR)
+	git clone --quiet --no-checkout . $(RELEASE_1X_SOURCE)
+	git -C $(RELEASE_1X_SOURCE) checkout --quiet --detach $(RELEASE_1X_COMMIT)
+	@test "$$(git -C $(RELEASE_1X_SOURCE) rev-parse --short=7 HEAD)" = $(RELEASE_1X_COMMIT) || { echo "release-1x: checkout is not $(RELEASE_1X_COMMIT)"; exit 1; }
+
+release-1x-source: $(RELEASE_1X_SOURCE)/.git
+
+release-1x: release-1x-source
+	@start=$$(date +%s); \
+	$(MAKE) -C $(RELEASE_1X_SOURCE) signoff > $(RELEASE_1X_DIR)/signoff.log 2>&1; status=$$?; \
+	echo "release-1x: make signoff of $(RELEASE_1X_COMMIT) exit $$status in $$(( $$(date +%s) - start )) s"; \
+	grep -h "^SIGNOFF " $(RELEASE_1X_SOURCE)/build/signoff_logs/*.log; \
+	exit $$status
+
+# Release 1.3's hand-off views, and those of 1.2, 1.1 and 1.0, from the same clone
+release-1x-handoff: release-1x-source
+	$(MAKE) -C $(RELEASE_1X_SOURCE) handoff handoff-1.2 handoff-1.1 handoff-1.0 > $(RELEASE_1X_DIR)/handoff.log 2>&1 \
+	  || { tail -30 $(RELEASE_1X_DIR)/handoff.log; exit 1; }
+	@tail -4 $(RELEASE_1X_DIR)/handoff.log
+
+# FLOORPLAN CHECK OF THE FINAL LAYOUT
+.PHONY: floorplan-check
+floorplan-check: $(RESULTS)/6_final.def
+	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --settings flow/settings.tcl > $(RESULTS)/floorplan.txt; \
+	  status=$$?; cat $(RESULTS)/floorplan.txt; exit $$status

@@ -3,6 +3,10 @@ Release 1.3: trainer hold-off in metal
 
 Release 1.3 fixes review finding M-6 on release 1.2's final database, in metal and via layers alone. After OUTPUT_MUTE clears, the trainer holds off every record for the longest loop that TRIGGER_OFFSET can calibrate (specification, Hold-off after an unmute), and METAL_REVISION reads 1. The RTL, testbench and document changes are ``eco/trigger_holdoff.patch``, applied after the two earlier patches under ``build/holdoff/src``. ``scripts/holdoff_plan.py`` finds the spares on release 1.2's final DEF, ``flow/eco_holdoff.tcl`` makes the edits and routes them, and the finish step checks and writes the final database, which was filled already.
 
+.. note::
+
+   The patches, stages, configurations and make rules named in this record left the main tree with release 2.0. They stand at commit 6c26a8f (release 1.3), whose own ``make signoff`` rebuilds and signs off releases 1.0 to 1.3, and ``make release-1x`` runs it in a clone of that commit under ``build/release_1x/``.
+
 What the stage does
 -------------------
 
@@ -15,7 +19,7 @@ What the stage does
 Run
 ---
 
-``make holdoff`` on release 1.2's final database, in ``/work/main`` (flow log ``build/guanabana_dpd_holdoff/logs/5_holdoff.log``):
+``make holdoff`` on release 1.2's final database, in the working checkout (flow log ``build/guanabana_dpd_holdoff/logs/5_holdoff.log``):
 
 .. code-block:: text
 
@@ -207,7 +211,7 @@ Not run for release 1.3: DRC draws over the used spares of islands 11, 46 and 54
 Clean clone
 -----------
 
-``make signoff`` in a clean clone of commit 6c26a8f (``/work/release13``, the locked limits in its parent folder, an empty ``build/``) rebuilt the four releases and signed them off in three lanes of 4 threads:
+``make signoff`` in a clean clone of commit 6c26a8f (a fresh clone beside the working checkout, so that the locked limits lay in its parent folder, with an empty ``build/``) rebuilt the four releases and signed them off in three lanes of 4 threads:
 
 .. code-block:: text
 

@@ -3,6 +3,10 @@ Release 1.1: output mute ECO
 
 Release 1.1 adds OUTPUT_MUTE (0x040) to release 1.0 as a functional ECO on its routed database. The RTL, testbench and document changes are the patch ``eco/output_mute.patch``, which make applies to a copy under ``build/eco/src``. The frozen RTL and scripts are unchanged and still rebuild release 1.0's database. ``flow/eco.tcl`` edits that database (``build/guanabana_dpd/5_route.odb``) into ``build/guanabana_dpd_eco/``, and the finish step then fills it and writes the GDS and views as for release 1.0.
 
+.. note::
+
+   The patches, stages, configurations and make rules named in this record left the main tree with release 2.0. They stand at commit 6c26a8f (release 1.3), whose own ``make signoff`` rebuilds and signs off releases 1.0 to 1.3, and ``make release-1x`` runs it in a clone of that commit under ``build/release_1x/``.
+
 What the stage does
 -------------------
 

@@ -3,6 +3,10 @@ Release 1.2: spare cells and metal revision
 
 Release 1.2 adds 56 islands of spare cells and the METAL_REVISION field (INFO[23:16]) to release 1.1 as a second ECO, on release 1.1's routed database (``build/guanabana_dpd_eco/5_route.odb``). The RTL, testbench and document changes are ``eco/metal_revision.patch``, applied after ``eco/output_mute.patch`` to a copy under ``build/spares/src``. ``flow/eco_spares.tcl`` edits the database into ``build/guanabana_dpd_spares/``, and the finish step then fills it and writes the GDS and views as for the earlier releases. The plan is in the sections that the patch adds to the specification (Spare cells, Placement, Using a spare flip-flop, Metal revision), and its review is in the design review table (S-1 to S-10).
 
+.. note::
+
+   The patches, stages, configurations and make rules named in this record left the main tree with release 2.0. They stand at commit 6c26a8f (release 1.3), whose own ``make signoff`` rebuilds and signs off releases 1.0 to 1.3, and ``make release-1x`` runs it in a clone of that commit under ``build/release_1x/``.
+
 What the stage does
 -------------------
 
@@ -205,7 +209,7 @@ The block's worst paths are those of release 1.0, so setup, hold and drop did no
 ``make signoff`` from a clean clone
 ------------------------------------
 
-The clone stood in ``/work/release12`` beside the working checkout, so that the locked limits lay in its parent folder as for the working checkout, and its ``build/`` was an empty folder.
+The clone stood beside the working checkout, so that the locked limits lay in its parent folder as for the working checkout, and its ``build/`` was an empty folder.
 
 #. Commit 15485e4, ``make signoff``: synthesis, the flow of release 1.0, both ECO stages, fill, GDS and views, then the three sign-off runs side by side at 4 threads each, in 2,505 s. Releases 1.0 and 1.1 gave SIGNOFF PASS, with the lock check passing (2 of 2 and 1 of 1 items). Release 1.2 gave ``SIGNOFF FAIL guanabana_dpd_spares (not signed off): 29 passed; failed: record``, with ``runs/signoff.csv has no row for guanabana_dpd_spares: run once with --record, and commit it``. The own checks passed 21 of 21 on each layout and the floorplan check 24 of 24 on release 1.2's.
 #. The ``--record`` run above, in the same clone, wrote the record, which was committed as a5bf181 together with the tools table's release 1.2 rows.
@@ -224,7 +228,7 @@ The clone stood in ``/work/release12`` beside the working checkout, so that the 
 
 The lock check passed on each configuration, and each record check passed 18 of 18 items. The own checks on release 1.2's layout give utilization 63.0%, SLVT share 16.7%, hold cells 2.64%, skew 21.1 / 19.3 / 10.0 ps on core_clk, cfg_clk and cap_clk, insertion 289.8 / 292.9 ps and TT hold +19.5 ps in both modes; the README's targets table takes release 1.2's figures from this run.
 
-On 2026-12-23 the work above was repeated on a new machine of the same kind (Debian 13), with the sign-off command at version 1.6d. A fresh clone of 65e13d8 stood again in ``/work/release12`` with the locked limits in its parent folder and an empty ``build/``, and ``make signoff`` rebuilt the three releases and gave the same verdict lines as above in 2,447 s. The lock check passed on each configuration, each record check passed 18 of 18 items, so every recorded figure came out the same, and the own checks passed 21 of 21 on each layout and the floorplan check 24 of 24. ``.ci/run`` in another fresh clone of 65e13d8, with an empty HOME, passed 30 of 30 steps in 733 s.
+On 2026-12-23 the work above was repeated on a new machine of the same kind (Debian 13), with the sign-off command at version 1.6d. A fresh clone of 65e13d8 stood again beside the working checkout, with the locked limits in its parent folder and an empty ``build/``, and ``make signoff`` rebuilt the three releases and gave the same verdict lines as above in 2,447 s. The lock check passed on each configuration, each record check passed 18 of 18 items, so every recorded figure came out the same, and the own checks passed 21 of 21 on each layout and the floorplan check 24 of 24. ``.ci/run`` in another fresh clone of 65e13d8, with an empty HOME, passed 30 of 30 steps in 733 s.
 
 Hand-off
 --------

@@ -6,6 +6,10 @@ Release 1.0
 
 Release 1.0 is the layout of the 1.6:1 outline, built from the design inputs of commit 393234e and held by commit d8b370c and its successors, which change only records and documents. ``signoff run signoff/guanabana_dpd.toml --release`` on it gave SIGNOFF PASS with 29 checks and nothing open (``runs/final_signoff.rst``). ``make handoff-1.0`` (``make handoff`` before release 1.1) gathers the views with a manifest and reads each back.
 
+.. note::
+
+   Release 1.0's RTL and scripts changed with release 2.0. They stand at commit 6c26a8f (release 1.3), whose own ``make signoff`` rebuilds and signs off releases 1.0 to 1.3, and ``make release-1x`` runs it in a clone of that commit under ``build/release_1x/``.
+
 ``make signoff`` was then run from a clean clone of commit d69c5bd with an empty ``build/``, as a new user would run it. It rebuilt the layout from synthesis to GDS and the hand-off views and gave SIGNOFF PASS with 29 checks and nothing open, and the own checks passed 21 of 21, in 1,801 s in all. Its figures are those of the README. The verdict lines of that run:
 
 .. code-block:: text

@@ -3,6 +3,10 @@ Figures of releases 1.0 to 1.2
 
 These are the targets table's figures for the three earlier releases, as the README gave them before release 1.3, with the runs that made them. The README gives the current release alone.
 
+.. note::
+
+   The patches, stages, configurations and make rules named in this record left the main tree with release 2.0. They stand at commit 6c26a8f (release 1.3), whose own ``make signoff`` rebuilds and signs off releases 1.0 to 1.3, and ``make release-1x`` runs it in a clone of that commit under ``build/release_1x/``.
+
 Sources: the sign-off command (S) and the own checks (C) on each release's layout, release 1.2 from the last ``make signoff`` run of the clean clone (commit a5bf181, layouts built from 15485e4), release 1.1 from the ``make signoff`` run of commit 3a2dbf0 and its ``--release`` run, which gave the same figures, release 1.0 from its ``--release`` run.
 
 .. list-table::

@@ -3,6 +3,10 @@ Metal-only trial: METAL_REVISION 1
 
 Release 1.2 is the base of every later metal-only change, and its plan says that such a change raises METAL_REVISION by moving a revision bit's net from one tie cell of its pair to the other. We ran that change once as a dry run, on release 1.2's final database, to see it build and sign off with the base layers unchanged. It is no release: ``make trial`` builds it, ``make trial-checks`` and ``make trial-signoff`` check it, and ``make signoff`` leaves it out, so that the three releases' runs keep the machine's memory.
 
+.. note::
+
+   The patches, stages, configurations and make rules named in this record left the main tree with release 2.0. They stand at commit 6c26a8f (release 1.3), whose own ``make signoff`` rebuilds and signs off releases 1.0 to 1.3, and ``make release-1x`` runs it in a clone of that commit under ``build/release_1x/``.
+
 What the trial does
 -------------------
 
@@ -14,7 +18,7 @@ What the trial does
 Run
 ---
 
-On 2026-12-23, in the clean clone of 84cd21d (``/work/release12``, with the locked limits in its parent folder and release 1.2 built by its ``make signoff``), with the trial's files copied in before they were committed. ``make trial`` took 78 s:
+On 2026-12-23, in the clean clone of 84cd21d (beside the working checkout, with the locked limits in its parent folder and release 1.2 built by its ``make signoff``), with the trial's files copied in before they were committed. ``make trial`` took 78 s:
 
 .. code-block:: text
 

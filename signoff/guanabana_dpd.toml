@@ -15,4 +15,4 @@ gds = "build/guanabana_dpd/6_final.gds"
 [[extra_bench]]
 top = "guanabana_dpd_gate_tb"
 files = ["tb/guanabana_dpd_tb_pkg.sv", "tb/axil_checker.sv", "tb/axil_master.sv", "tb/capture_driver.sv", "tb/crossover_plant.sv", "tb/filter_checker.sv", "tb/guanabana_dpd_tb.sv", "tb/playback_driver.sv", "tb/clock_gate_monitor.sv", "tb/guanabana_dpd_gate_tb.sv"]
-plusargs = ["+test=filter", "+test=swap", "+test=train_open", "+test=train_cases", "+test=workload", "+test=reset_core", "+test=reset_cfg", "+test=reset_cap", "+test=fifo", "+test=idle_band", "+test=registers", "+test=scan"]
+plusargs = ["+test=filter", "+test=swap", "+test=train_open", "+test=train_cases", "+test=workload", "+test=reset_core", "+test=reset_cfg", "+test=reset_cap", "+test=fifo", "+test=registers", "+test=scan", "+test=bands"]
