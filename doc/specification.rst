@@ -416,6 +416,107 @@ Test and clock gating
 * In shift mode ``scan_mode`` selects scan_clk at a ``clock_mux`` in front of each functional clock, and ``scan_en`` enables every clock gate. The RTL has the scan ports, with ``scan_out`` tied low until the flow stitches the chains.
 * Unit-level clock gates (``clock_gate``, the kit's integrated clock gate) stop the transform engine, the correlator, the update, the capture logic and the register file when idle, and the active and shadow coefficient sets between swaps and writes. Synthesis infers no further gates, because it takes no enable behind a clock mux, so the large enable groups have gates in the RTL.
 
+Release 2.0 clock gating plan
+-----------------------------
+
+Release 2.0 must bring power_mw, the sign-off figure on the whole workload run at SS, from 137.6 mW in release 1.3 to at most 110 mW, with the same ports, pins, function, clocks, modes and memories. The sign-off configuration adds a fixed 22 mW for the 16 macros, so the instances must fall from 115.6 mW to 88 mW, a saving of at least 27.6 mW. In release 1.3's per-instance power of that run (23,551 ns), each of the 12 record macros draws 3.93 mW, 3.79 mW of it on its clock pin, which the macro view charges with 1.345 pJ at every edge whatever ce_in is. Each correlator macro draws 6.46 mW, 6.31 mW of it on its two clock pins behind the correlator's unit gate, and the FIFO's register file 7.75 mW. The registers draw 18.7 mW, 9.5 mW of it in the filter, which is 15.8% gated.
+
+We counted the macro accesses in the RTL run of ``test=workload`` at seed 1 (33,217 core cycles). Each record macro is enabled on 19.4% to 25.2% of the cycles. The reference macro reads on 8,512 cycles and writes on 17,024, each accumulator reads and writes on 8,512, and the correlator's unit gate is open on 27,620. The FIFO reads on 33,161 core cycles and writes on 33,176 cap cycles, because the ADC stream runs through the whole workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - unit
+     - enable
+     - expected saving in the workload
+   * - a gate on the clock of each record macro (12)
+     - u_capture
+     - the macro's own ``macro_enable``, the bit that drives its ce_in
+     - 35.4 mW
+   * - a gate on each clock pin of the reference and accumulator macros (6), behind the correlator's unit gate
+     - u_correlator
+     - the pin's read or write enable
+     - 12.1 mW
+   * - a gate on the FIFO's write clock (cap_clk) and one on its read clock (core_clk)
+     - u_fifo
+     - the write enable, and the read enable (fetch or probe)
+     - 0.01 mW, and 7.6 mW whenever the ADC stream stops
+   * - register gates (list below)
+     - u_filter, u_fifo, u_control, u_bridge, u_registers
+     - each group's load condition, ORed with the reset where the group has one
+     - about 0.5 mW
+
+The macro savings are 3.79 mW a clock pin times the share of cycles with no access. Together the measures should save about 48 mW, so power_mw should come to about 90 mW. A macro's enable is the same signal that drives its ce_in, ren_in or wen_in, and the models hold rd_out while deselected, so a stopped clock changes nothing at the macro. Every new gate is a ``clock_gate`` with ``scan_en`` on its test enable, so shift passes scan_clk through it as through the existing gates.
+
+A register group gets a gate of its own when all of the following hold:
+
+* its RTL already leaves it unchanged under a known condition, either a load condition or data that stays zero while the valid that travels with it is low,
+* it has at least 16 flip-flops, because a gate and its enable draw about the clock power of four to six idle flip-flops (the gates of release 1.0's layout took 0.6 to 13 uW, and an idle flip-flop takes about 2.1 uW at 1.41 GHz),
+* its enable comes from registers, or from a port, through a few gates.
+
+The enable covers every cycle in which a register behind the gate can change, so each register follows the same sequence as in release 1.3. Groups that load on every cycle stay on their unit's clock: the filter's operand delay lines, lanes and valid pipeline, the FIFO's input register, cap count and expected count, and the trainer's engine input pipeline. The operand delay lines also have no reset, so a gate that closed while playback is idle would leave samples from before a core reset in the window of the first words after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - flip-flops
+     - enable
+   * - u_filter
+     - west valid and data, one gate a band
+     - 2 x 25
+     - rst, play_in valid or west valid of the band
+   * - u_filter
+     - east valid and data, one gate a band
+     - 2 x 25
+     - rst, the last valid stage or east valid of the band
+   * - u_fifo
+     - read-ahead queue
+     - 138
+     - a fetched word arriving or a pop
+   * - u_fifo
+     - probe count
+     - 22
+     - phase PROBING
+   * - u_fifo
+     - ADC stream output
+     - 48
+     - rst, hold, phase ALIGNING or STREAMING
+   * - u_control
+     - record settings at the start (bank, offset, step, band edge and width, gradient shift)
+     - 46
+     - rst or a record start
+   * - u_control
+     - issue counters and training cycle count
+     - 49
+     - rst, a transform start, issuing, or a state past CAPTURE
+   * - u_control
+     - ADC stamp, record counts, training cycles, readable bank and skips
+     - 74
+     - rst, a record end or a training end
+   * - u_control
+     - response data and TRIGGER_IGNORED count
+     - 48
+     - rst, a command or a record read return
+   * - u_bridge
+     - held response (core_clk)
+     - 33
+     - a response while busy
+   * - u_registers
+     - access address, write data and kind, read data, responses
+     - 81
+     - rst, a handshake in IDLE, ACCEPT, or a reply in WAIT_CORE
+
+The filter's west and east gates save nothing in the workload, where playback runs at full rate, and act only while a band has no valid words. Their data registers hold zero whenever their valid is low, from reset on, so they hold while the valid stays low.
+
+The gates move timing in these ways, which the layout must meet:
+
+* Every gated macro clock pin is one gate deeper than in release 1.3, and the correlator's are two (the unit gate, then the pin's gate). The pins were on leaf buffers beside their registers. The tree must now bring each gated pin to the arrival of the registers that launch its address, data and enables, because any difference moves the hold margin at the macro inputs (50 ps in the view) at FF and the setup of the read data (218 ps after the clock in the view) by the same amount. Skew and insertion of core_clk and cap_clk include the gated macro pins, within the targets of the clock tree section.
+* Each enable must meet setup at its gate's clock pin, which lies ahead of the buffers below the gate, so an enable has that much less time than a register's data input. The record macro enables come from the trainer's issue registers, the capture's write registers and, for a RECORD_DATA read, from the cfg registers RECORD_ADDR, timed at one core period like every cfg-to-core transfer. The FIFO's write enable passes the Gray decode of the synchronized read pointer and the full compare on cap_clk, and its read enable the Gray compare and the queue count on core_clk. The filter's west gates take play_in valid, with 709.2 - 285 ps inside the block.
+* scan_en reaches 33 more gates, and its buffer tree grows with them.
+
 Units
 =====
 
