@@ -2,7 +2,7 @@
 guanabana-dpd microarchitecture
 ==============================
 
-This note fixes the boundaries between the units of ``guanabana_dpd``, so that each can be built and tested alone. Signal names are those of the RTL. All core-side units take ``clk`` (core_clk after its clock mux) and ``rst`` (active-high synchronous reset from the core reset_sync). Units with a unit-level clock gate also take ``scan_enable``, which opens the gate in shift mode. Buses of coefficients are flattened: coefficient i of the low band is bits ``16 i +: 16`` and of the high band bits ``16 (TAPS + i) +: 16``.
+This note fixes the boundaries between the units of ``guanabana_dpd``, so that each can be built and tested alone. Signal names are those of the RTL. All core-side units take ``clk`` (core_clk after its clock mux) and ``rst`` (active-high synchronous reset from the core reset_sync). Units and memory wrappers with a clock gate also take ``scan_enable``, which opens their gates in shift mode. The gates and their enables are listed in the specification (Release 2.0 clock gating plan). Buses of coefficients are flattened: coefficient i of the low band is bits ``16 i +: 16`` and of the high band bits ``16 (TAPS + i) +: 16``.
 
 Tags
 ====
@@ -84,6 +84,8 @@ A shadow write and a restore in the same cycle: restore wins. A shadow write and
 
 The word registered at the west edge n is multiplied with the active set present after edge n + 4, so the first east output computed with a new set leaves 6 edges after the swap edge. The sample delay line has no reset. After core reset its old samples meet only zero coefficients, because the reset clears both sets.
 
+The west and east registers of each band have a gate of their own, which opens on rst, on the valid entering the registers or on the valid they hold. Their data is zero whenever their valid is low, so they hold while the band has no valid word. The delay lines, lanes and valid pipeline run on ``clk``.
+
 transform_engine
 ================
 
@@ -144,7 +146,7 @@ bin_correlator
      - 1
      - an accumulate is still in the pipeline
 
-bin_ram writes complete at most 5 cycles after the E point that causes them, and busy is high until then. The sequencer issues gradient reads only when busy is low. The correlator's clock gate opens on run, rst, a gradient read or a point still in its pipeline. Every E point writes both accumulators, and a bin outside its lane adds zero. A first-block point (tag 3) does not read the accumulators.
+bin_ram writes complete at most 5 cycles after the E point that causes them, and busy is high until then. The sequencer issues gradient reads only when busy is low. The correlator's clock gate opens on run, rst, a gradient read or a point still in its pipeline. Every E point writes both accumulators, and a bin outside its lane adds zero. A first-block point (tag 3) does not read the accumulators. Behind the unit gate, each clock pin of the three macros has a gate of its own, opened by that pin's read or write enable.
 
 coefficient_update
 ==================
@@ -226,7 +228,7 @@ record_capture
      - 24
      - one cycle after window_read
 
-Train reads and window reads are never of the same bank in the same cycle.
+Train reads and window reads are never of the same bank in the same cycle. Each record macro's clock passes a gate in its ``record_ram``, opened by the macro's ``macro_enable``, which also drives ce_in.
 
 capture_fifo
 ============
@@ -251,7 +253,7 @@ capture_fifo
      - 1, 1, 22, 24
      - one stream word each core cycle once started
 
-adc_valid is low from any reset until the elastic start. While adc_valid is high, adc_count is the expected count and adc_missing marks a missing word.
+adc_valid is low from any reset until the elastic start. While adc_valid is high, adc_count is the expected count and adc_missing marks a missing word. The register file's write clock (cap_clk) and read clock each pass a gate opened by the port's enable. On the core side the queue, the probe count and the stream output registers sit behind gates of their own, and the pointers, the phase and the expected count run on ``clk``.
 
 training_control
 ================
@@ -267,6 +269,7 @@ The sequencer and the core side of the register port. It drives the engine input
 * Gradient reads go out 3 cycles ahead of their engine slot, because the engine input is registered in the sequencer.
 * STATUS.phase is 2 for the block frames and the wait for the correlator, and 3 for the gradient frames, the wait for the update and the swap.
 * Core register accesses answer one cycle after the command, or three for RECORD_DATA. A software COEF_SWAP changes neither the counters nor the readable bank.
+* Four gates hold register groups between their load cycles: the record settings taken at a start (``u_start_gate``), the issue counters and the training count (``u_training_gate``), the results and counts written at a record end or training end (``u_record_end_gate``), and the response data with the TRIGGER_IGNORED count (``u_response_gate``). The state, the engine input pipeline, the status flags and the response valid run on ``clk``.
 * From release 1.3 a two-bit hold-off register runs after a mute clears. It waits for bit 11 of the FIFO's expected count to be high, then low, then high again, stands at its start while a mute bit is set or, once running, while the FIFO does not stream, and is cleared when the core and the cfg resets are seen together. A TRIGGER accepted while it runs sets ``trigger_held_n`` low, and the arm follows in the first cycle with the hold-off clear. Held, the trainer answers TRIGGER, shadow writes and COEF_SWAP as when it is not idle, and STATUS.phase bit 0 reads 1.
 
 .. list-table::
@@ -302,6 +305,7 @@ axil_registers handles one AXI transaction at a time. Addresses 0x000 to 0x01F a
 * Address bits 1:0 are ignored. Addresses 0x020 to 0x03F and 0x100 to 0x1FF go to the core, which answers indices of TAPS and above itself. 0x044 to 0x0FF and 0x200 and above are unmapped.
 * OUTPUT_MUTE has its own two registers on the ungated cfg clock, loaded in ACCEPT at the handshake edge, and its output goes straight to the filter and to the trainer enable.
 * Ready and valid outputs are gated with the cfg reset, so they fall as the reset asserts.
+* The register port's access address, data and kind, its read data and its responses sit behind ``u_access_gate``, which opens at a handshake in IDLE, in ACCEPT and at a reply in WAIT_CORE. The bridge's held response sits behind ``u_response_gate``, opened by a response while busy. The state, ready and valid registers and the toggles run on the free clocks.
 * The command payload is held in the register port from request to reply. A response that arrives for a command that a cfg reset cut off is discarded, and no new command is sent until it has arrived.
 
 The capture FIFO registers the cap inputs, and its cap count starts at all ones so that the first word after reset has count 0. The core side reads ahead into a three-word queue. Missing words carry zero data, and adc_count is zero while adc_valid is low. During a core flush the cap side keeps its pointer at zero and drops words, so the first words after a reset of both sides are lost. The four reset-status bits cross in ``u_sync_core_status`` and ``u_sync_cap_status``, and the pointers in ``u_sync_read_pointer`` and ``u_sync_write_pointer``.

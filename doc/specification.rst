@@ -214,7 +214,7 @@ Clocks and resets
 * Transfers between cfg_clk and core_clk are timed at one core period in both directions, with no synchronizer. cfg commands reach the core as a toggle that the core turns into a one-cycle pulse, and core responses return as a toggle. Both ends of every toggle pair are reset while either domain is in reset.
 * The asynchronous crossings are the FIFO's Gray pointers, the reset status between cap_clk and core_clk, and the reset status between cfg_clk and core_clk, each through a two-stage ``sync_cell``. A reset asserts asynchronously, so the bridge uses only its own clock's synchronized copy of the other domain's reset. Otherwise two registers of the bridge could see the assertion on different edges and answer one access twice or never. Each synchronizer copy is itself never reset, so each side sees the other's reset while in reset itself. The core end of the request toggle follows the cfg end whenever no request is open, a reset moves a toggle only while the other side ignores it, the core issues no command after its own reset until the cfg side has seen that reset, and a response to a request that was given up is dropped.
 * core_rst_n must stay low for at least one core_clk period, and cfg_clk must run whenever core_clk runs. Core accesses are answered with SLVERR for about 3 cfg cycles after the core reset ends, and are never executed then.
-* Each reset input has its own ``reset_sync`` (asynchronous assertion, two-stage synchronous release). All other registers use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Every clock-gate enable is ORed with its domain's reset, so reset reaches the registers behind a closed gate.
+* Each reset input has its own ``reset_sync`` (asynchronous assertion, two-stage synchronous release). All other registers use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Every gate in front of registers with a reset has its enable ORed with its domain's reset, so reset reaches the registers behind a closed gate. The macro gates and the gates of the FIFO's queue and probe count and of the bridge's held response take no reset, because nothing behind them is reset.
 
 Reset of one domain alone
 -------------------------
@@ -407,7 +407,7 @@ Every spare lies within 8 um of its place, well inside the 25 um reach. The regi
 Metal revision
 --------------
 
-INFO[23:16] is METAL_REVISION. It reads 0 in release 1.2 and 1 in release 1.3, and every later metal-only change raises it. INFO[15:8], the version, reads 3 from release 1.2 on. Each revision bit comes from its own ``metal_revision_bit`` wrapper, which holds a TIEHIx1 and a TIELOx1 and drives the bit from the one that its VALUE parameter names. Synthesis keeps both cells, like the other wrappers, so a metal-only change flips a bit by moving its net from one tie output to the other, and its RTL patch changes the METAL_REVISION constant of the register port to match. The 16 tie cells stand next to the register port's read data registers. An equivalence check sees only the value, so the floorplan check holds each bit's structure: its tie cell, one gate, its read data register, and the other tie cell open beside it.
+INFO[23:16] is METAL_REVISION. It read 0 in release 1.2 and 1 in release 1.3, with version 3 in INFO[15:8]. Release 2.0 changes the base layers, so the version reads 4 and METAL_REVISION restarts at 0. Every later metal-only change raises it. Each revision bit comes from its own ``metal_revision_bit`` wrapper, which holds a TIEHIx1 and a TIELOx1 and drives the bit from the one that its VALUE parameter names. Synthesis keeps both cells, like the other wrappers, so a metal-only change flips a bit by moving its net from one tie output to the other, and its RTL patch changes the METAL_REVISION constant of the register port to match. The 16 tie cells stand next to the register port's read data registers. An equivalence check sees only the value, so the floorplan check holds each bit's structure: its tie cell, one gate, its read data register, and the other tie cell open beside it.
 
 Test and clock gating
 =====================
@@ -415,6 +415,110 @@ Test and clock gating
 * Full scan in eight balanced chains. The flow swaps the registers for scan flip-flops after the floorplan and stitches the chains by placement. A chain that crosses clock domains gets a lockup latch at each change. No chain ends on the first stage of a synchronizer.
 * In shift mode ``scan_mode`` selects scan_clk at a ``clock_mux`` in front of each functional clock, and ``scan_en`` enables every clock gate. The RTL has the scan ports, with ``scan_out`` tied low until the flow stitches the chains.
 * Unit-level clock gates (``clock_gate``, the kit's integrated clock gate) stop the transform engine, the correlator, the update, the capture logic and the register file when idle, and the active and shadow coefficient sets between swaps and writes. Synthesis infers no further gates, because it takes no enable behind a clock mux, so the large enable groups have gates in the RTL.
+* From release 2.0 every macro clock pin has a gate of its own, enabled by that pin's access, and 13 register groups of the filter, FIFO, trainer, bridge and register port have gates enabled by their load conditions. The RTL holds 40 gates, and the plan below gives each one.
+
+Release 2.0 clock gating plan
+-----------------------------
+
+Release 2.0 must bring power_mw, the sign-off figure on the whole workload run at SS, from 137.6 mW in release 1.3 to at most 110 mW, with the same ports, pins, function, clocks, modes and memories. The sign-off configuration adds a fixed 22 mW for the 16 macros, so the instances must fall from 115.6 mW to 88 mW, a saving of at least 27.6 mW. In release 1.3's per-instance power of that run (23,551 ns), each of the 12 record macros draws 3.93 mW, 3.79 mW of it on its clock pin, which the macro view charges with 1.345 pJ at every edge whatever ce_in is. Each correlator macro draws 6.46 mW, 6.31 mW of it on its two clock pins behind the correlator's unit gate, and the FIFO's register file 7.75 mW. The registers draw 18.7 mW, 9.5 mW of it in the filter, which is 15.8% gated.
+
+We counted the macro accesses in the RTL run of ``test=workload`` at seed 1 (33,217 core cycles). Each record macro is enabled on 19.4% to 25.2% of the cycles. The reference macro reads on 8,512 cycles and writes on 17,024, each accumulator reads and writes on 8,512, and the correlator's unit gate is open on 27,620. The FIFO reads on 33,161 core cycles and writes on 33,176 cap cycles, because the ADC stream runs through the whole workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - unit
+     - enable
+     - expected saving in the workload
+   * - a gate on the clock of each record macro (12)
+     - u_capture
+     - the macro's own ``macro_enable``, the bit that drives its ce_in
+     - 35.4 mW
+   * - a gate on each clock pin of the reference and accumulator macros (6), behind the correlator's unit gate
+     - u_correlator
+     - the pin's read or write enable
+     - 12.1 mW
+   * - a gate on the FIFO's write clock (cap_clk) and one on its read clock (core_clk)
+     - u_fifo
+     - the write enable, and the read enable (fetch or probe)
+     - 0.01 mW, and 7.6 mW whenever the ADC stream stops
+   * - register gates (list below)
+     - u_filter, u_fifo, u_control, u_bridge, u_registers
+     - each group's load condition, ORed with the reset where the group has one
+     - about 0.5 mW
+
+The macro savings are 3.79 mW a clock pin times the share of cycles with no access. Together the measures should save about 48 mW, so power_mw should come to about 90 mW. A macro's enable is the same signal that drives its ce_in, ren_in or wen_in, and the models hold rd_out while deselected, so a stopped clock changes nothing at the macro. Every new gate is a ``clock_gate`` with ``scan_en`` on its test enable, so shift passes scan_clk through it as through the existing gates.
+
+A register group gets a gate of its own when all of the following hold:
+
+* its RTL already leaves it unchanged under a known condition, either a load condition or data that stays zero while the valid that travels with it is low,
+* it has at least 16 flip-flops, because a gate and its enable draw about the clock power of four to six idle flip-flops (the gates of release 1.0's layout took 0.6 to 13 uW, and an idle flip-flop takes about 2.1 uW at 1.41 GHz),
+* its enable comes from registers, or from a port, through a few gates.
+
+The enable covers every cycle in which a register behind the gate can change, so each register follows the same sequence as in release 1.3. Groups that load on every cycle stay on their unit's clock: the filter's operand delay lines, lanes and valid pipeline, the FIFO's input register, cap count and expected count, and the trainer's engine input pipeline. The operand delay lines also have no reset, so a gate that closed while playback is idle would leave samples from before a core reset in the window of the first words after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - group
+     - flip-flops
+     - enable
+   * - ``u_filter.u_west_lo_gate``, ``u_west_hi_gate``
+     - west valid and data of the band
+     - 25 each
+     - rst, the band's play_in valid or west valid
+   * - ``u_filter.u_east_lo_gate``, ``u_east_hi_gate``
+     - east valid and data of the band
+     - 25 each
+     - rst, the band's last valid stage or east valid
+   * - ``u_fifo.u_queue_gate``
+     - read-ahead queue
+     - 138
+     - a fetched word arriving, or a head word in ALIGNING or STREAMING (every pop, without the head compare)
+   * - ``u_fifo.u_probe_gate``
+     - probe count
+     - 22
+     - phase PROBING
+   * - ``u_fifo.u_stream_gate``
+     - ADC stream output
+     - 48
+     - rst, hold, phase ALIGNING or STREAMING (every start, without the head compare)
+   * - ``u_control.u_start_gate``
+     - record settings taken at the start (bank, offset, step, band edge and width, gradient shift)
+     - 46
+     - rst or a record start
+   * - ``u_control.u_training_gate``
+     - issue counters and the training cycle count
+     - 49
+     - rst, a transform start, issuing, or a state past CAPTURE
+   * - ``u_control.u_record_end_gate``
+     - ADC stamp, record counts, training cycles, readable bank and skips
+     - 74
+     - rst, a record end or a training end
+   * - ``u_control.u_response_gate``
+     - response data and the TRIGGER_IGNORED count
+     - 48
+     - rst, a command or a record read's return
+   * - ``u_bridge.u_response_gate``
+     - held response (core_clk)
+     - 33
+     - a response while busy
+   * - ``u_registers.u_access_gate``
+     - access address, write data and kind, read data, responses
+     - 81, of which synthesis keeps 63
+     - rst, a handshake in IDLE, ACCEPT, or a reply in WAIT_CORE
+
+The macro gates are ``u_capture.u_record_<lo|hi|adc>_<bank>_<half>.u_clock_gate``, ``u_read_gate`` and ``u_write_gate`` in each of ``u_correlator.u_reference``, ``u_accumulator_lo`` and ``u_accumulator_hi``, and ``u_fifo.u_storage.u_write_gate`` (cap_clk) and ``u_read_gate``. The register port's write data keeps only bits 15:0, which the core and the register file read, and its responses never set bit 0, so 18 of its 81 flip-flops are constant or unused.
+
+The filter's west and east gates save nothing in the workload, where playback runs at full rate, and act only while a band has no valid words. Their data registers hold zero whenever their valid is low, from reset on, so they hold while the valid stays low.
+
+The gates move timing in these ways, which the layout must meet:
+
+* Every gated macro clock pin is one gate deeper than in release 1.3, and the correlator's are two (the unit gate, then the pin's gate). The pins were on leaf buffers beside their registers. The tree must now bring each gated pin to the arrival of the registers that launch its address, data and enables, because any difference moves the hold margin at the macro inputs (50 ps in the view) at FF and the setup of the read data (218 ps after the clock in the view) by the same amount. Skew and insertion of core_clk and cap_clk include the gated macro pins, within the targets of the clock tree section.
+* Each enable must meet setup at its gate's clock pin, which lies ahead of the buffers below the gate, so an enable has that much less time than a register's data input. The record macro enables come from the trainer's issue registers, the capture's write registers and, for a RECORD_DATA read, from the cfg registers RECORD_ADDR, timed at one core period like every cfg-to-core transfer. The FIFO's write enable passes the Gray decode of the synchronized read pointer and the full compare on cap_clk, and its read enable the Gray compare and the queue count on core_clk. The filter's west gates take play_in valid, with 709.2 - 285 ps inside the block.
+* scan_en reaches 33 more gates, and its buffer tree grows with them.
 
 Units
 =====
@@ -463,6 +567,6 @@ Units
      - cfg, core
      - toggle handshake of core register accesses
 
-Wrappers: ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``, ``record_ram`` (fakeram7_256x32), ``bin_ram`` (fakeregfile_64x64), ``fifo_ram`` (fakeregfile_32x46). The macro inside each memory wrapper is named ``u_macro``. The record macros are ``u_capture/u_record_<lo|hi|adc>_<bank>_<half>/u_macro``, the correlator's are ``u_reference``, ``u_accumulator_lo`` and ``u_accumulator_hi``, and the FIFO's is ``u_fifo/u_storage``. The platform's fakeregfile models have the wrong ports, so the project keeps its own models of all three macros in ``models/``, written from the LEF and Liberty pins. Every macro reads synchronously and returns the old word when one port reads the row that is written in the same cycle.
+Wrappers: ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``, ``record_ram`` (fakeram7_256x32), ``bin_ram`` (fakeregfile_64x64), ``fifo_ram`` (fakeregfile_32x46). The macro inside each memory wrapper is named ``u_macro``, and the wrapper also holds the gates of its clock pins: ``u_clock_gate`` in record_ram, and ``u_read_gate`` and ``u_write_gate`` in bin_ram and fifo_ram. The record macros are ``u_capture/u_record_<lo|hi|adc>_<bank>_<half>/u_macro``, the correlator's are ``u_reference``, ``u_accumulator_lo`` and ``u_accumulator_hi``, and the FIFO's is ``u_fifo/u_storage``. The platform's fakeregfile models have the wrong ports, so the project keeps its own models of all three macros in ``models/``, written from the LEF and Liberty pins. Every macro reads synchronously and returns the old word when one port reads the row that is written in the same cycle.
 
 The unit boundaries and their handshakes are given in ``doc/microarchitecture.rst``.

@@ -43,8 +43,8 @@ module axil_registers #(
   output logic [1:0]  output_mute
 );
 
-  localparam logic [7:0] VERSION        = 8'd3;
-  localparam logic [7:0] METAL_REVISION = 8'd1;   // raised by every metal-only change
+  localparam logic [7:0] VERSION        = 8'd4;
+  localparam logic [7:0] METAL_REVISION = 8'd0;   // raised by every metal-only change
   localparam logic [1:0] OKAY    = 2'b00;
   localparam logic [1:0] SLVERR  = 2'b10;
 
@@ -77,6 +77,9 @@ module axil_registers #(
   logic [31:0] access_data;
   logic        register_write;    // opens the register file gate for one edge
   logic        register_clk;
+  logic        access_clk;
+  logic        access_start;      // AW and W, or AR, accepted in IDLE
+  logic        access_load;
   logic [4:0]  grad_shift_field;
   logic [31:0] register_value;
 
@@ -99,15 +102,9 @@ module axil_registers #(
       wready_held    <= 1'b0;
       arready_held   <= 1'b0;
       bvalid_held    <= 1'b0;
-      s_axil_bresp   <= OKAY;
       rvalid_held    <= 1'b0;
-      s_axil_rresp   <= OKAY;
-      s_axil_rdata   <= '0;
       request        <= 1'b0;
       register_write <= 1'b0;
-      access_write   <= 1'b0;
-      access_address <= '0;
-      access_data    <= '0;
     end else begin
       request        <= 1'b0;
       register_write <= 1'b0;
@@ -117,15 +114,10 @@ module axil_registers #(
             state          <= ACCEPT;
             awready_held   <= 1'b1;
             wready_held    <= 1'b1;
-            access_write   <= 1'b1;
-            access_address <= s_axil_awaddr;
-            access_data    <= s_axil_wdata;
             register_write <= is_register(s_axil_awaddr[11:5]);
           end else if (s_axil_arvalid) begin
             state          <= ACCEPT;
             arready_held   <= 1'b1;
-            access_write   <= 1'b0;
-            access_address <= s_axil_araddr;
           end
         end
 
@@ -137,48 +129,104 @@ module axil_registers #(
             state   <= WAIT_CORE;
             request <= 1'b1;
           end else if (access_write) begin
-            state         <= WRITE_RESPONSE;
-            bvalid_held   <= 1'b1;
-            s_axil_bresp  <= OKAY;
+            state       <= WRITE_RESPONSE;
+            bvalid_held <= 1'b1;
           end else begin
-            state         <= READ_RESPONSE;
-            rvalid_held   <= 1'b1;
-            s_axil_rresp  <= OKAY;
-            s_axil_rdata  <= register_value;
+            state       <= READ_RESPONSE;
+            rvalid_held <= 1'b1;
           end
         end
 
         WAIT_CORE: begin
           if (reply) begin
             if (access_write) begin
-              state         <= WRITE_RESPONSE;
-              bvalid_held   <= 1'b1;
-              s_axil_bresp  <= reply_error ? SLVERR : OKAY;
+              state       <= WRITE_RESPONSE;
+              bvalid_held <= 1'b1;
             end else begin
-              state         <= READ_RESPONSE;
-              rvalid_held   <= 1'b1;
-              s_axil_rresp  <= reply_error ? SLVERR : OKAY;
-              s_axil_rdata  <= reply_error ? 32'd0 : reply_data;
+              state       <= READ_RESPONSE;
+              rvalid_held <= 1'b1;
             end
           end
         end
 
         WRITE_RESPONSE: begin
           if (s_axil_bready) begin
-            state         <= IDLE;
-            bvalid_held   <= 1'b0;
+            state       <= IDLE;
+            bvalid_held <= 1'b0;
           end
         end
 
         READ_RESPONSE: begin
           if (s_axil_rready) begin
-            state         <= IDLE;
-            rvalid_held   <= 1'b0;
+            state       <= IDLE;
+            rvalid_held <= 1'b0;
           end
         end
 
         default: begin
           state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ACCESS AND RESPONSE REGISTERS
+  // These change only at the handshake in IDLE, in ACCEPT and at the reply in
+  // WAIT_CORE, so they sit behind a gate of their own.
+  assign access_start = state == IDLE && ((s_axil_awvalid && s_axil_wvalid) || s_axil_arvalid);
+  assign access_load  = rst || access_start || state == ACCEPT || (state == WAIT_CORE && reply);
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (scan_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (rst) begin
+      s_axil_bresp   <= OKAY;
+      s_axil_rresp   <= OKAY;
+      s_axil_rdata   <= '0;
+      access_write   <= 1'b0;
+      access_address <= '0;
+      access_data    <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (s_axil_awvalid && s_axil_wvalid) begin
+            access_write   <= 1'b1;
+            access_address <= s_axil_awaddr;
+            access_data    <= s_axil_wdata;
+          end else if (s_axil_arvalid) begin
+            access_write   <= 1'b0;
+            access_address <= s_axil_araddr;
+          end
+        end
+
+        ACCEPT: begin
+          if (!is_core(access_address[11:5])) begin
+            if (access_write) begin
+              s_axil_bresp <= OKAY;
+            end else begin
+              s_axil_rresp <= OKAY;
+              s_axil_rdata <= register_value;
+            end
+          end
+        end
+
+        WAIT_CORE: begin
+          if (reply) begin
+            if (access_write) begin
+              s_axil_bresp <= reply_error ? SLVERR : OKAY;
+            end else begin
+              s_axil_rresp <= reply_error ? SLVERR : OKAY;
+              s_axil_rdata <= reply_error ? 32'd0 : reply_data;
+            end
+          end
+        end
+
+        default: begin
         end
       endcase
     end

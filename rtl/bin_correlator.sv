@@ -62,6 +62,7 @@ module bin_correlator
 
   bin_ram u_reference (
     .clk           (correlator_clk),
+    .scan_enable   (scan_enable),
     .read_enable   (error_point),
     .read_address  (engine_position),
     .read_data     (reference_read_data),
@@ -201,6 +202,7 @@ module bin_correlator
 
   bin_ram u_accumulator_lo (
     .clk           (correlator_clk),
+    .scan_enable   (scan_enable),
     .read_enable   (accumulate_read || (gradient_read && !gradient_band)),
     .read_address  (accumulator_address),
     .read_data     (accumulator_lo_data),
@@ -212,6 +214,7 @@ module bin_correlator
 
   bin_ram u_accumulator_hi (
     .clk           (correlator_clk),
+    .scan_enable   (scan_enable),
     .read_enable   (accumulate_read || (gradient_read && gradient_band)),
     .read_address  (accumulator_address),
     .read_data     (accumulator_hi_data),

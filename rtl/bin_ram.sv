@@ -1,6 +1,7 @@
-// Two-port 64 x 64 bin memory with a bit write mask.
+// Two-port 64 x 64 bin memory with a bit write mask and a clock gate on each port.
 module bin_ram (
   input  logic        clk,
+  input  logic        scan_enable,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -10,12 +11,30 @@ module bin_ram (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // PORT CLOCK GATES
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -1,5 +1,6 @@
 // Two-clock FIFO that carries the loopback ADC stream from cap_clk to core_clk.
 module capture_fifo (
+  input  logic        scan_enable,
   input  logic        cap_clk,
   input  logic        cap_rst,
   input  logic        cap_in_valid,
@@ -92,9 +93,13 @@ module capture_fifo (
   logic        start;
   logic        pop;
   phase_t      phase;
+  logic        queue_clk;
+  logic        probe_clk;
+  logic        stream_clk;
 
   // STORAGE
   fifo_ram u_storage (
+    .scan_enable   (scan_enable),
     .write_clk     (cap_clk),
     .write_enable  (write_enable),
     .write_address (write_pointer[4:0]),
@@ -247,7 +252,16 @@ module capture_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate takes a pop without its head compare, so that the count
+  // difference stays off the enable.
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (fetch_pending || (head_valid && (phase == ALIGNING || phase == STREAMING))),
+    .test_enable (scan_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (fetch_pending && 2'(i) == queue_count - {1'b0, pop}) begin
         queue[i] <= read_data;
@@ -293,7 +307,14 @@ module capture_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (phase == PROBING),
+    .test_enable (scan_enable),
+    .gated_clk   (probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
     if (phase == PROBING) begin
       probe_count <= read_data[45:24];
     end
@@ -334,7 +355,16 @@ module capture_fifo (
   end
 
   // STREAM OUTPUT
-  always_ff @(posedge clk) begin
+  // The gate opens through the whole of ALIGNING, where start can fall in any
+  // cycle, so that the head compare stays off its enable.
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (rst || hold || phase == ALIGNING || phase == STREAMING),
+    .test_enable (scan_enable),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
     if (rst || hold) begin
       adc_valid   <= 1'b0;
       adc_missing <= 1'b0;

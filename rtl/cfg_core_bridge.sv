@@ -1,5 +1,6 @@
 // Toggle handshake that carries core register accesses between cfg_clk and core_clk.
 module cfg_core_bridge (
+  input  logic        scan_enable,
   input  logic        cfg_clk,
   input  logic        cfg_rst,
   input  logic        request,           // one cfg cycle
@@ -39,6 +40,7 @@ module cfg_core_bridge (
   logic        reset_unseen;      // core reset not yet seen by the cfg side
   logic        new_command;
   logic        answer;
+  logic        response_clk;
 
   // RESET CROSSINGS
   // Each side acts on its own copy of the other side's reset, so every flop of
@@ -163,7 +165,14 @@ module cfg_core_bridge (
 
   // The held response has no reset and is taken with every response, so the
   // data is in place whenever the toggle moves, whatever the resets do.
-  always_ff @(posedge clk) begin
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (busy && response_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (busy && response_valid) begin
       response_error_held <= response_error;
       response_data_held  <= response_data;

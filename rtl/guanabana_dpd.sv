@@ -244,6 +244,7 @@ module guanabana_dpd #(
 
   // CAPTURE
   capture_fifo u_fifo (
+    .scan_enable  (scan_en),
     .cap_clk      (cap_clock),
     .cap_rst      (cap_rst),
     .cap_in_valid (cap_in_valid),
@@ -359,6 +360,7 @@ module guanabana_dpd #(
   training_control #(.TAPS(TAPS)) u_control (
     .clk                 (core_clock),
     .rst                 (core_rst),
+    .scan_enable         (scan_en),
     .command_valid       (command_valid),
     .command_write       (command_write),
     .command_address     (command_address),
@@ -477,6 +479,7 @@ module guanabana_dpd #(
   );
 
   cfg_core_bridge u_bridge (
+    .scan_enable     (scan_en),
     .cfg_clk         (cfg_clock),
     .cfg_rst         (cfg_rst),
     .request         (request),

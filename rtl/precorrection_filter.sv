@@ -50,18 +50,59 @@ module precorrection_filter #(
   logic [23:0]            result_hi;
   logic [LATENCY-1:1]     valid_lo;
   logic [LATENCY-1:1]     valid_hi;
+  logic                   west_lo_clk;
+  logic                   west_hi_clk;
+  logic                   east_lo_clk;
+  logic                   east_hi_clk;
+
+  // PORT REGISTER GATES
+  // West and east data are zero whenever their valid is low, so a band's
+  // registers hold while its valid stays low.
+  clock_gate u_west_lo_gate (
+    .clk         (clk),
+    .enable      (rst || play_in_lo_valid || west_lo_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (west_lo_clk)
+  );
+
+  clock_gate u_west_hi_gate (
+    .clk         (clk),
+    .enable      (rst || play_in_hi_valid || west_hi_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (west_hi_clk)
+  );
+
+  clock_gate u_east_lo_gate (
+    .clk         (clk),
+    .enable      (rst || valid_lo[LATENCY-1] || play_out_lo_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (east_lo_clk)
+  );
+
+  clock_gate u_east_hi_gate (
+    .clk         (clk),
+    .enable      (rst || valid_hi[LATENCY-1] || play_out_hi_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (east_hi_clk)
+  );
 
   // WEST REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge west_lo_clk) begin
     if (rst) begin
       west_lo_valid <= 1'b0;
-      west_hi_valid <= 1'b0;
       west_lo_data <= '0;
-      west_hi_data <= '0;
     end else begin
       west_lo_valid <= play_in_lo_valid;
-      west_hi_valid <= play_in_hi_valid;
       west_lo_data <= play_in_lo_valid ? play_in_lo_data : '0;
+    end
+  end
+
+  always_ff @(posedge west_hi_clk) begin
+    if (rst) begin
+      west_hi_valid <= 1'b0;
+      west_hi_data <= '0;
+    end else begin
+      west_hi_valid <= play_in_hi_valid;
       west_hi_data <= play_in_hi_valid ? play_in_hi_data : '0;
     end
   end
@@ -134,16 +175,22 @@ module precorrection_filter #(
   end
 
   // EAST REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge east_lo_clk) begin
     if (rst) begin
       play_out_lo_valid <= 1'b0;
-      play_out_hi_valid <= 1'b0;
       play_out_lo_data <= '0;
-      play_out_hi_data <= '0;
     end else begin
       play_out_lo_valid <= valid_lo[LATENCY-1];
-      play_out_hi_valid <= valid_hi[LATENCY-1];
       play_out_lo_data <= valid_lo[LATENCY-1] && !mute[0] ? result_lo : '0;
+    end
+  end
+
+  always_ff @(posedge east_hi_clk) begin
+    if (rst) begin
+      play_out_hi_valid <= 1'b0;
+      play_out_hi_data <= '0;
+    end else begin
+      play_out_hi_valid <= valid_hi[LATENCY-1];
       play_out_hi_data <= valid_hi[LATENCY-1] && !mute[1] ? result_hi : '0;
     end
   end

@@ -214,18 +214,18 @@ module record_capture (
   end
 
   // RECORD MACROS
-  record_ram u_record_lo_0_0 (.clk(clk), .enable(macro_enable[0]), .write_enable(macro_write[0]), .address(macro_address[0]), .write_data(macro_write_data[0]), .read_data(macro_read_data[0]));
-  record_ram u_record_lo_0_1 (.clk(clk), .enable(macro_enable[1]), .write_enable(macro_write[1]), .address(macro_address[1]), .write_data(macro_write_data[1]), .read_data(macro_read_data[1]));
-  record_ram u_record_lo_1_0 (.clk(clk), .enable(macro_enable[2]), .write_enable(macro_write[2]), .address(macro_address[2]), .write_data(macro_write_data[2]), .read_data(macro_read_data[2]));
-  record_ram u_record_lo_1_1 (.clk(clk), .enable(macro_enable[3]), .write_enable(macro_write[3]), .address(macro_address[3]), .write_data(macro_write_data[3]), .read_data(macro_read_data[3]));
-  record_ram u_record_hi_0_0 (.clk(clk), .enable(macro_enable[4]), .write_enable(macro_write[4]), .address(macro_address[4]), .write_data(macro_write_data[4]), .read_data(macro_read_data[4]));
-  record_ram u_record_hi_0_1 (.clk(clk), .enable(macro_enable[5]), .write_enable(macro_write[5]), .address(macro_address[5]), .write_data(macro_write_data[5]), .read_data(macro_read_data[5]));
-  record_ram u_record_hi_1_0 (.clk(clk), .enable(macro_enable[6]), .write_enable(macro_write[6]), .address(macro_address[6]), .write_data(macro_write_data[6]), .read_data(macro_read_data[6]));
-  record_ram u_record_hi_1_1 (.clk(clk), .enable(macro_enable[7]), .write_enable(macro_write[7]), .address(macro_address[7]), .write_data(macro_write_data[7]), .read_data(macro_read_data[7]));
-  record_ram u_record_adc_0_0 (.clk(clk), .enable(macro_enable[8]), .write_enable(macro_write[8]), .address(macro_address[8]), .write_data(macro_write_data[8]), .read_data(macro_read_data[8]));
-  record_ram u_record_adc_0_1 (.clk(clk), .enable(macro_enable[9]), .write_enable(macro_write[9]), .address(macro_address[9]), .write_data(macro_write_data[9]), .read_data(macro_read_data[9]));
-  record_ram u_record_adc_1_0 (.clk(clk), .enable(macro_enable[10]), .write_enable(macro_write[10]), .address(macro_address[10]), .write_data(macro_write_data[10]), .read_data(macro_read_data[10]));
-  record_ram u_record_adc_1_1 (.clk(clk), .enable(macro_enable[11]), .write_enable(macro_write[11]), .address(macro_address[11]), .write_data(macro_write_data[11]), .read_data(macro_read_data[11]));
+  record_ram u_record_lo_0_0 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[0]), .write_enable(macro_write[0]), .address(macro_address[0]), .write_data(macro_write_data[0]), .read_data(macro_read_data[0]));
+  record_ram u_record_lo_0_1 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[1]), .write_enable(macro_write[1]), .address(macro_address[1]), .write_data(macro_write_data[1]), .read_data(macro_read_data[1]));
+  record_ram u_record_lo_1_0 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[2]), .write_enable(macro_write[2]), .address(macro_address[2]), .write_data(macro_write_data[2]), .read_data(macro_read_data[2]));
+  record_ram u_record_lo_1_1 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[3]), .write_enable(macro_write[3]), .address(macro_address[3]), .write_data(macro_write_data[3]), .read_data(macro_read_data[3]));
+  record_ram u_record_hi_0_0 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[4]), .write_enable(macro_write[4]), .address(macro_address[4]), .write_data(macro_write_data[4]), .read_data(macro_read_data[4]));
+  record_ram u_record_hi_0_1 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[5]), .write_enable(macro_write[5]), .address(macro_address[5]), .write_data(macro_write_data[5]), .read_data(macro_read_data[5]));
+  record_ram u_record_hi_1_0 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[6]), .write_enable(macro_write[6]), .address(macro_address[6]), .write_data(macro_write_data[6]), .read_data(macro_read_data[6]));
+  record_ram u_record_hi_1_1 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[7]), .write_enable(macro_write[7]), .address(macro_address[7]), .write_data(macro_write_data[7]), .read_data(macro_read_data[7]));
+  record_ram u_record_adc_0_0 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[8]), .write_enable(macro_write[8]), .address(macro_address[8]), .write_data(macro_write_data[8]), .read_data(macro_read_data[8]));
+  record_ram u_record_adc_0_1 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[9]), .write_enable(macro_write[9]), .address(macro_address[9]), .write_data(macro_write_data[9]), .read_data(macro_read_data[9]));
+  record_ram u_record_adc_1_0 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[10]), .write_enable(macro_write[10]), .address(macro_address[10]), .write_data(macro_write_data[10]), .read_data(macro_read_data[10]));
+  record_ram u_record_adc_1_1 (.clk(clk), .scan_enable(scan_enable), .enable(macro_enable[11]), .write_enable(macro_write[11]), .address(macro_address[11]), .write_data(macro_write_data[11]), .read_data(macro_read_data[11]));
 
   // READ SELECT
   logic [1:0] train_select;

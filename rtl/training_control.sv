@@ -6,6 +6,7 @@ module training_control
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_enable,
 
   // REGISTER PORT
   input  logic                 command_valid,
@@ -263,35 +264,59 @@ module training_control
 
   // RECORD START
   logic record_bank;
+  logic start_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_start <= 1'b0;
       capture_cancel <= 1'b0;
+    end else begin
+      capture_start <= capture_begin;
+      capture_cancel <= abort;
+    end
+  end
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (rst || capture_begin),
+    .test_enable (scan_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (rst) begin
       record_bank <= 1'b1;
       capture_offset <= '0;
       record_step <= '0;
       record_band_edge <= '0;
       record_band_width <= '0;
       record_grad_shift <= '0;
-    end else begin
-      capture_start <= capture_begin;
-      capture_cancel <= abort;
-      if (capture_begin) begin
-        record_bank <= !record_bank;
-        capture_offset <= trigger_offset;
-        record_step <= step;
-        record_band_edge <= band_edge;
-        record_band_width <= band_width;
-        record_grad_shift <= grad_shift > 5'd16 ? 5'd16 : grad_shift;
-      end
+    end else if (capture_begin) begin
+      record_bank <= !record_bank;
+      capture_offset <= trigger_offset;
+      record_step <= step;
+      record_band_edge <= band_edge;
+      record_band_width <= band_width;
+      record_grad_shift <= grad_shift > 5'd16 ? 5'd16 : grad_shift;
     end
   end
 
   assign capture_bank = record_bank;
   assign train_bank = record_bank;
 
-  always_ff @(posedge clk) begin
+  // RECORD END
+  // A training end and the record end of a rejected or accepted record are the
+  // only cycles in which the record's results and counts change.
+  logic record_end_clk;
+
+  clock_gate u_record_end_gate (
+    .clk         (clk),
+    .enable      (rst || record_end || training_end),
+    .test_enable (scan_enable),
+    .gated_clk   (record_end_clk)
+  );
+
+  always_ff @(posedge record_end_clk) begin
     if (rst) begin
       skip_lo <= 1'b0;
       skip_hi <= 1'b0;
@@ -342,7 +367,17 @@ module training_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The training gate also clocks train_count, which counts in every state past CAPTURE.
+  logic training_clk;
+
+  clock_gate u_training_gate (
+    .clk         (clk),
+    .enable      (rst || transform_begin || issuing || (!idle && state != CAPTURE)),
+    .test_enable (scan_enable),
+    .gated_clk   (training_clk)
+  );
+
+  always_ff @(posedge training_clk) begin
     if (rst || transform_begin || update_begin) begin
       issue_position <= '0;
       issue_frame <= '0;
@@ -518,6 +553,8 @@ module training_control
   logic        readable_bank;
   logic        record_ready;
   logic        status_clear;
+  logic        record_return;
+  logic        response_clk;
 
   always_comb begin
     case (state)
@@ -544,7 +581,15 @@ module training_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The response data and the ignored count change only with a command or a record read's return.
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (rst || command_valid || record_return),
+    .test_enable (scan_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (rst) begin
       ignored_count <= '0;
     end else if (command_valid && command_write && command_word == WORD_TRIGGER_IGNORED) begin
@@ -554,12 +599,11 @@ module training_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_end_clk) begin
     if (rst) begin
       swapped_count <= '0;
       rejected_count <= '0;
       adc_stamp <= '0;
-      train_count <= '0;
       train_cycles <= '0;
       readable_bank <= 1'b0;
       record_ready <= 1'b0;
@@ -578,11 +622,16 @@ module training_control
         readable_bank <= record_bank;
         record_ready <= 1'b1;
       end
-      if (transform_begin) begin
-        train_count <= 16'd1;
-      end else if (!idle && state != CAPTURE) begin
-        train_count <= train_count + 16'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge training_clk) begin
+    if (rst) begin
+      train_count <= '0;
+    end else if (transform_begin) begin
+      train_count <= 16'd1;
+    end else if (!idle && state != CAPTURE) begin
+      train_count <= train_count + 16'd1;
     end
   end
 
@@ -590,7 +639,6 @@ module training_control
   logic [15:0] coefficient_value;
   logic [31:0] read_value;
   logic        record_refused;
-  logic        record_return;
 
   always_comb begin
     coefficient_value = '0;
@@ -644,18 +692,25 @@ module training_control
     if (rst) begin
       response_valid <= 1'b0;
       response_error <= 1'b0;
-      response_data <= '0;
     end else if (record_return) begin
       response_valid <= 1'b1;
       response_error <= 1'b0;
-      response_data <= {8'd0, window_data};
     end else if (command_valid && !(record_data_read && !record_refused)) begin
       response_valid <= 1'b1;
       response_error <= (record_data_read && record_refused) || ((swap_write || shadow_access_write) && !ready);
-      response_data <= command_write || record_data_read ? '0 : read_value;
     end else begin
       response_valid <= 1'b0;
       response_error <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    if (rst) begin
+      response_data <= '0;
+    end else if (record_return) begin
+      response_data <= {8'd0, window_data};
+    end else if (command_valid && !(record_data_read && !record_refused)) begin
+      response_data <= command_write || record_data_read ? '0 : read_value;
     end
   end
 
