@@ -73,13 +73,24 @@ check-power-sources: $(RESULTS)/2_floorplan.odb
 power-sources: $(RESULTS)/2_floorplan.odb
 	python3 scripts/power_sources.py --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN)_common.toml
 
-# PLACEMENT AND SCAN STITCH
+# PLACEMENT, SCAN STITCH AND SPARE ISLANDS
+SPARE_FILES := flow/spare_cells.tcl flow/spare_islands.tcl flow/spares.tcl flow/spare_islands.txt
+
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) \
-  flow/place.tcl flow/scan_stitch.tcl tools/tools.mk
+  flow/place.tcl flow/scan_stitch.tcl $(SPARE_FILES) tools/tools.mk
 
 $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(STAMPS)/place.hash | check-power-sources
 	$(PNR_CMD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -30 $(LOGS)/3_place.log; exit 1; }
-	@grep -E "^(tns|wns) " $(LOGS)/3_place.log
+	@grep -E "^spares: [0-9]+ (registers|islands)|^(tns|wns) " $(LOGS)/3_place.log
+
+# The placement stops when the island query on its global placement gives
+# other islands than the committed list. This target runs it up to the query
+# and writes the list anew, to be committed.
+.PHONY: islands
+islands: $(RESULTS)/2_floorplan.odb | check-power-sources
+	SPARE_ISLANDS_ONLY=1 $(PNR_CMD) flow/place.tcl > $(LOGS)/spare_islands.log 2>&1 || { tail -30 $(LOGS)/spare_islands.log; exit 1; }
+	cp $(RESULTS)/spare_islands.txt flow/spare_islands.txt
+	@grep -E "^spares: [0-9]+ (registers|islands)" $(LOGS)/spare_islands.log
 
 $(STAMPS)/placed_png.hash: $(RESULTS)/3_place.def flow/picture.tcl $(FLOW_COMMON)
 

@@ -29,6 +29,9 @@ global_connect
 # TIMING-DRIVEN PLACEMENT
 global_placement -density $place_density -timing_driven -skip_initial_place
 
+# SPARE ISLANDS
+source $flow_dir/spare_cells.tcl
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

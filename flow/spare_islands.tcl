@@ -42,6 +42,50 @@ proc macro_edges {} {
   return $macros
 }
 
+# CHANNELS
+# A channel lies between two macros whose pin edges face each other, over the
+# height that both macros share.
+proc macro_channels {} {
+  set channels {}
+  foreach west $::spare_macros {
+    lassign $west west_name - west_bottom west_right west_top west_edge
+    if {$west_edge ne "right"} {
+      continue
+    }
+    set best {}
+    foreach east $::spare_macros {
+      lassign $east east_name east_left east_bottom - east_top east_edge
+      if {$east_edge ne "left" || $east_left < $west_right || $east_bottom >= $west_top || $east_top <= $west_bottom} {
+        continue
+      }
+      if {![llength $best] || $east_left < [lindex $best 2]} {
+        set best [list $west_right [expr {max($west_bottom, $east_bottom)}] $east_left [expr {min($west_top, $east_top)}]]
+      }
+    }
+    if {[llength $best]} {
+      lappend channels $best
+    }
+  }
+  return $channels
+}
+
+# A channel wide enough to keep the macro clearance on both sides takes
+# islands on its centre line alone, which leaves the strips along the macro
+# pins to the logic that they serve.
+proc channel_point {x y} {
+  set clearance $::spare_macro_clearance
+  foreach channel $::spare_channels {
+    lassign $channel left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      if {$right - $left < 2 * $clearance} {
+        return {}
+      }
+      return [list [expr {($left + $right) / 2}] $y]
+    }
+  }
+  return {}
+}
+
 # KEEP-OUTS
 # A site is refused near a macro, in front of its pin edge, in a channel
 # narrower than the plan's width, on a placement blockage or near the core's edge.
@@ -147,6 +191,11 @@ proc north_of_macros {x y} {
 
 proc add_island {x y origin} {
   set reason [refusal $x $y]
+  if {$origin eq "cover"} {
+    # The cover step has checked its points, and a channel's centre line
+    # lies inside the pin edge keep-outs.
+    set reason ""
+  }
   if {$reason ne ""} {
     lappend ::spare_refused [list $x $y $origin $reason]
     return
@@ -157,6 +206,7 @@ proc add_island {x y origin} {
 
 set spare_core [box_microns [$block getCoreArea]]
 set spare_macros [macro_edges]
+set spare_channels [macro_channels]
 set spare_islands {}
 set spare_refused {}
 
@@ -207,8 +257,102 @@ foreach unit $spare_dense_units {
   }
 }
 
+# COVER
+# Every register must lie within spare_reach of an island point (the sum of
+# the x and y distances). Where the grids leave registers further away, the
+# point that brings the most of them within reach becomes an island, until
+# none is left. The points are the registers' own, on a lattice, and inside a
+# channel on its centre line.
+proc register_points {} {
+  set points {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master] && ![string match spare_* [$inst getName]]} {
+      lassign [box_microns [$inst getBBox]] left bottom right top
+      lappend points [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] [$inst getName]]
+    }
+  }
+  if {![llength $points]} {
+    error "spares: no register in the design"
+  }
+  return $points
+}
+
+proc island_distance {x y} {
+  set nearest Inf
+  foreach island $::spare_islands {
+    lassign $island name island_x island_y
+    set nearest [expr {min($nearest, abs($island_x - $x) + abs($island_y - $y))}]
+  }
+  return $nearest
+}
+
+proc cover_candidate {x y} {
+  set step $::spare_cover_lattice
+  set point [channel_point $x $y]
+  if {[llength $point]} {
+    lassign $point x
+  } else {
+    set x [expr {round($x / $step) * $step}]
+  }
+  set y [expr {round($y / $step) * $step}]
+  if {[refusal $x $y] eq "" || ([llength $point] && [regexp {^(pin edge|channel) } [refusal $x $y]])} {
+    return [list $x $y]
+  }
+  return {}
+}
+
+set spare_registers [register_points]
+set reach $spare_reach
+set uncovered {}
+foreach point $spare_registers {
+  if {[island_distance {*}[lrange $point 0 1]] > $reach} {
+    lappend uncovered $point
+  }
+}
+puts "spares: [llength $spare_registers] registers, [llength $uncovered] beyond $reach um of the grid islands"
+while {[llength $uncovered]} {
+  set candidates [dict create]
+  foreach point $uncovered {
+    set candidate [cover_candidate {*}[lrange $point 0 1]]
+    if {[llength $candidate]} {
+      dict set candidates $candidate 1
+    }
+  }
+  set best {}
+  set best_count 0
+  foreach candidate [lsort -real -index 1 [lsort -real -index 0 [dict keys $candidates]]] {
+    lassign $candidate x y
+    set count 0
+    foreach point $uncovered {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $candidate
+      set best_count $count
+    }
+  }
+  if {!$best_count} {
+    error "spares: no island site brings [lindex $uncovered 0 2] within $reach um"
+  }
+  add_island {*}$best cover
+  lassign $best x y
+  set left {}
+  foreach point $uncovered {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) > $reach} {
+      lappend left $point
+    }
+  }
+  set uncovered $left
+}
+
 foreach macro $spare_macros {
   puts "spares: macro [lindex $macro 0] pins on its [lindex $macro 5] edge"
+}
+foreach channel $spare_channels {
+  puts [format "spares: channel %.2f %.2f %.2f %.2f" {*}$channel]
 }
 foreach island $spare_islands {
   puts [format "spares: island %s at %.2f %.2f (%s)" {*}$island]

@@ -26,22 +26,24 @@ set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 14
 
 # GRIDS
-# A coarse grid over the core, and a finer one over the registers of the
-# control units.
+# A coarse grid over the core, a finer one over the registers of the control
+# units, and cover islands wherever a register is still out of reach.
 set spare_grid_pitch {27.0 21.6}
 set spare_dense_pitch {13.5 10.8}
 set spare_dense_units {u_registers u_bridge u_control u_fifo u_update}
 
 # KEEP-OUTS
+# A cover island may stand in a macro channel, but only on its centre line,
+# which keeps spare_macro_clearance from both macros.
 set spare_macro_clearance 3.0
 set spare_pin_edge_clearance 8.0
 set spare_channel_width 12.0
 set spare_core_clearance 2.16
 
-# The grids and keep-outs gave these islands on release 1.1's database. The
-# stage stops if the database gives others, so that every island keeps its
-# name and point for later changes.
-set spare_island_count 56
+# The query gave these islands on the global placement of the base flow. The
+# placement stops if it gives others, so that every island keeps its name
+# and point for later changes.
+set spare_island_count 60
 set spare_island_list  $flow_dir/spare_islands.txt
 
 # METAL REVISION
@@ -50,8 +52,16 @@ set spare_island_list  $flow_dir/spare_islands.txt
 set metal_revision 0
 
 # REACH
-# A change is built from spares no further than this from the cells it joins.
-# Logic inside a macro channel draws from the islands at the channel's mouth,
-# which lie further away.
+# Every register stands within spare_reach of an island point, and a change is
+# built from spares no further than that from the cells it joins. A change of
+# release 1.1's size inside a macro channel takes more spares than the
+# channel's island holds and also draws from the channel's mouth.
 set spare_reach 25.0
 set spare_channel_reach 40.0
+set spare_cover_lattice 1.35           ;# cover islands stand on this lattice
+
+# The query sees the global placement, and detailed placement and repair
+# then move registers, 99% of them by less than 2.6 um on release 1.3's RTL
+# (run record Spare islands in the base flow). The final layout is held to
+# the reach plus this.
+set spare_cover_slack 2.7

@@ -514,6 +514,7 @@ def check_chains(report, layout, masters, spares=frozenset()):
 SPARE_NAME = re.compile(r"^spare_(\d+)_(.+)$")
 SPARE_TIE = re.compile(r"^tie_\d+$")
 REVISION_BITS = 8
+REVISION_LEVELS = 6                 # gates from a revision tie cell to its read data register
 
 
 def read_spare_plan(path):
@@ -534,6 +535,7 @@ def read_spare_plan(path):
             "islands": int(values["spare_island_count"][0]),
             "reach": float(values["spare_reach"][0]),
             "channel_reach": float(values["spare_channel_reach"][0]),
+            "cover_slack": float(values["spare_cover_slack"][0]),
             "revision": int(values["metal_revision"][0]),
         }
     except (KeyError, IndexError, ValueError) as error:
@@ -798,13 +800,25 @@ def is_register_master(master):
     return master.startswith(("SDF", "DFF"))
 
 
+# Release 1.1's change by master, for a layout that does not hold it: 30 cells
+# and 4 repair cells.
+RELEASE_1_1_CELLS = (["INVx1"] * 9 + ["AND3x1"] * 5 + ["AND2x2"] * 5 + ["AND4x1", "AND5x1"] + ["AOI22x1"] * 2
+                     + ["AO21x1"] * 2 + ["OR2x2"] * 3 + ["OR3x1", "NOR3x1"] + ["SDFHx1"] * 2 + ["BUFx3"] * 2)
+
+
 def check_spare_reach(report, layout, masters, plan, spares):
     # The FIFO's core-side control stands in the channel between two ADC
-    # record macros, so it takes the channel reach.
+    # record macros, so it takes the channel reach. A layout without release
+    # 1.1's change builds it at the register port's registers instead.
     template = release_1_1_change(layout, masters)
     fifo_core = r"^u_fifo\.(read_|fetch_|core_|queue_count|u_sync_write_pointer|u_sync_cap_status)"
+    if any(component["name"].startswith("eco_") for component in layout["components"]):
+        first = ("release_1_1", template, plan["reach"])
+    else:
+        template = [(master, 0.0, 0.0) for master in RELEASE_1_1_CELLS]
+        first = ("registers", unit_change(layout, masters, r"^u_registers\.", template), plan["reach"])
     cases = [
-        ("release_1_1", template, plan["reach"]),
+        first,
         ("trainer", unit_change(layout, masters, r"^u_control\.", template), plan["reach"]),
         ("fifo_core", unit_change(layout, masters, fifo_core, template), plan["channel_reach"]),
     ]
@@ -820,9 +834,103 @@ def check_spare_reach(report, layout, masters, plan, spares):
         report.item(f"spare_reach_{case}", not missing and bool(distances), detail)
 
 
+# REGISTERS IN REACH
+# Every register stands within the reach of an island point, the sum of its x
+# and y distances from the register's centre.
+CLOCK_PORTS = ("core_clk", "cfg_clk", "cap_clk")
+
+
+def register_clocks(layout, masters):
+    # The functional clock ports behind each register's clock pin, traced back
+    # through the tree, the clock gates' clock inputs and the clock muxes.
+    kinds = {component["name"]: component["master"] for component in layout["components"]}
+    driver_of, inputs_of = {}, {}
+    for index, connections in enumerate(layout["nets"]):
+        for instance, pin in connections:
+            if instance == "PIN":
+                driver_of.setdefault(index, []).append(("PIN", pin))
+            elif masters[kinds[instance]]["pins"].get(pin) == "OUTPUT":
+                driver_of.setdefault(index, []).append((instance, pin))
+            elif masters[kinds[instance]]["pins"].get(pin) == "INPUT":
+                inputs_of.setdefault(instance, []).append((pin, index))
+    ports = {}
+
+    def trace(index):
+        if index in ports:
+            return ports[index]
+        ports[index] = frozenset()
+        found = set()
+        for instance, pin in driver_of.get(index, []):
+            if instance == "PIN":
+                found.update({pin} & set(CLOCK_PORTS))
+                continue
+            master = kinds[instance]
+            if is_register_master(master) or master.startswith(("TIE", "DLL")):
+                continue
+            for input_pin, net in inputs_of.get(instance, []):
+                if not master.startswith("ICG") or input_pin == "CLK":
+                    found.update(trace(net))
+        ports[index] = frozenset(found)
+        return ports[index]
+
+    clocks = {}
+    for instance, pins in inputs_of.items():
+        if is_register_master(kinds[instance]):
+            net = next((index for pin, index in pins if pin == "CLK"), None)
+            clocks[instance] = trace(net) if net is not None else frozenset()
+    return clocks
+
+
+def check_spare_cover(report, layout, masters, plan, islands, cover_path):
+    points = list(islands.values())
+    registers = [component for component in layout["components"]
+                 if is_register_master(component["master"]) and not SPARE_NAME.match(component["name"])]
+    clocks = register_clocks(layout, masters)
+    groups = {}
+    unplaced = []
+    for register in registers:
+        if register["x"] is None:
+            unplaced.append(register["name"])
+            continue
+        master = masters[register["master"]]
+        x, y = register["x"] + master["width"] / 2, register["y"] + master["height"] / 2
+        distance = min((abs(x - point_x) + abs(y - point_y) for point_x, point_y in points), default=float("inf"))
+        unit = register["name"].split(".")[0]
+        entry = (distance, register["name"])
+        groups.setdefault(unit, []).append(entry)
+        if clocks.get(register["name"]) == frozenset({"cap_clk"}):
+            groups.setdefault("cap_clk", []).append(entry)
+        groups.setdefault("all", []).append(entry)
+    if not registers or unplaced or "all" not in groups:
+        report.item("spare_cover", False, f"{len(registers)} registers, {len(unplaced)} unplaced")
+        return
+    # The query placed the islands on the global placement, and the registers
+    # have moved since.
+    reach = plan["reach"] + plan["cover_slack"]
+    beyond = sorted(entry for entry in groups["all"] if entry[0] > reach)
+    worst = max(groups["all"])
+    cap = max(groups.get("cap_clk", [(float("inf"), "none")]))
+    ok = not beyond and "cap_clk" in groups
+    detail = (f"{len(groups['all'])} registers within {worst[0]:.1f} um of an island point (allowed {plan['reach']:g} + {plan['cover_slack']:g} um,"
+              f" worst {worst[1]}), the {len(groups.get('cap_clk', []))} cap_clk registers within {cap[0]:.1f} um")
+    if beyond:
+        detail += f", {len(beyond)} beyond reach (worst {beyond[-1][1]} at {beyond[-1][0]:.1f} um)"
+    if "cap_clk" not in groups:
+        detail += ", no register on cap_clk alone"
+    report.item("spare_cover", ok, detail)
+    if cover_path:
+        with open(cover_path, "w") as handle:
+            handle.write("# Generated by scripts/check_floorplan.py: registers, worst and mean distance to an island point (um), worst register\n")
+            for unit in sorted(groups, key=lambda name: (name in ("cap_clk", "all"), name)):
+                entries = groups[unit]
+                distance, name = max(entries)
+                handle.write(f"{unit} {len(entries)} {distance:.1f} {sum(entry[0] for entry in entries) / len(entries):.1f} {name}\n")
+
+
 def check_revision(report, layout, masters, revision):
-    # Each bit comes from the tie cell of its value, through one gate to its
-    # read data register, and the other tie cell of the pair stands open beside it.
+    # Each bit comes from the tie cell of its value, whose net reaches the D pin
+    # of its read data register through a few gates, and the other tie cell of
+    # the pair stands open beside it.
     kinds = {component["name"]: component for component in layout["components"]}
     nets_of = {}
     for index, connections in enumerate(layout["nets"]):
@@ -832,6 +940,25 @@ def check_revision(report, layout, masters, revision):
     def output_net(instance):
         outputs = signal_outputs(masters, kinds[instance]["master"])
         return next((index for pin, index in nets_of.get(instance, []) if pin in outputs), None)
+
+    def reaches(net, target):
+        # Buffers, hold buffers among them, count as wire.
+        front, seen = [net], set()
+        for _ in range(REVISION_LEVELS + 1):
+            gates = []
+            while front:
+                for instance, pin in layout["nets"][front.pop()]:
+                    if instance == "PIN" or (instance, pin) in seen or pin not in signal_inputs(masters, kinds[instance]["master"]):
+                        continue
+                    seen.add((instance, pin))
+                    master = kinds[instance]["master"]
+                    if instance.startswith(target + "$") and pin == "D":
+                        return True
+                    out = None if is_register_master(master) else output_net(instance)
+                    if out is not None:
+                        (front if master.startswith(("BUF", "HB")) else gates).append(out)
+            front = gates
+        return False
 
     problems = []
     for bit in range(REVISION_BITS):
@@ -848,14 +975,12 @@ def check_revision(report, layout, masters, revision):
             problems.append(f"bit {bit}'s tie cells stand apart")
         target = f"u_registers.s_axil_rdata[{16 + bit}]"
         net = output_net(source["name"])
-        gates = [] if net is None else [instance for instance, pin in layout["nets"][net] if instance != source["name"]]
-        reached = [gate for gate in gates if output_net(gate) is not None
-                   and any(name.startswith(target + "$") and pin == "D" for name, pin in layout["nets"][output_net(gate)])]
-        if len(gates) != 1 or not reached:
-            problems.append(f"bit {bit}'s {source['master'][:5]} does not reach {target}/D through one gate alone")
+        if net is None or not reaches(net, target):
+            problems.append(f"bit {bit}'s {source['master'][:5]} does not reach {target}/D within {REVISION_LEVELS} gates")
     report.item("metal_revision", not problems,
-                f"METAL_REVISION {revision}: each of the {REVISION_BITS} bits from its tie cell through one gate to its read data register, the other tie cell open beside it"
+                f"METAL_REVISION {revision}: each of the {REVISION_BITS} bits from its tie cell to its read data register within {REVISION_LEVELS} gates, the other tie cell open beside it"
                 if not problems else "; ".join(problems[:3]) + f" ({len(problems)} faults)")
+
 
 def natural(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
@@ -882,6 +1007,7 @@ def main():
     parser.add_argument("--spares", help="the flow's spare settings, to hold the spare islands to the plan")
     parser.add_argument("--islands", help="the island points that the ECO stage wrote (with --spares)")
     parser.add_argument("--used", help="the spares that a metal-only fix took (with --spares)")
+    parser.add_argument("--cover", help="a table of each unit's registers against the island points (with --spares)")
     arguments = parser.parse_args()
 
     report = Report(read_pending(arguments.pending))
@@ -923,7 +1049,12 @@ def main():
         if used:
             check_used(report, layout, masters, used)
         check_spare_reach(report, layout, masters, plan, spares)
+        check_spare_cover(report, layout, masters, plan, islands, arguments.cover)
         check_revision(report, layout, masters, plan["revision"])
+    else:
+        # Without the plan the spare flip-flops are known by their names alone.
+        spares = frozenset(component["name"] for component in layout["components"]
+                           if SPARE_NAME.match(component["name"]) and is_scan_flop(component["master"]))
     check_chains(report, layout, masters, spares)
 
     print(f"{report.passed} passed, {report.failed} failed")

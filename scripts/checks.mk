@@ -6,6 +6,10 @@ CHECK_TIMEOUT  := timeout 1200
 CHECK_CASES    := tests/cases/checks
 CHECK_DEF      := $(RESULTS)/6_final.def
 CHECK_NAMES    := layout clocks scan reset_rtl reset_synth
+# The 1.x layouts hold their spares to plans of their own.
+ifndef ECO_SUBMAKE
+CHECK_NAMES    += floorplan
+endif
 CHECK_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -71,6 +75,60 @@ check-reset_synth: check-models
 	{ $(CHECK_TIMEOUT) $(call SIM_NETLIST_CMD,$(CHECKS)/reset/synth.f,reset_outputs_tb) scripts/reset_outputs_tb.sv; \
 	  echo "exit $$?"; } > $(CHECKS)/reset/synth.log 2>&1
 	$(CHECK_IGNORE)python3 scripts/check_reset.py --log $(CHECKS)/reset/synth.log --key reset_outputs_synth --out $(CHECKS)/reset_synth.txt
+
+# FLOORPLAN AND SPARES
+# The final layout against the floorplan targets and the spare plan, with the
+# committed island list. Only the item lines go to the summary, and a run that
+# fails without a FAIL line fails there too.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --spares flow/spares.tcl
+SPARE_TIES     := 4
+
+check-floorplan:
+	@rm -f $(CHECKS)/floorplan.txt
+	@mkdir -p $(CHECKS)
+	@$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --islands flow/spare_islands.txt --cover $(CHECKS)/spare_cover.txt \
+	  > $(CHECKS)/floorplan.log 2>&1; status=$$?; cat $(CHECKS)/floorplan.log; \
+	  grep -E "^(PASS|FAIL|OPEN) " $(CHECKS)/floorplan.log > $(CHECKS)/floorplan.txt; \
+	  test $$status -eq 0 || grep -q "^FAIL " $(CHECKS)/floorplan.txt || echo "FAIL floorplan exit $$status" >> $(CHECKS)/floorplan.txt
+	$(CHECK_IGNORE)@! grep -q "^FAIL " $(CHECKS)/floorplan.txt
+
+# The spare inventory by region and type, counted on the final layout, and a
+# picture of the islands in red, their tie cells in green and the revision
+# tie cells in blue.
+.PHONY: spare-inventory spare-picture
+spare-inventory: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_inventory.py --plan flow/spares.tcl --islands flow/spare_islands.txt --ties $(SPARE_TIES) \
+	  --die 198.72 124.2 --def $(CHECK_DEF) > $(CHECKS)/spare_inventory.rst || { cat $(CHECKS)/spare_inventory.rst; exit 1; }
+	@cat $(CHECKS)/spare_inventory.rst
+
+spare-picture: $(RESULTS)/spares.png
+
+$(STAMPS)/spare_picture.hash: $(CHECK_DEF) scripts/spare_picture.py
+
+$(RESULTS)/spares.png: $(STAMPS)/spare_picture.hash
+	klayout -zz -r scripts/spare_picture.py -rd def=$(abspath $(CHECK_DEF)) -rd png=$(abspath $@) > $(LOGS)/spares_png.log 2>&1
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# The floorplan check must fail on the base layout with one spare of the wrong
+# type, one spare input cut from its tie, one spare output joined to a tie net
+# and revision bit 1's TIELO cut off, on an island list without the cover
+# islands, whose registers then stand out of reach, and on the bad floorplan.
+.PHONY: floorplan-selftest
+floorplan-selftest: $(CHECK_DEF)
+	@mkdir -p $(SELFTEST)
+	perl -0pe 's/( spare_00_xor2x1_0 )XOR2x1_ASAP7_75t_R /$${1}NAND2x1_ASAP7_75t_R / or die "no spare_00_xor2x1_0\n"; \
+	  s/ \( spare_01_nand2x1_0 A \)// or die "no spare_01_nand2x1_0 A\n"; \
+	  s/( \( spare_02_tie_0 L \))/$$1 ( spare_02_invx1_0 Y )/ or die "no spare_02_tie_0 L\n"; \
+	  s/ \( u_registers\.g_metal_revision\\\[1\\\]\.u_bit\.u_low L \)// or die "no revision bit 1 TIELO\n"' \
+	  $(CHECK_DEF) > $(SELFTEST)/floorplan_spoiled.def
+	grep -v " cover$$" flow/spare_islands.txt > $(SELFTEST)/islands_without_cover.txt
+	@$(call expect_failure,floorplan_spares,$(FLOORPLAN_CHECK) --def $(SELFTEST)/floorplan_spoiled.def --islands flow/spare_islands.txt --pending /dev/null,\
+	  floorplan.spare_islands: floorplan.spare_inputs_tied: floorplan.spare_outputs_open: floorplan.metal_revision:,floorplan.spare_cover: floorplan.scan_chains:)
+	@$(call expect_failure,floorplan_cover,$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --islands $(SELFTEST)/islands_without_cover.txt --pending /dev/null,\
+	  floorplan.spare_islands: floorplan.spare_cover:,floorplan.spare_inputs_tied:)
+	@$(call expect_failure,floorplan_layout,python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings tests/cases/floorplan_bad.tcl --pending /dev/null,\
+	  floorplan.macro_orientation: floorplan.pin_sides: floorplan.routing_layer_settings:)
 
 # SELF-TEST ON BAD INPUTS
 # $(call expect_failure,NAME,COMMAND,KEYS THAT MUST FAIL,KEYS THAT MUST PASS)
