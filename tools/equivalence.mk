@@ -51,3 +51,21 @@ equivalence: $(RESULTS)/synth.v $(RESULTS)/views/$(DESIGN)_SS.lib
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equivalence.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -20 $(EQUIV_DIR)/eqcheck.log; echo "equivalence: $(EQUIV_TOOL) exit $$status"; exit $$status
+
+# ONE FAULT
+# The copy of the final netlist has its first XOR2 cell outside the spares
+# turned into an XNOR2, and the job must end with a difference (exit 1), not
+# with a proof or without a verdict.
+EQUIV_FAULT_DIR     = $(shell realpath -m $(RESULTS))/equivalence_fault
+EQUIV_FAULT_NETLIST = $(RESULTS)/equivalence_fault.v
+
+.PHONY: equivalence-fault
+equivalence-fault: $(RESULTS)/synth.v $(RESULTS)/views/$(DESIGN)_SS.lib
+	perl -pe 'if (!$$done && /^\s*XOR2x1_ASAP7_75t_(\w+)\s+(?!spare_)\S+\s*\(/) { s/XOR2x1_/XNOR2x1_/; $$done = 1 } END { exit !$$done }' \
+	  $(RESULTS)/views/$(DESIGN).v > $(EQUIV_FAULT_NETLIST) || { echo "equivalence-fault: no XOR2 cell to change"; exit 1; }
+	@diff $(RESULTS)/views/$(DESIGN).v $(EQUIV_FAULT_NETLIST) | grep '^>' | head -1
+	@$(MAKE) --no-print-directory EQUIV_NETLIST=$(EQUIV_FAULT_NETLIST) EQUIV_DIR=$(EQUIV_FAULT_DIR) equivalence \
+	  > $(RESULTS)/equivalence_fault.log 2>&1; status=$$?; tail -3 $(RESULTS)/equivalence_fault.log; \
+	  if [ $$status -eq 0 ]; then echo "FAIL equivalence-fault: the fault was proved equal"; exit 1; \
+	  elif grep -q "exit 1$$" $(RESULTS)/equivalence_fault.log; then echo "PASS equivalence-fault: the fault gives a difference"; \
+	  else echo "FAIL equivalence-fault: no verdict on the fault"; exit 1; fi
