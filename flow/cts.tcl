@@ -12,8 +12,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # MACRO CLOCK PINS
 # Macro clock pins are taken off their nets so that the tree is built for
-# the flops alone. They join its leaves after it, below.
+# the flops alone. They join its leaves after it, below. A pin behind a clock
+# gate of its own keeps its net, and the gate stands beside the pin, so that
+# the tree reaches the gate as it reaches a flop.
 set macro_clocks {}
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -23,11 +26,28 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} {
       continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set box [$inst getBBox]
+      set halo [expr {round($macro_halo * $dbu)}]
+      if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set gate_x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
+      } else {
+        set gate_x [expr {[$box xMax] + $halo}]
+      }
+      $gate setLocation $gate_x [expr {round($pin_y)}]
+      $gate setPlacementStatus PLACED
+      incr macro_gates
+      continue
+    }
     lappend macro_clocks [list $iterm [$net getName]]
     $iterm disconnect
   }
 }
-puts "clock tree: [llength $macro_clocks] macro clock pins held back"
+detailed_placement
+puts "clock tree: [llength $macro_clocks] macro clock pins held back, $macro_gates behind gates of their own"
 
 # CLOCK MUXES
 # Each clock port feeds its mux alone. The muxes are held at LVT, like the
