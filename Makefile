@@ -166,8 +166,8 @@ handoff: handoff-views
 include scripts/power.mk
 
 # SIGN-OFF
-# One run at 8 threads, then the own checks and the floorplan check; every
-# run ends before make reports a failure.
+# One run at 8 threads, then the own checks with the floorplan and spare
+# check; every run ends before make reports a failure.
 SIGNOFF_CONFIG  := $(DESIGN)
 SIGNOFF_THREADS := 8
 
@@ -179,8 +179,7 @@ signoff: finish views check-power-sources
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	tail -2 build/signoff_logs/$(SIGNOFF_CONFIG).log; \
 	$(MAKE) checks; checks=$$?; \
-	$(MAKE) floorplan-check; floorplan=$$?; \
-	test $$verdict -eq 0 -a $$checks -eq 0 -a $$floorplan -eq 0
+	test $$verdict -eq 0 -a $$checks -eq 0
 
 # RELEASES 1.0 TO 1.3
 # They are rebuilt from release 1.3's commit in a clone of their own under
@@ -214,8 +213,3 @@ release-1x-handoff: release-1x-source
 	  || { tail -30 $(RELEASE_1X_DIR)/handoff.log; exit 1; }
 	@tail -4 $(RELEASE_1X_DIR)/handoff.log
 
-# FLOORPLAN CHECK OF THE FINAL LAYOUT
-.PHONY: floorplan-check
-floorplan-check: $(RESULTS)/6_final.def
-	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --settings flow/settings.tcl > $(RESULTS)/floorplan.txt; \
-	  status=$$?; cat $(RESULTS)/floorplan.txt; exit $$status

@@ -43,7 +43,7 @@ set spare_core_clearance 2.16
 # The query gave these islands on the global placement of the base flow. The
 # placement stops if it gives others, so that every island keeps its name
 # and point for later changes.
-set spare_island_count 60
+set spare_island_count 58
 set spare_island_list  $flow_dir/spare_islands.txt
 
 # METAL REVISION

@@ -44,11 +44,6 @@ layout_step() {
     fi
 }
 
-# PATCHED SOURCES
-# The patched copies are written before the two lanes below start, so that no
-# make in the layout lane writes them while the function lane reads them.
-step sources 300 make eco-source spares-source holdoff-source
-
 # FUNCTION LANE
 # The function checks need no layout, so they run beside the layout lane, in a
 # subshell with counts of its own that are added at the end. A lane that
@@ -59,12 +54,6 @@ function_lane() {
     step signoff_function 1500 signoff run signoff/guanabana_dpd.toml --only lock,design,bench,coverage,mutants \
         --out "$out/signoff_function" -j 4
     step model_tests 300 python3 -m pytest -q tests/test_model.py
-    step eco_signoff_function 1500 signoff run signoff/guanabana_dpd_eco.toml --only lock,design,bench \
-        --out "$out/eco_signoff_function" -j 4
-    step spares_signoff_function 1500 signoff run signoff/guanabana_dpd_spares.toml --only lock,design,bench \
-        --out "$out/spares_signoff_function" -j 4
-    step holdoff_signoff_function 1500 signoff run signoff/guanabana_dpd_holdoff.toml --only lock,design,bench \
-        --out "$out/holdoff_signoff_function" -j 4
     echo "$passed $failed" >"$out/function_lane.counts"
 }
 rm -f "$out/function_lane.counts"
@@ -125,90 +114,15 @@ step gate_clone_merge_rejects_other_enable 120 check_bad_gate_clone
 # EQUIVALENCE OF THE FINAL NETLIST
 layout_step equivalence 1800 make equivalence
 
-# RELEASE 1.1 ECO
-# The ECO stage edits the database that this flow routed, and its netlist must
-# be equal to the patched RTL. The patched bench runs on the patched RTL.
-layout_step eco 1200 make eco
-layout_step eco_equivalence 1800 make eco-equivalence
+# ONE FAULT
+# The same job on a copy of the final netlist with one cell changed must end with a difference.
+layout_step equivalence_finds_fault 1800 make equivalence-fault
 
-# The patched design description must not keep an RTL file outside the patched copy.
-check_bad_eco_design() {
-    python3 scripts/eco_design.py --design tests/cases/eco/design_bad.json --source build/eco/src --out "$out/eco_design_bad.json" >"$out/eco_design_bad.txt"
-    local status=$?
-    cat "$out/eco_design_bad.txt"
-    [ "$status" -eq 1 ] && grep -q "^FAIL eco_design: models/fakeram7_256x32.v lies outside" "$out/eco_design_bad.txt"
-}
-export -f check_bad_eco_design
-step eco_design_rejects_unpatched_file 120 check_bad_eco_design
-
-# RELEASE 1.2 SPARES AND METAL REVISION
-# The second ECO stage edits the database that release 1.1's stage wrote, its
-# netlist must be equal to the twice-patched RTL, and the floorplan check holds
-# the spares to the plan.
-layout_step spares 1200 make spares
-layout_step spares_equivalence 1800 make spares-equivalence
-layout_step spares_floorplan 300 make spares-floorplan
-
-# The spare check must reject islands with a wrong cell, an open input and a connected output,
-# and a revision bit without its TIEHI or with its TIELO cut off.
-check_bad_spares() {
-    local good=build/guanabana_dpd_spares/6_final.def
-    python3 - "$good" "$out/spares_bad.def" <<'PYTHON'
-import re
-import sys
-text = open(sys.argv[1]).read()
-text = text.replace(" spare_00_xor2x1_0 XOR2x1_ASAP7_75t_R ", " spare_00_xor2x1_0 NAND2x1_ASAP7_75t_R ", 1)
-text, opened = re.subn(r" \( spare_01_nand2x1_0 A \)", "", text, count=1)
-text, loaded = re.subn(r"( \( spare_02_tie_0 L \))", r"\1 ( spare_02_invx1_0 Y )", text, count=1)
-text, unhigh = re.subn(r"\n\s*- u_registers\.g_metal_revision\\\[0\\\]\.u_bit\.u_high [^;]*;", "", text, count=1)
-text = re.sub(r" \( u_registers\.g_metal_revision\\\[0\\\]\.u_bit\.u_high H \)", "", text, count=1)
-text, unlow = re.subn(r" \( u_registers\.g_metal_revision\\\[1\\\]\.u_bit\.u_low L \)", "", text, count=1)
-if not (opened and loaded and unhigh and unlow):
-    sys.exit("spares_bad: the good layout lacks the cells to spoil")
-open(sys.argv[2], "w").write(text)
-PYTHON
-    [ $? -eq 0 ] || return 1
-    python3 scripts/check_floorplan.py --def "$out/spares_bad.def" --settings flow/settings.tcl \
-        --spares flow/spares.tcl --islands flow/spare_islands.txt >"$out/spares_bad.txt"
-    local status=$?
-    grep -E "spare|revision" "$out/spares_bad.txt"
-    [ "$status" -eq 1 ] &&
-        grep -q "^FAIL floorplan.spare_islands: .*spare_00 has" "$out/spares_bad.txt" &&
-        grep -q "^FAIL floorplan.spare_inputs_tied: spare_01_nand2x1_0/A is open" "$out/spares_bad.txt" &&
-        grep -q "^FAIL floorplan.spare_outputs_open" "$out/spares_bad.txt" &&
-        grep -q "^FAIL floorplan.metal_revision: bit 0 lacks its TIEHI or TIELO; bit 1's TIELO does not reach" "$out/spares_bad.txt"
-}
-export -f check_bad_spares
-layout_step spares_check_rejects_bad_islands 300 check_bad_spares
-
-# RELEASE 1.3 HOLD-OFF IN METAL
-# The metal-only stage edits the final database of release 1.2 that this run
-# built, from its spares. Its netlist is compared with the synthesized netlist
-# of the three-times-patched RTL by the sign-off command's checks, and the
-# floorplan check holds the used spares and must fail on release 1.2's layout.
-layout_step holdoff 1200 make holdoff holdoff-synth
-layout_step holdoff_equivalence 1800 signoff run signoff/guanabana_dpd_holdoff.toml --only equiv \
-    --out "$out/holdoff_equivalence" -j 4
-layout_step holdoff_floorplan 300 make holdoff-floorplan
-layout_step holdoff_floorplan_rejects_release_1_2 300 make holdoff-floorplan-selftest
-
-# The plan must refuse a database without spares, and the mask comparison a
-# change that moves cells: release 1.1's routed DEF against release 1.2's.
-check_bad_holdoff_plan() {
-    python3 scripts/holdoff_plan.py --def build/guanabana_dpd_eco/5_route.def \
-        --lef $FLOW_HOME/platforms/asap7/lef/*.lef \
-        --chains build/guanabana_dpd_eco/scan_chains.txt --chains-out "$out/holdoff_bad_chains.txt" \
-        --out "$out/holdoff_bad_plan.tcl" --list "$out/holdoff_bad_list.txt" >"$out/holdoff_plan_bad.txt"
-    local status=$?
-    cat "$out/holdoff_plan_bad.txt"
-    [ "$status" -eq 1 ] && grep -q "^holdoff plan: no free SDF spare" "$out/holdoff_plan_bad.txt"
-}
-export -f check_bad_holdoff_plan
-layout_step holdoff_plan_rejects_database_without_spares 300 check_bad_holdoff_plan
-
+# MASK COMPARISON
+# A later metal-only change compares its masks with this layout. The comparison
+# must fail on a change that adds and moves cells: the placed DEF against the routed one.
 check_bad_masks() {
-    python3 scripts/mask_diff.py --before build/guanabana_dpd_eco/5_route.def \
-        --after build/guanabana_dpd_spares/6_final.def >"$out/masks_bad.txt"
+    python3 scripts/mask_diff.py --before "$results/3_place.def" --after "$results/5_route.def" >"$out/masks_bad.txt"
     local status=$?
     tail -n 3 "$out/masks_bad.txt"
     [ "$status" -eq 1 ] && grep -q "^FAIL masks: .* cells changed master or place" "$out/masks_bad.txt"
@@ -234,6 +148,8 @@ layout_step signoff_early 900 signoff run signoff/guanabana_dpd.toml --early "$p
 # FLOORPLAN AND SCAN TARGETS
 layout_step floorplan_placed 300 python3 scripts/check_floorplan.py --def "$placed" --settings flow/settings.tcl
 layout_step floorplan_routed 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
+layout_step floorplan_final 300 make check-floorplan
+step floorplan_rejects_bad_spares 300 make floorplan-selftest
 
 # The floorplan check must reject a layout with a rotated macro, a west pin on the north edge and M1 routing.
 check_bad_floorplan() {

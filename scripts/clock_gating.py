@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import json
 import re
@@ -274,13 +275,19 @@ def unit_of(name, units):
 
 
 class Measure:
-    def __init__(self, tracer, clocks, units):
+    def __init__(self, tracer, clocks, units, spares=None):
         self.table = defaultdict(lambda: {kind: [0, 0] for kind in KINDS})
         self.gates = {}
         self.sinks = {}     # sequential cell: (unit, domain, gated)
         self.tree = {}      # clock network cell: owning gate or ungated tree
+        self.unused_spares = []
         for name in sorted(tracer.instances):
             cell = tracer.cell(name)
+            # An unused spare flop has its clock pin on an island tie net, so it
+            # is counted apart. A spare that a fix put on a clock is measured.
+            if spares and cell.kind in KINDS and fnmatch.fnmatchcase(name, spares) and self.unused(tracer, name, cell):
+                self.unused_spares.append(name)
+                continue
             if cell.kind == "gate":
                 self.gates.setdefault(name, {kind: 0 for kind in KINDS})
                 self.tree[name] = name
@@ -307,6 +314,17 @@ class Measure:
                 self.sinks.setdefault(name, []).append((unit, domain, kind == "gate"))
         self.flops = [(name, sinks[0][2]) for name, sinks in self.sinks.items()
                       if tracer.cell(name).kind == "flop"]
+
+    @staticmethod
+    def unused(tracer, name, cell):
+        for pin in cell.clock_pins:
+            net = tracer.net(name, pin)
+            if net is None:
+                return False
+            kind, source, path = tracer.source(net)
+            if kind != "logic" or not tracer.cell(source).name.startswith("TIE"):
+                return False
+        return True
 
 
 
@@ -510,6 +528,8 @@ def main():
     parser.add_argument("--units", nargs="*", default=[], help="PREFIX=UNIT for cells outside any unit instance")
     parser.add_argument("--gates", type=int, help="number of clock gates expected")
     parser.add_argument("--gated", nargs="*", default=[], help="INSTANCE=SHARE, the least share of its flops behind a gate")
+    parser.add_argument("--macros-gated", action="store_true", help="every macro clock pin must be behind a gate")
+    parser.add_argument("--spares", help="instance pattern of spare cells, whose flops are left out while their clock is tied")
     parser.add_argument("--power", nargs="*", default=[], help="WINDOW=REPORT, the timer's power report of a window")
     parser.add_argument("--power-table")
     parser.add_argument("--table")
@@ -521,7 +541,7 @@ def main():
     try:
         cells = read_liberty(options.liberty)
         tracer = Tracer(cells, *read_netlist(options.netlist))
-        measured = Measure(tracer, options.clocks, units)
+        measured = Measure(tracer, options.clocks, units, options.spares)
         table, gates, flops = measured.table, measured.gates, measured.flops
     except InputError as error:
         report.cannot_run("clock_gating", str(error))
@@ -560,6 +580,13 @@ def main():
         value = sum(chosen) / len(chosen)
         report.item(f"clock_gating_{prefix}", value >= float(least),
                     f"{sum(chosen)} of {len(chosen)} flops gated ({100 * value:.1f}%)", f"at least {100 * float(least):.0f}%")
+    if options.spares:
+        report.item("unused_spares", True, f"{len(measured.unused_spares)} spare sequential cells with a tied clock left out",
+                    "counted apart from the units")
+    if options.macros_gated:
+        pins, gated_pins = grand["macro"]
+        report.item("clock_gating_macros", pins > 0 and gated_pins == pins, f"{gated_pins} of {pins} macro clock pins gated",
+                    "every macro clock pin")
     total, gated = grand["flop"]
     report.item("clock_gating_total", total > 0, f"{gated} of {total} flops gated ({share(gated, total).strip()})",
                 "at least one flop")

@@ -16,7 +16,8 @@ TB_FILES       := tb/guanabana_dpd_tb_pkg.sv $(filter-out tb/guanabana_dpd_tb_pk
 # under the counts of release 2.0's synthesized netlist.
 GATING_ARGS    := --clocks core_clk cfg_clk cap_clk --units scan_lockup_=scan_lockup --gates 41 \
   --gated u_engine=0.98 u_correlator=1 u_update=1 u_capture=0.95 u_filter.u_coefficients=1 u_registers=0.9 \
-  u_filter=0.17 u_fifo=0.57 u_control=0.62 u_bridge=0.68
+  u_filter=0.17 u_fifo=0.57 u_control=0.62 u_bridge=0.68 \
+  --macros-gated --spares 'spare_*'
 
 # ACTIVITY WINDOWS
 # Each is NAME:RUN:FIRST:LAST, in core cycles of the testbench run at seed 1.
