@@ -96,3 +96,30 @@ power-selftest:
 	  test ! -e $(POWER)/selftest/bad.power || { echo "selftest power: a report was written"; exit 1; }; \
 	  grep -q "the dump gave activity to" $(POWER)/selftest/power.log || { echo "selftest power: failed for another reason"; exit 1; }; \
 	  echo "selftest power: rejected as it must be"
+
+# SIGN-OFF POWER BY UNIT AND GROUP
+# The sign-off run's per-instance power of the final netlist, split by unit and
+# by group (macro clock pins, macro access, clock tree, sequential,
+# combinational, leakage and the limits' fixed macro power).
+POWER_SIGNOFF  ?= build/signoff/$(DESIGN)
+POWER_UNITS    := spare_=spares scan_lockup_=scan_lockup
+POWER_HOLDERS  := u_filter u_fifo u_control u_bridge u_registers
+
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	@mkdir -p $(POWER)
+	python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv --report $(POWER_SIGNOFF)/report.json \
+	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --limits signoff/$(DESIGN).limits.toml \
+	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --liberty $(POWER_LIBERTY) --clocks core_clk cfg_clk cap_clk \
+	  --units $(POWER_UNITS) --hold-units $(POWER_HOLDERS) --out $(POWER)/breakdown.txt
+	@cat $(POWER)/breakdown.txt
+
+# A table with a truncated line must stop the split.
+power-breakdown-selftest:
+	@mkdir -p $(POWER)/selftest
+	@if python3 scripts/power_breakdown.py --instances tests/cases/power_breakdown_bad.tsv --report $(POWER_SIGNOFF)/report.json \
+	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --limits signoff/$(DESIGN).limits.toml \
+	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --liberty $(POWER_LIBERTY) --clocks core_clk cfg_clk cap_clk \
+	  --units $(POWER_UNITS) --out $(POWER)/selftest/breakdown.txt > $(POWER)/selftest/breakdown.log 2>&1; then \
+	  echo "selftest power_breakdown: the split accepted a bad table"; exit 1; \
+	else tail -1 $(POWER)/selftest/breakdown.log; echo "selftest power_breakdown: rejected as it must be"; fi
