@@ -110,6 +110,29 @@ $(RESULTS)/spares.png: $(STAMPS)/spare_picture.hash
 	klayout -zz -r scripts/spare_picture.py -rd def=$(abspath $(CHECK_DEF)) -rd png=$(abspath $@) > $(LOGS)/spares_png.log 2>&1
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
+# SPARES BY QUERY
+# The nearest free spare of each kind for the cells of a metal-only fix.
+# SPARE_NEEDS and SPARE_USED name a fix's own requests and the spares that
+# earlier fixes took (their plans), and the example needs are a fix of
+# release 1.3's size at the capture, FIFO and correlator registers.
+SPARE_QUERY    = python3 scripts/spare_query.py --lef $(CHECK_LEFS) --reach $(SPARE_REACH)
+SPARE_REACH    := 8
+SPARE_NEEDS    := tests/cases/spare_query_needs.txt
+SPARE_USED     :=
+
+.PHONY: spare-query spare-query-selftest
+spare-query:
+	@rm -f $(CHECKS)/spare_query.txt
+	@mkdir -p $(CHECKS)
+	$(SPARE_QUERY) --def $(CHECK_DEF) --requests $(SPARE_NEEDS) $(if $(SPARE_USED),--used $(SPARE_USED)) --out $(CHECKS)/spare_query.txt
+
+# The query must fail on a kind that no island holds and on a point that no
+# island reaches.
+spare-query-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,spare_query,$(SPARE_QUERY) --def $(CHECK_DEF) --requests tests/cases/spare_query_bad.txt,\
+	  spare_query.unknown_kind: spare_query.far_point:)
+
 # The floorplan check must fail on the base layout with one spare of the wrong
 # type, one spare input cut from its tie, one spare output joined to a tie net
 # and revision bit 1's TIELO cut off, on an island list without the cover

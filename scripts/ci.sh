@@ -150,6 +150,9 @@ layout_step floorplan_placed 300 python3 scripts/check_floorplan.py --def "$plac
 layout_step floorplan_routed 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
 layout_step floorplan_final 300 make check-floorplan
 step floorplan_rejects_bad_spares 300 make floorplan-selftest
+layout_step spare_query 300 make spare-query
+layout_step spare_query_rejects_bad_requests 300 make spare-query-selftest
+layout_step spare_inventory 300 make spare-inventory
 
 # The floorplan check must reject a layout with a rotated macro, a west pin on the north edge and M1 routing.
 check_bad_floorplan() {
