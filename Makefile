@@ -57,7 +57,7 @@ $(RESULTS)/synth.v: $(STAMPS)/synth.hash
 
 # FLOORPLAN, POWER GRID AND SCAN SWAP
 $(STAMPS)/floorplan.hash: $(RESULTS)/synth.v $(SDC_FILES) $(FLOW_COMMON) \
-  flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl tools/tools.mk
+  flow/floorplan.tcl flow/pins.def flow/power_grid.tcl flow/scan_swap.tcl tools/tools.mk
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(PNR_CMD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }

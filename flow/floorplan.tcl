@@ -93,28 +93,32 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Playback on the upper part of the west and east edges, capture on the
-# south edge at the FIFO's channel, the rest on the north edge.
-set fifo [lindex $pairs end-1 0]
-set fifo_box [$fifo getBBox]
-set reference_box [[lindex $pairs end-1 1] getBBox]
-set capture_from [expr {double([$fifo_box xMax]) / $dbu + $macro_halo}]
-set capture_to   [expr {double([$reference_box xMin]) / $dbu - $macro_halo}]
-set upper_from   [expr {0.55 * $die_uy}]
-set upper_to     [expr {0.95 * $die_uy}]
-
-set_io_pin_constraint -region left:$upper_from-$upper_to  -pin_names [get_ports play_in_*]
-set_io_pin_constraint -region right:$upper_from-$upper_to -pin_names [get_ports play_out_*]
-set_io_pin_constraint -region bottom:$capture_from-$capture_to \
-  -pin_names [get_ports {cap_clk cap_rst_n cap_in_*}]
-set_io_pin_constraint -region top:* -pin_names [get_ports {
-  s_axil_* core_clk core_rst_n cfg_clk cfg_rst_n scan_clk scan_mode scan_en scan_in* scan_out*}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+# Every signal pin keeps the shape, layer and place that release 1.3 gave it,
+# from the committed pin DEF, so that the chip's routes to the block stand.
+set pin_def [open $flow_dir/pins.def]
+set pin_text [read $pin_def]
+close $pin_def
+set placed_pins 0
+foreach statement [split [regsub -all {\n} $pin_text " "] ";"] {
+  if {![regexp {^\s*- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ FIXED \( (-?\d+) (-?\d+) \) N\s*$} \
+        $statement -> name layer x1 y1 x2 y2 x y]} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin $name of flow/pins.def is no port of the netlist"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  $bpin setPlacementStatus FIRM
+  incr placed_pins
+}
 foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    $bpin setPlacementStatus FIRM
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin in flow/pins.def"
   }
 }
+puts "pins: $placed_pins placed from flow/pins.def"
 
 source $flow_dir/scan_swap.tcl
 source $flow_dir/power_grid.tcl

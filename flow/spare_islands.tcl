@@ -299,6 +299,30 @@ proc cover_candidate {x y} {
   if {[refusal $x $y] eq "" || ([llength $point] && [regexp {^(pin edge|channel) } [refusal $x $y]])} {
     return [list $x $y]
   }
+
+  # A register beside a macro's halo, pin edge or the core's edge takes the
+  # nearest free lattice point instead, ring by ring in a fixed order, and
+  # along the centre line in a channel.
+  for {set ring 1} {$ring * $step <= $::spare_cover_search} {incr ring} {
+    if {[llength $point]} {
+      foreach near_y [list [expr {$y + $ring * $step}] [expr {$y - $ring * $step}]] {
+        if {[refusal $x $near_y] eq "" || [regexp {^(pin edge|channel) } [refusal $x $near_y]]} {
+          return [list $x $near_y]
+        }
+      }
+      continue
+    }
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      set dy [expr {$ring - abs($dx)}]
+      foreach sign [lsort -unique [list $dy [expr {-$dy}]]] {
+        set near_x [expr {$x + $dx * $step}]
+        set near_y [expr {$y + $sign * $step}]
+        if {[refusal $near_x $near_y] eq ""} {
+          return [list $near_x $near_y]
+        }
+      }
+    }
+  }
   return {}
 }
 
@@ -335,7 +359,8 @@ while {[llength $uncovered]} {
     }
   }
   if {!$best_count} {
-    error "spares: no island site brings [lindex $uncovered 0 2] within $reach um"
+    lassign [lindex $uncovered 0] x y name
+    error [format "spares: no island site brings %s at %.2f %.2f within %.1f um (%s)" $name $x $y $reach [refusal $x $y]]
   }
   add_island {*}$best cover
   lassign $best x y

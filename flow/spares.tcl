@@ -43,7 +43,7 @@ set spare_core_clearance 2.16
 # The query gave these islands on the global placement of the base flow. The
 # placement stops if it gives others, so that every island keeps its name
 # and point for later changes.
-set spare_island_count 58
+set spare_island_count 60
 set spare_island_list  $flow_dir/spare_islands.txt
 
 # METAL REVISION
@@ -59,6 +59,7 @@ set metal_revision 0
 set spare_reach 25.0
 set spare_channel_reach 40.0
 set spare_cover_lattice 1.35           ;# cover islands stand on this lattice
+set spare_cover_search  10.8           ;# and this far from a register whose own point is refused
 
 # The query sees the global placement, and detailed placement and repair
 # then move registers, 99% of them by less than 2.6 um on release 1.3's RTL

@@ -6,6 +6,14 @@ synth = "build/guanabana_dpd/synth.v"
 def = "build/guanabana_dpd/6_final.def"
 gds = "build/guanabana_dpd/6_final.gds"
 
+# RELEASE 1.3'S PINS
+# The die, the core rows and every pin keep release 1.3's shapes, layers and
+# order, from the pin DEF that the floorplan places them by.
+[frozen]
+start = "flow/pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new base-layer release in release 1.3's footprint, so the chip's routes to its pins must stand"
+
 # GATED CLOCK ACTIVITY
 # A second top binds a monitor to every clock gate and fails a run when a gate
 # passes an edge while its unit is idle, or misses one while scan_en is high.
