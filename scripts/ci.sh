@@ -145,11 +145,14 @@ placed=$results/3_place.def
 routed=$results/5_route.def
 layout_step signoff_early 900 signoff run signoff/guanabana_dpd.toml --early "$placed" --out "$out/signoff_early" -j 4
 
+# RELEASE 1.3'S PINS AND OUTLINE
+layout_step signoff_frozen 600 signoff run signoff/guanabana_dpd.toml --only frozen --out "$out/signoff_frozen" -j 4
+
 # FLOORPLAN AND SCAN TARGETS
 layout_step floorplan_placed 300 python3 scripts/check_floorplan.py --def "$placed" --settings flow/settings.tcl
 layout_step floorplan_routed 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
 layout_step floorplan_final 300 make check-floorplan
-step floorplan_rejects_bad_spares 300 make floorplan-selftest
+layout_step floorplan_rejects_bad_spares 300 make floorplan-selftest
 layout_step spare_query 300 make spare-query
 layout_step spare_query_rejects_bad_requests 300 make spare-query-selftest
 layout_step spare_inventory 300 make spare-inventory
