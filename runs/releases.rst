@@ -1,4 +1,4 @@
-Figures of releases 1.0 to 1.2
+Figures of releases 1.0 to 1.3
 ==============================
 
 These are the targets table's figures for the three earlier releases, as the README gave them before release 1.3, with the runs that made them. The README gives the current release alone.
@@ -144,3 +144,30 @@ Open or estimated:
 - The record memories' clocks and the filter lanes stay ungated, with the reasons in ``runs/clock_gating.rst``.
 - The equivalence step proves each netlist with the split clock gate merged back into its original (``tools/README.rst``).
 - Spares (release 1.2): no change has yet been built from them (the metal-only trial moved a revision tie alone), so the reach figures are from the floorplan check's rebuild of three changes by nearest free spare, not from a routed fix. The FIFO's data queue, capture and correlator registers stand deep in the macro row's channels, up to about 60 um from the nearest island, and the cap_clk registers are out of the 25 um reach; a fix there needs longer wires or the channel mouths' islands. The spare flip-flops are unclocked, so the timer does not time them; a used one joins a clock tree leaf as the specification's Using a spare flip-flop section says, and its hold must then be checked at SS, TT and FF in both modes.
+
+Release 1.3
+-----------
+
+Release 1.3 at commit 6c26a8f, from the sign-off command (S) and the own checks (C) in its ``--record`` run, which the clean clone's ``make signoff`` gave again, as the README gave them before release 2.0:
+
+.. code-block:: text
+
+    | target | limit | release 1.3 | source |
+    |---|---|---|---|
+    | setup at 1.41 GHz | slack >= 0 | +12.8 ps (func, SS) | S |
+    | hold, func, SS / TT / FF | slack >= 0 | +32.4 / +18.7 / +9.9 ps | S |
+    | hold, shift, SS / TT / FF | slack >= 0 | +32.4 / +18.7 / +9.9 ps | S |
+    | TT hold, func / shift (own check) | | +19.5 / +19.5 ps | C |
+    | cells added for hold | < 7% of cell area | 2.64% (3,807 cells) | C |
+    | playback latency | <= 10 cycles, constant | 10, spread 0 | S |
+    | training | <= 7,000 cycles | 3,981 | S |
+    | skew core / cfg / cap | <= 60 ps | 21.1 / 19.3 / 10.0 ps | C |
+    | insertion core / cfg | <= 380 ps | 289.8 / 293.0 ps | C |
+    | utilization | 62% | 63.0% with spares | C |
+    | SLVT share | <= 32% | 16.7% | C |
+    | static drop VDD / VSS | <= 3% | 1.66 / 2.06% | S |
+    | die | 1.6:1, <= 24,682 um2 | 198.72 x 124.2 um, 24,681 um2 | S |
+    | metal-only change: cells added / moved / nets rerouted | 0 / 0 / <= 62 | 0 / 0 / 58 | S |
+    | power at SS, workload | | 137.6 mW | S |
+
+``make release-1x`` (release 2.0's Makefile) cloned commit 6c26a8f under ``build/release_1x/`` and ran its ``make signoff`` on 2026-12-23, at two lanes beside other work (4,961 s). It gave SIGNOFF PASS on releases 1.0, 1.1, 1.2 and 1.3 with 28, 29, 29 and 29 checks. The lock check was not applicable there, because the clone has no locked limits beside it, and the recorded runs had counted it (29, 30, 30, 30). The record check passed 18 of 18 items on each, so every recorded figure came out the same, and the own checks passed 21 of 21 on each layout, with the floorplan check 24 of 24 on release 1.2's and 25 of 25 on release 1.3's. ``make release-1x-handoff`` then built and read back every view of the four releases with no failure.
