@@ -431,3 +431,70 @@ Release 1.3 fixes M-6 in metal and via layers alone, from release 1.2's spares: 
      - None.
      - ``make holdoff-masks`` and the sign-off command's ``frozen`` check (base layers).
 
+
+Review of release 2.0
+=====================
+
+Release 2.0 adds 33 clock gates to bring power_mw to at most 110 mW with the function of release 1.3. There is one on each of the 20 macro clock pins and one on each of 13 register groups (specification, Release 2.0 clock gating plan). The statement of work, the plan and the RTL of commit 14171b1 went to a reviewer who had no part in them. The cases worked were hold at the gated macro pins at FF, skew and insertion with the gates, the setup of each enable, scan shift and capture, RECORD_DATA reads and captures after each reset and in mid-traffic, latency, mute and hold-off, the budgets, and whether the bench sees a wrong enable.
+
+Hold and skew were first worked from the views alone. The kit's ICG delays with a 25 fF macro clock pin and 3 fF of wire at SS and FF were added to the macro arrivals and hold slacks of release 1.3's RTL through the 2.0 flow (re-timed with OpenROAD's extraction in func mode at SS and FF with the OCV derates). A first release 2.0 layout with spares (flow of commit 250e48e, RTL of 14171b1) then came out, and the same re-timing and the project's own checks on it give the layout figures below. The enables were read against the state machines and timed on the synthesized netlist and on that layout. The bench ran on copies of the RTL outside the repository, one unchanged and five each with one enable narrowed, and the port trace of two runs of one copy was compared with release 1.3's RTL. Not run here: the sign-off command on the 2.0 layout (the figures of its first full pass, commit 6f3511e, are quoted), shift-mode timing, netlist simulation and the gated-clock top of commit b73bb8b. The findings are P-1 to P-10. The fix column proposes a fix, and its outcome is added when the fix is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 4 30 30 28
+
+   * - name
+     - sev
+     - finding
+     - fix
+     - test or run
+   * - P-1 hold at the gated macro pins
+     - low
+     - A gate adds its own delay at the macro pin. Into the 25 fF clock pin, the wrapper's ICGx1 RVT takes 84.8 ps at FF and 199.5 ps at SS with a 399 ps slew (the limit is 320 ps), ICGx3 LVT 34.5 and 68.6 ps, ICGx8DC LVT 19.1 and 35.9 ps. Release 1.3's RTL through the 2.0 flow holds its 764 timed macro inputs by at least 10.4 ps at FF. A gate reached like a register would leave all 764 short with ICGx1 RVT (worst -74.4 ps, about 4,400 more hold buffers, hold cells 5.4% and utilization 65.5% against 62 +/- 3%) and 568 with ICGx3 LVT. The first 2.0 layout avoids this without being asked to. The tree builder put a clock buffer after each macro gate and fed the gate from an earlier branch, so the clock pins of the 19 core_clk macro gates are at 233.2 to 251.5 ps at SS without derates (re-timed) and the macro pins at 295.3 to 309.0 ps among registers at 292.7 to 311.0 ps (own clock check). Worst macro input hold at FF is +5.6 ps (``u_reference`` raddr_in[5]), 120 of 764 pins hold by less than 20 ps, and hold cells are 4,433 (3.01%) against 3,766 (2.56%) for release 1.3's RTL through the same flow. The Clock trees section and the comment in ``flow/cts.tcl`` say that the tree takes the gate like a register, which is not what happened.
+     - Keep the flow. The Clock trees section and the comment say that the macro pin behind a gate is balanced with the registers, so that the gate's clock pin stands a gate and a buffer ahead of them, and that the macro gates must not be held at ICGx1 RVT. Outcome: the Clock trees section was corrected. The comment in ``flow/cts.tcl`` still says that the tree reaches the gate as it reaches a flop, and is left until the next change to that stage, because the signed-off layout was built with it.
+     - Own checks ``clock_skew_core_clk`` and ``clock_skew_cap_clk`` (macro pins included), ``hold_cell_area`` and ``utilization``, and sign-off hold at FF in both modes, on every 2.0 layout.
+   * - P-2 skew and insertion
+     - note
+     - From the views, a macro pin one gate behind release 1.3's leaf arrival would reach 357.5 ps with ICGx3 LVT, a core_clk skew of about 89 ps over the registers' 268.7 ps, and 488 ps with ICGx1 RVT, over the 380 ps insertion target. The first 2.0 layout gives core_clk 18.2 ps skew over 10,233 clock pins with the 19 gated macro pins and 311.0 ps insertion (release 1.3: 21.1 and 289.8 ps), cap_clk 7.0 ps with the FIFO's gated write clock at 165.2 ps against registers at 158.2 to 165.2 ps, and cfg_clk against core_clk 18.2 ps. Insertion rose by 21.2 ps and keeps 69 ps of margin. The first full pass (6f3511e) gave 16.9 ps and 302.6 ps.
+     - None.
+     - Own clock check on the final layout of each 2.0 run.
+   * - P-3 read data behind the gate
+     - low
+     - The macro's 218 ps clock-to-output now starts behind the gate and its buffer. The accumulators' read data into ``u_correlator.gradient_*`` stays the block's worst setup path, +10.13 ps at SS in the 2.0 layout's own report (+14.1 ps re-timed), against +13.06 ps for release 1.3's RTL through the same flow. The RECORD_DATA read return into ``u_control.response_data`` keeps +80.9 ps. Those 10 ps rest on the tree's balance of P-1. A macro pin one ICGx2 LVT later would cost the gradient path 89 ps at SS.
+     - Keep the accumulator read paths in the run record's slack table at every corner, and check their clock pins' arrival against the gradient registers whenever the tree or the gate sizes change.
+     - Sign-off slack at SS. Run record of release 2.0, setup by corner.
+   * - P-4 enable setup and the record settings
+     - low
+     - Each macro gate's clock pin is about 40 to 80 ps ahead of the registers (P-1), so an enable has that much less time than the ce_in or ren_in it duplicates. On the 2.0 layout at SS with derates, the worst new enables are ``u_training_gate`` +106.3 ps (from ``u_registers.enable``, cfg to core), ``u_start_gate`` +114.8 ps (from ``access_address[7]`` through the TRIGGER decode, about nine cells) and ``u_record_adc_0_0`` +115.1 ps (from ``u_capture.bank``). RECORD_ADDR to the record macro gates has +182.3 ps of setup and +126.2 ps of hold at FF, the FIFO's write and read gates +245.4 and +143.4 ps, the west gates +148.6 and +155.1 ps from play_in valid, and the worst enable hold at FF is +30.9 ps (west high band). The gating made one new near-critical path. The record settings behind ``u_start_gate`` now launch about 45 ps late into ``u_update.product_low``, +10.71 ps in the layout's report (19.4 ps re-timed, 39.9 ps for release 1.3's RTL through the same flow).
+     - None now. If the record settings path fails, it is not relaxed without proof. A multicycle path needs an assertion that the settings stay unchanged from record start to the update, or the start gate's clone goes near ``u_update``. Outcome: the final layout (250e48e) has setup +14.1 ps at SS in sign-off, and no exception was added.
+     - Sign-off slack at SS and hold at FF. Run record of release 2.0, with the enable paths of the 33 gates.
+   * - P-5 scan shift and capture
+     - note
+     - Every new gate has scan_en on its test enable in the RTL, and the synthesized netlist keeps all 40 gates. The scan shift check on the first 2.0 layout passed all eight chains (1,304 flops each, 697 of 697 bits, 2 lockup latches in chain 0), and TT hold in shift is +15.4 ps. In shift the 20 macro gates pass scan_clk, so the macros take random writes as in release 1.3. Capture with scan_mode high and scan_en low has no check. The gates then follow their functional enables, which scan flip-flops drive.
+     - None.
+     - Own check ``scan_chain_*`` on each 2.0 layout, and the gated-clock top's scan rule for all 40 gates (P-8).
+   * - P-6 resets and RECORD_DATA
+     - note
+     - Each enable covers every cycle in which its registers or macro act. The record macro gate takes the same net as ce_in, and the FIFO and correlator gates take wen_in and ren_in. ``u_record_end_gate`` covers the skips (at transform start), ADC_STAMP, the counts, the readable bank and the ready flag. ``u_training_gate`` keeps the issue counters running through an abort's flush by ``issuing``. ``u_access_gate`` opens at the handshake in IDLE, in ACCEPT and at the reply, and the queue and stream gates take every fetch, pop and start. Every gate in front of a reset group has the reset. After a core reset the bridge answers SLVERR and no macro is read. After a cfg reset alone the access gate opens at the first handshake. After a cap reset the write gate follows write_enable, which the flush holds low. A RECORD_DATA read during continuous training opens only the readable bank's macro. The stream gate's ``hold`` term is never needed, because a hold cycle is either in STREAMING or in a phase with the outputs already clear.
+     - None.
+     - Sign-off function run on the RTL committed as 14171b1 (bench 18 of 18). Review runs on an unchanged copy (``train_cases``, ``workload`` passed, TRAIN_CYCLES 3,952 in case lag). Bench runs ``reset_core``, ``reset_cfg``, ``reset_cap`` and ``registers``.
+   * - P-7 a wrong enable that no test sees
+     - high
+     - The bench passed on two of five copies with one enable narrowed. With ``u_stream_gate`` lacking its ALIGNING term, all 12 runs pass, although the first ADC stream word is lost at every FIFO start (4 starts in ``fifo``, 2 in ``reset_cap``), so a record whose ADC words begin at a start would be rejected. The port trace of those two runs is the same as release 1.3's RTL at every cycle. With ``u_training_gate`` lacking the term for the states past CAPTURE, all 12 runs pass with TRAIN_CYCLES 3,779 in place of 3,952, because the bench only bounds it. The three other copies failed (``u_start_gate`` without its continuous term in ``workload``, ``fifo`` and ``bands``, a west gate without the west valid in every run, the record gates without the RECORD_DATA term in seven runs). The equivalence job compares the netlist with 2.0's RTL, so it cannot see an enable that is too narrow in the RTL. Nothing committed shows that the gated RTL keeps release 1.3's function.
+     - In the CHECKS of each gated unit, an assertion that the group's release 1.3 load condition implies its gate enable, for example ``rst || hold || phase == STREAMING || start`` for the stream output. Then 2.0's RTL proven sequentially equal to release 1.3's RTL at the ports, with the gates taken as enables, and both narrowed enables above as its fault runs. Outcome: not made in release 2.0, so the finding stays open. One attempt at the proof, the project's equivalence job with release 2.0's final netlist against release 1.3's RTL (INFO set to version 4 and revision 0), ended NOT-EQUIVALENT at the first record memory's clock pin, because the job compares the memories at their pins and release 2.0 gates those clocks, so that form of the job cannot decide it. The assertions were not written.
+     - Bench runs with the assertions, each failing on the two copies. The RTL-against-RTL proof and its fault runs.
+   * - P-8 gated-clock top
+     - medium
+     - The top of 14171b1 knows the 7 gates of release 1.3. On that RTL its ``filter`` run fails at the first falling edge with "has no idle rule" for each of the 33 new gates. The top of commit b73bb8b, read but not run here, gives all 40 gates an idle rule and the scan rule, and its record says that each gate with its enable tied to 1 fails all twelve functional runs. Those rules find an enable that is stuck open or too wide. An enable that is too narrow shows only in function, and two of five such copies passed (P-7).
+     - Keep the 40 rules. The narrow side is P-7's assertions and proof, and ``tb/README.rst`` says that the idle rules do not cover it.
+     - The top on all 13 runs on the 2.0 RTL, and each rule's failure on its copy (record of b73bb8b).
+   * - P-9 latency, mute and hold-off
+     - low
+     - No new gate sits on the own-band stages but the west and east registers. Their enables (the reset, the band's valid in or out) take every valid word and the cycle after the last, so latency stays 10 cycles across swaps (sign-off function run on that RTL: latency 10, train cycles 3,981). The mute registers, the hold-off state, its prescaler and the FIFO phase stay on ungated clocks. The start gate opens at every record start, a waiting TRIGGER's included, so a record takes the settings of the cycle after the hold-off ends. One weakness remains. After shift without a core reset, the west and east registers of a band with valid low keep shifted data, where release 1.3 cleared them at the first functional edge. A stale west word would then feed the other band's cross term.
+     - The specification says that a core reset, like a cfg reset, must follow test. Outcome: the specification's scan section now says that a core reset must follow test, and why.
+     - Document change. Four-state reset check (``reset_outputs_rtl``).
+   * - P-10 budgets
+     - note
+     - The plan's 48 mW saving gives 89.6 mW against the 110 mW goal, 22 mW of it the locked macro figure. The sign-off power check of the first full pass (6f3511e, before the spares) gave 90.1 mW. On the first layout with spares the own workload window gives 75.84 mW of cells, with ``u_capture`` at 12.42 mW and ``u_correlator`` at 13.38 mW. The record macro gates alone would reach the goal. Synthesis gives 70,229 cells and 14,754.9 um2 against 70,630 and 14,789.1 um2 for release 1.3's RTL, utilization is 64.0% (63.6%), SLVT 17.0% and hold cells 3.01%. The saving rests on the macros' placeholder view, which charges every clock edge, so power_mw is an estimate.
+     - None.
+     - Sign-off ``power`` and ``goals`` on the final 2.0 layout. Own checks ``utilization``, ``slvt_share`` and ``hold_cell_area``.

@@ -13,9 +13,9 @@ The RTL was frozen at commit 3882817, after the first routed layout met timing i
 
 The outline first fixed at the freeze had a 1.6:1 core in a die of 198.72 x 125.82 um, which is 1.579:1. The statement of work fixes the outline that the chip floorplan sees, which is the die, so the die was brought to exactly 1.6:1 after the freeze by taking six rows (1.62 um) off the core. The RTL did not change, and the layout was closed again on the new outline (``runs/outline.rst``).
 
-Release 1.1 adds the output mute (OUTPUT_MUTE) as an ECO on the routed database of release 1.0. The frozen RTL and scripts stay as they are, and the change stands as a patch in ``eco/`` that the build applies to a copy. The ECO adds the two mute registers at the head of scan chain 0, their decode and read-back, a gate ahead of the east data gates of each band and a gate pair in the trainer's enable. Everything else in this specification holds for both releases.
+Release 1.1 added the output mute (OUTPUT_MUTE) as an ECO on the routed database of release 1.0, with the two mute registers, their decode and read-back, a gate ahead of the east data gates of each band and a gate pair in the trainer's enable. Release 1.2 prepared the block for a full-mask tape-out. A second ECO on the routed database of release 1.1 added islands of spare cells in the base layers, so that a later fix needs new metal and via masks only, and a metal revision field in INFO that such a fix raises. Release 1.3 added the trainer's hold-off after an unmute in metal and via layers alone, built from release 1.2's spares. The RTL, testbench and document changes of the three releases stood as patches that the build applied to a copy of the frozen sources.
 
-Release 1.2 prepares the block for a full-mask tape-out. A second ECO on the routed database of release 1.1 adds islands of spare cells in the base layers, so that a later fix needs new metal and via masks only, and a metal revision field in INFO that such a fix raises. Its RTL change is a second patch in ``eco/``, applied after the first. Release 1.2 is the start of every later metal-only change.
+Release 2.0 is the next base-layer revision. It folds the three patches into the sources, adds clock gates to the macro clocks and to the register groups that hold a value (Release 2.0 clock gating plan), and places the spare islands in the base flow (Spare cells). Ports, pins, pin order, outline, clocks, modes, function and memories are those of release 1.3. The sections that describe how a 1.x release was built are kept as the record of those releases.
 
 Sizing parameter
 ================
@@ -54,7 +54,7 @@ Output mute
 
 * OUTPUT_MUTE is a cfg register, reset by cfg reset only. Its bits act on the east data registers of their bands, which load zero while their band's bit is set, in the same way as while the word's valid is low. Valid and everything upstream of the east registers are unchanged, so the latency stays 10 cycles and the swap rule holds for every word that is not muted.
 * The register's output reaches the east registers in the same core cycle, like the other cfg-to-core transfers. A write takes effect at the core edge after the cfg_clk edge of its handshake, so each east word is wholly muted or not.
-* The two OUTPUT_MUTE registers are scan flip-flops at the head of chain 0, which starts in the cfg_clk domain, so that the east data and the trainer enable stay testable. Chain 0 grows by two flip-flops. Shift leaves the mute in a random state, so a cfg reset must follow test, as for every other cfg register.
+* The two OUTPUT_MUTE registers are scan flip-flops in the cfg_clk part of chain 0, so that the east data and the trainer enable stay testable. Release 1.1 put them at the head of chain 0, and from release 2.0 the chains are stitched by placement with every other register. Shift leaves the mute in a random state, so a cfg reset must follow test, as for every other cfg register. A core reset must follow test as well. From release 2.0 the filter's west and east port registers of a band stand behind that band's gate, which opens only for a valid word or a core reset, so after shift they keep the shifted data until then, and a stale west word would feed the other band's cross term (review finding P-9).
 
 Trainer
 =======
@@ -231,6 +231,7 @@ The outline was fixed from the first synthesis. The standard cells came to about
 * All 16 macros stand in one row along the south edge, unrotated, in mirrored pairs so that the pins of both macros of a pair (left edge, M4) face the channel between them. From west to east: the eight band record macros beside the west inputs, the four ADC record macros and the FIFO at the cap_clk and cap_in pins, and the reference and two accumulator macros under the transform engine and correlator. The channels are 7.83 um wide, which leaves room for the hold buffers that the macro inputs need (about 50 ps at every corner).
 * Every macro has a 1.08 um halo. Macros sit flush with the core edge, because rows shorter than 14 um beside a macro get no tap.
 * Pins: playback inputs on the upper part of the west edge, playback outputs on the upper part of the east edge, capture inputs and cap_clk on the south edge at the FIFO's channel, and the register port, the other clocks and resets, and the scan ports on the north edge.
+* From release 2.0 the floorplan does not place the pins itself. It reads ``flow/pins.def``, which ``scripts/pin_list.py`` generated from release 1.3's final DEF, and gives every signal pin the shape, layer and place that it has there. It stops when a pin of that file is no port of the netlist or a port has no pin in it. The sign-off configuration holds the ports, the pins, the pin order and the outline against the same file, so release 2.0 keeps release 1.3's pins.
 * Signal routing uses M2 to M7.
 
 Power grid
@@ -243,7 +244,8 @@ Clock trees
 
 * Each functional clock runs from its port through one port buffer to its clock_mux, which is an OA222 held by dont_touch, and on to its tree. The cap_clk mux stands at the cap_clk pin in the south, so the capture registers sit on a short branch and the pin-timed cap_in budget needs little hold delay.
 * The trees use LVT BUFx12 and BUFx12f cells with a BUFx24 root, routed with the resistance of M5, with a skew target of 30 ps.
-* The macro clock pins are taken off their nets before the tree is built. Afterwards each macro gets a leaf buffer of its own, on the net of the nearest leaf buffer of its branch, so that it sees the arrival of the registers around it.
+* From release 2.0 every macro clock pin is behind a clock gate of its own, the ``u_clock_gate``, ``u_read_gate`` or ``u_write_gate`` of its memory wrapper (20 pins, 19 on core_clk and the FIFO's write clock on cap_clk). Before the tree is built, each such pin stays on its gate's output net, and the gate is moved beside the pin, just outside the macro's halo on the pin's side and at the pin's height, and legalized there. The tree builder then takes the gate's clock pin as a sink, like a register's, and puts one buffer of its own between the gate and the macro pin. The macro pins count in the skew and insertion of their domain.
+* A macro clock pin without a gate of its own is taken off its net before the tree is built, and afterwards gets a leaf buffer of its own on the net of the nearest leaf buffer of its branch, so that it sees the arrival of the registers around it. This was the method of releases 1.0 to 1.3, and the tree step keeps it for any such pin, although release 2.0 has none.
 * cfg_clk has far fewer sinks than core_clk, so buffers are added at its root until its mean arrival is within 10 ps of core_clk's, because the 2:1 transfers see the difference as skew.
 * The targets are an insertion delay of at most 380 ps on core_clk and cfg_clk and a skew of at most 60 ps within each domain, macro clock pins included, both at SS.
 
@@ -258,7 +260,7 @@ Timing budgets
 Spare cells
 -----------
 
-Spare cells stand in islands in free sites of the standard-cell rows. Every island holds the same mix, its inputs are tied low and its outputs are left open, so a later fix can build logic there by changing metal and vias alone.
+Spare cells stand in islands in free sites of the standard-cell rows. Every island holds the same mix, its inputs are tied low and its outputs are left open, so a later fix can build logic there by changing metal and vias alone. From release 2.0 the base flow places the islands in its placement step, ahead of the clock trees and routing. Releases 1.2 and 1.3 had them from an ECO on release 1.1's routed database.
 
 The mix follows release 1.1's change, which took 30 cells and 4 repair cells: 7 inverters, 5 AND3, 5 AND2, one AND4, one AND5, 2 AOI22, 2 AO21, 3 OR2, one OR3, one NOR3, 2 scan flip-flops, and 2 BUFx3 and 2 INVx1 from repair. Built from spares, the AND4 and AND5 become NAND-NOR pairs and each AO21 an AOI21 and an inverter, which makes 40 spares. An island therefore carries mostly inverters, two-input gates and AND3, one scan flip-flop and the complex gates once each:
 
@@ -301,49 +303,80 @@ The gates are RVT, which leaks least and lowers the SLVT share a little. The sca
 Placement
 ---------
 
-The islands stand on grids, found on the database by query:
+The placement step finds the islands by query on the timing-driven global placement and creates their cells at the island points. Repair and detailed placement follow, and detailed placement spreads each island into the free sites around its point. The query has four steps:
 
 * A coarse grid of 27.0 x 21.6 um, centred on the core, so that no point above the macro row is further than 13.5 + 10.8 = 24.3 um from a grid point. A point that falls on a macro moves north to the first free row above it when no island stands within half a pitch there, which gives the rows above the low correlator macros two islands.
-* A fine grid of 13.5 x 10.8 um over the middle 80% of the registers of the control units (u_registers, u_bridge, u_control, u_fifo and u_update), wherever no island stands within half a fine pitch. The register port alone spans 63 um of height, so it gets islands along its length.
-* Where a fine point falls among the macros, it moves north to the mouth of the channel that holds the unit's logic. The mouths are spaced against each other alone, because they are the only spares that logic in the channels can draw from.
+* A fine grid of 13.5 x 10.8 um over the middle 80% of the registers of the control units (u_registers, u_bridge, u_control, u_fifo and u_update), wherever no island stands within half a fine pitch. The register port is tall and narrow (the middle 80% of its registers span 52 um of height in release 2.0), so it gets islands along its length.
+* Where a fine point falls among the macros, it moves north to the mouth of the channel that holds the unit's logic. The mouths are spaced against each other alone, because logic in the channels draws from them.
+* A cover step brings every register within 25 um of an island point, measured as the sum of the x and y distances. While registers are out of reach, the candidate point that brings the most of them within reach becomes an island. The candidates are the registers' own points, rounded to a 1.35 um lattice (5 rows, 25 sites), or moved onto the centre line inside a macro channel. Where that point is refused, for a register beside a macro's halo, in front of a pin edge or near the core's edge, the candidate is the nearest free lattice point within 10.8 um, searched ring by ring in a fixed order, and inside a channel the nearest point up or down its centre line. Ties go to the lowest, then the westernmost point.
 
-A point is refused within 3 um of a macro (its 1.08 um halo and the wires to its pins), within 8 um of a macro's pin edge and 3 um beyond its ends, in a channel under 12 um wide between two macros, on a placement blockage and within 2.16 um of the core's edge. The macro channels carry the memories' pins and their hold buffers, so they hold no spares. On release 1.1's database this gives 56 islands: 34 coarse, 15 fine and 7 at channel mouths, with 1,400 spare cells and 224 tie cells. The islands, their names and points are committed with the flow, and the stage stops if the database gives others, so a later change finds every spare where this release put it.
+A point is refused within 3 um of a macro (its 1.08 um halo and the wires to its pins), within 8 um of a macro's pin edge and 3 um beyond its ends, in a channel under 12 um wide between two macros, on a placement blockage and within 2.16 um of the core's edge. The channels are 7.83 um wide, so the first three steps put no island in them. A cover island is the one exception. It may stand in a channel on the centre line alone, which keeps 3 um from both macros (6.0 of the 7.83 um) and leaves the strips along the macro pins to the memories' pin logic and hold buffers. From there it reaches the whole width of the channel and 22 um up and down.
 
-A change is built from the spares nearest to the places of its cells. The reach is 25 um from a spare to the place of the cell it stands for, and 40 um for logic inside a macro channel, which draws from the mouth. The floorplan check builds three changes of release 1.1's size from the spares of the final layout and requires every spare within reach: release 1.1's change itself, the same cells at the registers of the trainer's control, and the same at the FIFO's core-side control (its pointers, fetch, flags and core-side synchronizers, in the channel between two ADC record macros). The data queue of the FIFO and the capture and correlator registers deep in the macro row lie further from any island, up to about 60 um, and a change there needs longer wires or spares taken from more than one island.
+On release 2.0's global placement, 652 of the 10,438 registers lay beyond 25 um of the islands of the first three steps, and the query gave 60 islands. Fourteen coarse points in the macro row were refused, ten on macros and four in front of pin edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - islands
+   * - coarse grid
+     - 34, two of them moved north of the correlator macros
+   * - fine grid
+     - 11 (8 over u_registers, 2 over u_update, one over u_control)
+   * - channel mouths
+     - 6
+   * - cover
+     - 9 (``spare_51`` to ``spare_59``), on the centre lines of the eight channels, two of them in the channel between the low band's bank 1 macros
+
+The islands hold 1,500 spare cells and 240 tie cells. Their list is committed with the flow, and the placement step stops when the query gives other islands, so a later change finds every spare where this release put it. ``make islands`` runs the placement step up to the query and writes the list anew.
+
+A change is built from the spares nearest to the places of its cells. The reach is 25 um from a spare to the place of the cell it stands for. One island holds 4 inverters and a change of release 1.1's size takes 11, so a change inside a macro channel also draws from the channel's mouth, within 40 um. The query sees the global placement, and repair and detailed placement then move registers, so the floorplan check holds the final layout to 25 + 2.7 um. The allowance comes from the first run of the query, where 99% of the registers moved by less than 2.6 um (run record Release 2.0: spare islands in the base flow). The check also builds three changes of release 1.1's size (34 cells from 40 spares) from the spares of the final layout and requires every spare within reach. They stand at the register port's registers, at the registers of the trainer's control, and at the FIFO's core-side control (its pointers, fetch, flags and core-side synchronizers, in the channel between two ADC record macros), the last at the channel reach.
+
+Release 2.0's final layout gives these figures in the floorplan check:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - without spares
-     - with spares
+     - release 2.0
+   * - registers within reach
+     - all 10,438 within 24.9 um of an island point, the worst in the filter's high lane
+   * - cap_clk registers
+     - all 82 within 21.9 um
+   * - worst capture, correlator and FIFO register
+     - 21.5, 23.7 and 23.5 um
+   * - change at the register port
+     - spares at most 13.0 um from their cells, 8.9 um on average
+   * - change at the trainer's control
+     - at most 14.4 um, 8.2 um on average
+   * - change at the FIFO's core side
+     - at most 26.2 um, 21.6 um on average (reach 40 um)
    * - spare and tie cells
-     - 0
-     - 1,624 (56 islands)
+     - 1,740 in 60 islands
    * - their area
-     - 0
-     - 159 um2, 1.4% of the standard-cell area
+     - 170.6 um2, 1.5% of the standard-cell area
    * - utilization of the core less macros
-     - 62.1%
-     - 63.0%
+     - 64.0%, of which the islands take 0.9 points
 
-Spares carry dont_touch in the database, so no later repair removes or resizes them. DEF does not carry the flag, so an ECO that starts from DEF sets it again on every ``spare_*`` cell before any repair. Their names give the island and the cell (``spare_07_nand2x1_1``, ``spare_07_tie_0``), so that an ECO script can find them by query.
+Release 1.2's rule, the first three steps alone, left the registers deep in the macro channels up to about 60 um from an island and every cap_clk register out of reach. On one layout of release 1.3's RTL the cover islands brought the worst capture register from 59.7 to 20.4 um and the worst cap_clk register from 33.4 to 23.9 um (run record Release 2.0: spare islands in the base flow). No change has yet been built at the capture or correlator registers.
+
+The spare gates, the tie cells and the tie nets carry dont_touch in the database, so no later repair removes or resizes them. The spare flip-flops carry none, because a dont_touch register stops the tree builder. They have no timed path, and the floorplan check finds each of them in its island on the final layout. DEF does not carry the flag, so an ECO that starts from DEF sets it again on every spare gate, tie cell and tie net before any repair. The names give the island and the cell (``spare_07_nand2x1_1``, ``spare_07_tie_0``), so that an ECO script can find them by query.
 
 Using a spare flip-flop
 -----------------------
 
-A spare scan flip-flop has its clock, D, SI and SE tied low, and is on no clock tree and no scan chain. A fix that uses one as a register first clears its dont_touch, which otherwise refuses every connection change, and then connects:
+A spare scan flip-flop has its clock, D, SI and SE tied low, and is on no clock tree and no scan chain. A fix that uses one as a register connects the pins below. The spare gates and tie nets that the fix reconnects have their dont_touch cleared first, because it refuses every connection change, and set again afterwards.
 
-* CLK to the output net of a leaf buffer, that is a clock buffer whose net drives register clock pins directly, on the same branch as the logic that the register joins: behind the same clock gate, or ungated. Nets are chosen by their loads, never by their names, because some ``clknet_leaf_*`` nets feed buffers and gates. The ungated cfg_clk leaves stand only around the register port. The new sink goes under ``except`` in the fix's frozen clock tree entry.
+* CLK to the output net of a leaf buffer, that is a clock buffer whose net drives register clock pins directly, on the same branch as the logic that the register joins: behind the same clock gate, or ungated. Nets are chosen by their loads, never by their names, because some ``clknet_leaf_*`` nets feed buffers and gates. The ungated cfg_clk leaves stand only around the register port. Every cap_clk leaf is ungated. In release 2.0 seven cap_clk leaf nets drive the 82 cap_clk registers, in and above the FIFO's channel and in the channel between the second pair of ADC record macros, and an eighth drives chain 0's second lockup latch alone. The FIFO's write gate takes its clock from the net of the tree's root buffer, which is no leaf. The new sink goes under ``except`` in the fix's frozen clock tree entry.
 * D from its logic, with a spare buffer ahead of D where hold is short. Hold is checked at SS, TT and FF in both modes, SI's shift path included.
-* SE to the scan enable net of its neighbours, and SI between two neighbouring flip-flops of the same clock on one chain: chain 0's cfg_clk part for a cfg_clk register, and any core_clk part of the eight chains for a core_clk register. The scan list then gains the register, and since each SDFHx1 inverts along the chain, the shift test takes the new length and polarity from that list.
+* SE to the scan enable net of its neighbours, and SI between two neighbouring flip-flops of the same clock on one chain: chain 0's cfg_clk part for a cfg_clk register, chain 0's cap_clk part (80 flip-flops between its two lockup latches) for a cap_clk register, and any core_clk part of the eight chains for a core_clk register. The scan list then gains the register, and since each SDFHx1 inverts along the chain, the shift test takes the new length and polarity from that list.
 
-The cap-side counters lie 40 to 50 um from the nearest island, so a cap_clk register is out of reach of this procedure.
+From release 2.0 a cap_clk register is within reach of this procedure. The cover islands ``spare_58`` and ``spare_51`` stand on the centre lines of those two channels, and the floorplan check finds every cap_clk register within 21.9 um of an island point. No fix has yet built a cap_clk register from a spare.
 
 Hold-off in spare cells
 -----------------------
 
-Release 1.3 builds the hold-off from release 1.2's spares, in metal and via layers alone. It takes three spare flip-flops and 16 spare gates, moves seven loads of release 1.2 to the fix and bit 0 of METAL_REVISION to its TIEHI. No cell is added, removed, resized or moved.
+Release 1.3 built the hold-off from release 1.2's spares, in metal and via layers alone, and this section records how. From release 2.0 the hold-off is part of the trainer's RTL and is synthesized and placed with it, so every spare of release 2.0's islands is free. The fix took three spare flip-flops and 16 spare gates, and moved seven loads of release 1.2 to the fix and bit 0 of METAL_REVISION to its TIEHI. No cell was added, removed, resized or moved.
 
 Each flip-flop holds its register as its D pin takes it and gives the complement at QN, so the logic reads the registers inverted:
 
@@ -407,7 +440,9 @@ Every spare lies within 8 um of its place, well inside the 25 um reach. The regi
 Metal revision
 --------------
 
-INFO[23:16] is METAL_REVISION. It read 0 in release 1.2 and 1 in release 1.3, with version 3 in INFO[15:8]. Release 2.0 changes the base layers, so the version reads 4 and METAL_REVISION restarts at 0. Every later metal-only change raises it. Each revision bit comes from its own ``metal_revision_bit`` wrapper, which holds a TIEHIx1 and a TIELOx1 and drives the bit from the one that its VALUE parameter names. Synthesis keeps both cells, like the other wrappers, so a metal-only change flips a bit by moving its net from one tie output to the other, and its RTL patch changes the METAL_REVISION constant of the register port to match. The 16 tie cells stand next to the register port's read data registers. An equivalence check sees only the value, so the floorplan check holds each bit's structure: its tie cell, one gate, its read data register, and the other tie cell open beside it.
+INFO[23:16] is METAL_REVISION. It read 0 in release 1.2 and 1 in release 1.3, with version 3 in INFO[15:8]. Release 2.0 changes the base layers, so the version reads 4 and METAL_REVISION restarts at 0. Every later metal-only change raises it. Each revision bit comes from its own ``metal_revision_bit`` wrapper, which holds a TIEHIx1 and a TIELOx1 and drives the bit from the one that its VALUE parameter names. Synthesis keeps both cells, like the other wrappers, so a metal-only change flips a bit by moving its net from one tie output to the other. Its RTL change sets the METAL_REVISION constant of the register port to match, and the spare plan's ``metal_revision`` with it, which the floorplan check reads.
+
+The placer puts the open tie cell of a bit wherever there is room, and in the first run of the base flow with spares it stood 40 to 50 um from the loaded one (run record Release 2.0: spare islands in the base flow). The placement step therefore moves it beside the loaded one and sets dont_touch on both, and the 16 tie cells stand next to the register port's read data registers. An equivalence check sees only the value, so the floorplan check holds each bit's structure: the tie cell of the bit's value reaches its read data register through at most 6 gates (the synthesized read mux takes one or two, and hold buffers count as wire), and the other tie cell stands open beside it.
 
 Test and clock gating
 =====================
@@ -415,110 +450,7 @@ Test and clock gating
 * Full scan in eight balanced chains. The flow swaps the registers for scan flip-flops after the floorplan and stitches the chains by placement. A chain that crosses clock domains gets a lockup latch at each change. No chain ends on the first stage of a synchronizer.
 * In shift mode ``scan_mode`` selects scan_clk at a ``clock_mux`` in front of each functional clock, and ``scan_en`` enables every clock gate. The RTL has the scan ports, with ``scan_out`` tied low until the flow stitches the chains.
 * Unit-level clock gates (``clock_gate``, the kit's integrated clock gate) stop the transform engine, the correlator, the update, the capture logic and the register file when idle, and the active and shadow coefficient sets between swaps and writes. Synthesis infers no further gates, because it takes no enable behind a clock mux, so the large enable groups have gates in the RTL.
-* From release 2.0 every macro clock pin has a gate of its own, enabled by that pin's access, and 13 register groups of the filter, FIFO, trainer, bridge and register port have gates enabled by their load conditions. The RTL holds 40 gates, and the plan below gives each one.
-
-Release 2.0 clock gating plan
------------------------------
-
-Release 2.0 must bring power_mw, the sign-off figure on the whole workload run at SS, from 137.6 mW in release 1.3 to at most 110 mW, with the same ports, pins, function, clocks, modes and memories. The sign-off configuration adds a fixed 22 mW for the 16 macros, so the instances must fall from 115.6 mW to 88 mW, a saving of at least 27.6 mW. In release 1.3's per-instance power of that run (23,551 ns), each of the 12 record macros draws 3.93 mW, 3.79 mW of it on its clock pin, which the macro view charges with 1.345 pJ at every edge whatever ce_in is. Each correlator macro draws 6.46 mW, 6.31 mW of it on its two clock pins behind the correlator's unit gate, and the FIFO's register file 7.75 mW. The registers draw 18.7 mW, 9.5 mW of it in the filter, which is 15.8% gated.
-
-We counted the macro accesses in the RTL run of ``test=workload`` at seed 1 (33,217 core cycles). Each record macro is enabled on 19.4% to 25.2% of the cycles. The reference macro reads on 8,512 cycles and writes on 17,024, each accumulator reads and writes on 8,512, and the correlator's unit gate is open on 27,620. The FIFO reads on 33,161 core cycles and writes on 33,176 cap cycles, because the ADC stream runs through the whole workload.
-
-.. list-table::
-   :header-rows: 1
-
-   * - measure
-     - unit
-     - enable
-     - expected saving in the workload
-   * - a gate on the clock of each record macro (12)
-     - u_capture
-     - the macro's own ``macro_enable``, the bit that drives its ce_in
-     - 35.4 mW
-   * - a gate on each clock pin of the reference and accumulator macros (6), behind the correlator's unit gate
-     - u_correlator
-     - the pin's read or write enable
-     - 12.1 mW
-   * - a gate on the FIFO's write clock (cap_clk) and one on its read clock (core_clk)
-     - u_fifo
-     - the write enable, and the read enable (fetch or probe)
-     - 0.01 mW, and 7.6 mW whenever the ADC stream stops
-   * - register gates (list below)
-     - u_filter, u_fifo, u_control, u_bridge, u_registers
-     - each group's load condition, ORed with the reset where the group has one
-     - about 0.5 mW
-
-The macro savings are 3.79 mW a clock pin times the share of cycles with no access. Together the measures should save about 48 mW, so power_mw should come to about 90 mW. A macro's enable is the same signal that drives its ce_in, ren_in or wen_in, and the models hold rd_out while deselected, so a stopped clock changes nothing at the macro. Every new gate is a ``clock_gate`` with ``scan_en`` on its test enable, so shift passes scan_clk through it as through the existing gates.
-
-A register group gets a gate of its own when all of the following hold:
-
-* its RTL already leaves it unchanged under a known condition, either a load condition or data that stays zero while the valid that travels with it is low,
-* it has at least 16 flip-flops, because a gate and its enable draw about the clock power of four to six idle flip-flops (the gates of release 1.0's layout took 0.6 to 13 uW, and an idle flip-flop takes about 2.1 uW at 1.41 GHz),
-* its enable comes from registers, or from a port, through a few gates.
-
-The enable covers every cycle in which a register behind the gate can change, so each register follows the same sequence as in release 1.3. Groups that load on every cycle stay on their unit's clock: the filter's operand delay lines, lanes and valid pipeline, the FIFO's input register, cap count and expected count, and the trainer's engine input pipeline. The operand delay lines also have no reset, so a gate that closed while playback is idle would leave samples from before a core reset in the window of the first words after it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - gate
-     - group
-     - flip-flops
-     - enable
-   * - ``u_filter.u_west_lo_gate``, ``u_west_hi_gate``
-     - west valid and data of the band
-     - 25 each
-     - rst, the band's play_in valid or west valid
-   * - ``u_filter.u_east_lo_gate``, ``u_east_hi_gate``
-     - east valid and data of the band
-     - 25 each
-     - rst, the band's last valid stage or east valid
-   * - ``u_fifo.u_queue_gate``
-     - read-ahead queue
-     - 138
-     - a fetched word arriving, or a head word in ALIGNING or STREAMING (every pop, without the head compare)
-   * - ``u_fifo.u_probe_gate``
-     - probe count
-     - 22
-     - phase PROBING
-   * - ``u_fifo.u_stream_gate``
-     - ADC stream output
-     - 48
-     - rst, hold, phase ALIGNING or STREAMING (every start, without the head compare)
-   * - ``u_control.u_start_gate``
-     - record settings taken at the start (bank, offset, step, band edge and width, gradient shift)
-     - 46
-     - rst or a record start
-   * - ``u_control.u_training_gate``
-     - issue counters and the training cycle count
-     - 49
-     - rst, a transform start, issuing, or a state past CAPTURE
-   * - ``u_control.u_record_end_gate``
-     - ADC stamp, record counts, training cycles, readable bank and skips
-     - 74
-     - rst, a record end or a training end
-   * - ``u_control.u_response_gate``
-     - response data and the TRIGGER_IGNORED count
-     - 48
-     - rst, a command or a record read's return
-   * - ``u_bridge.u_response_gate``
-     - held response (core_clk)
-     - 33
-     - a response while busy
-   * - ``u_registers.u_access_gate``
-     - access address, write data and kind, read data, responses
-     - 81, of which synthesis keeps 63
-     - rst, a handshake in IDLE, ACCEPT, or a reply in WAIT_CORE
-
-The macro gates are ``u_capture.u_record_<lo|hi|adc>_<bank>_<half>.u_clock_gate``, ``u_read_gate`` and ``u_write_gate`` in each of ``u_correlator.u_reference``, ``u_accumulator_lo`` and ``u_accumulator_hi``, and ``u_fifo.u_storage.u_write_gate`` (cap_clk) and ``u_read_gate``. The register port's write data keeps only bits 15:0, which the core and the register file read, and its responses never set bit 0, so 18 of its 81 flip-flops are constant or unused.
-
-The filter's west and east gates save nothing in the workload, where playback runs at full rate, and act only while a band has no valid words. Their data registers hold zero whenever their valid is low, from reset on, so they hold while the valid stays low.
-
-The gates move timing in these ways, which the layout must meet:
-
-* Every gated macro clock pin is one gate deeper than in release 1.3, and the correlator's are two (the unit gate, then the pin's gate). The pins were on leaf buffers beside their registers. The tree must now bring each gated pin to the arrival of the registers that launch its address, data and enables, because any difference moves the hold margin at the macro inputs (50 ps in the view) at FF and the setup of the read data (218 ps after the clock in the view) by the same amount. Skew and insertion of core_clk and cap_clk include the gated macro pins, within the targets of the clock tree section.
-* Each enable must meet setup at its gate's clock pin, which lies ahead of the buffers below the gate, so an enable has that much less time than a register's data input. The record macro enables come from the trainer's issue registers, the capture's write registers and, for a RECORD_DATA read, from the cfg registers RECORD_ADDR, timed at one core period like every cfg-to-core transfer. The FIFO's write enable passes the Gray decode of the synchronized read pointer and the full compare on cap_clk, and its read enable the Gray compare and the queue count on core_clk. The filter's west gates take play_in valid, with 709.2 - 285 ps inside the block.
-* scan_en reaches 33 more gates, and its buffer tree grows with them.
+* From release 2.0 every macro clock pin has a gate of its own, enabled by that pin's access, and 13 gates on register groups of the filter, FIFO, trainer, bridge and register port are enabled by their load conditions. The RTL holds 40 gates, and the plan below gives each one.
 
 Release 2.0 clock gating plan
 -----------------------------
@@ -620,6 +552,8 @@ The gates move timing in these ways, which the layout must meet:
 * Every gated macro clock pin is one gate deeper than in release 1.3, and the correlator's are two (the unit gate, then the pin's gate). The pins were on leaf buffers beside their registers. The tree must now bring each gated pin to the arrival of the registers that launch its address, data and enables, because any difference moves the hold margin at the macro inputs (50 ps in the view) at FF and the setup of the read data (218 ps after the clock in the view) by the same amount. Skew and insertion of core_clk and cap_clk include the gated macro pins, within the targets of the clock tree section.
 * Each enable must meet setup at its gate's clock pin, which lies ahead of the buffers below the gate, so an enable has that much less time than a register's data input. The record macro enables come from the trainer's issue registers, the capture's write registers and, for a RECORD_DATA read, from the cfg registers RECORD_ADDR, timed at one core period like every cfg-to-core transfer. The FIFO's write enable passes the Gray decode of the synchronized read pointer and the full compare on cap_clk, and its read enable the Gray compare and the queue count on core_clk. The filter's west gates take play_in valid, with 709.2 - 285 ps inside the block.
 * scan_en reaches 33 more gates, and its buffer tree grows with them.
+
+*As built.* The RTL follows the plan with one difference in an enable. The FIFO's queue gate opens for a fetched word arriving or for any head word in ALIGNING or STREAMING, which covers every pop without the head compare, so the count difference stays off the enable. Synthesis keeps 63 of the 81 flip-flops behind the register port's access gate, because only bits 15:0 of the held write data are read, by the core and the register file, and the responses never set bit 0. The register gates are, in the order of the table, ``u_filter.u_west_lo_gate`` and ``u_west_hi_gate``, ``u_east_lo_gate`` and ``u_east_hi_gate``, ``u_fifo.u_queue_gate``, ``u_probe_gate`` and ``u_stream_gate``, ``u_control.u_start_gate``, ``u_training_gate``, ``u_record_end_gate`` and ``u_response_gate``, ``u_bridge.u_response_gate`` and ``u_registers.u_access_gate``. The macro gates are ``u_clock_gate`` in each record macro's wrapper, and ``u_read_gate`` and ``u_write_gate`` in the wrappers of the reference, the two accumulators and the FIFO's register file (Units). Synthesis keeps all 40 gates, and the clock tree step gives the active coefficient set's gate a clone for the upper half of its registers, so the layout has 41. On release 2.0's layout the clock gating check finds 6,091 of the 10,438 flip-flops (58.4%) behind a gate and all 20 macro clock pins gated.
 
 Units
 =====
