@@ -41,3 +41,8 @@ make_signoff_clean_clone_13_oom,6c26a8f,signoff FAIL,12,78991,11402,63.0,,,,0,0,
 make_signoff_clean_clone_13,6c26a8f,signoff PASS,12,78991,11402,63.0,12.8,0,9.9,0,0,make signoff alone in the same clone; all four releases PASS (29; 30; 30; 30 checks); lock and record checks passing; own checks 21 of 21 on each; floorplan 24 of 24 (1.2) and 25 of 25 (1.3); 3115 s for the four runs in three lanes; 3205 s in all
 ci_local_13,03ec796,ci PASS,12,78991,11402,63.0,,,,0,0,.ci/run in a fresh clone with an empty HOME; 37 of 37 steps; 1084 s
 handoff_13,6c26a8f,handoff PASS,12,,,,,,,,,make handoff handoff-1.2 handoff-1.1 handoff-1.0 in the clean clone; every view read back with 0 failures; four manifests
+release20_first_pass,d14c429 (working tree),flow,12,,,,15.2,0,8.7,0,0,release 2.0 RTL (14171b1) with the macro gate placement of flow/cts.tcl and without spares; 0 router violations; signoff --only power slack clocks: power_mw 90.1; core_clk skew 16.9 ps
+release20_spares,0f2df20,flow,12,,,,9.9,0,11.2,0,0,spares in the base flow (58 islands); 0 router violations; own checks 46 of 46; full sign-off run failed only the gated-clock top (no rules yet) and the record
+release20_pins,250e48e,flow,12,80590,11589,64.0,10.1,0,7.0,0,0,pins from flow/pins.def (release 1.3's); 60 islands; 0 router violations; own checks 46 of 46; equivalence proved; fault run NOT-EQUIVALENT; handoff read back clean
+release20_signoff_record,3e99fb5,signoff --record PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,29 checks; power_mw 91.46; frozen pins and outline 4 of 4; layout of 250e48e
+release_1x_rebuild,6c26a8f,signoff PASS,12,,,,12.8,0,9.9,0,0,make release-1x: make signoff of 6c26a8f in a clone under build/release_1x; releases 1.0 to 1.3 PASS (28 29 29 29 checks; lock not applicable); record 18 of 18 on each; own checks 21 of 21; 4961 s at two lanes
