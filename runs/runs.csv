@@ -46,3 +46,6 @@ release20_spares,0f2df20,flow,12,,,,9.9,0,11.2,0,0,spares in the base flow (58 i
 release20_pins,250e48e,flow,12,80590,11589,64.0,10.1,0,7.0,0,0,pins from flow/pins.def (release 1.3's); 60 islands; 0 router violations; own checks 46 of 46; equivalence proved; fault run NOT-EQUIVALENT; handoff read back clean
 release20_signoff_record,3e99fb5,signoff --record PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,29 checks; power_mw 91.46; frozen pins and outline 4 of 4; layout of 250e48e
 release_1x_rebuild,6c26a8f,signoff PASS,12,,,,12.8,0,9.9,0,0,make release-1x: make signoff of 6c26a8f in a clone under build/release_1x; releases 1.0 to 1.3 PASS (28 29 29 29 checks; lock not applicable); record 18 of 18 on each; own checks 21 of 21; 4961 s at two lanes
+release20_signoff_release,3e99fb5,signoff --release PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,30 checks; nothing open; record 18 of 18; layout of 250e48e
+make_signoff_clean_clone_20,55b16d0,signoff PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,make signoff from a clean clone with an empty build; 30 checks; lock frozen and record passing; own checks 46 of 46; about 29 minutes in all
+ci_local_20,e1616f0,ci PASS,12,80590,11589,64.0,,,,0,0,.ci/run in a fresh clone with an empty HOME; 27 of 27 steps; 927 s beside the clean clone's make signoff
