@@ -13,7 +13,7 @@ Release 2.0 is the current release: release 1.3's function on new base layers, w
 - RTL freeze: release 2.0's RTL is frozen at commit 14171b1, after its first full pass (flow through routing, own checks and the sign-off command's power, slack and clock checks on that layout). Nothing in `rtl/` changed after it. The later commits fixed the pins to release 1.3's places, placed the spares in the base flow and gave the gated-clock testbench top its rules.
 - `signoff run signoff/guanabana_dpd.toml --record` gave SIGNOFF PASS with 29 checks on the layout built in the working tree of commit 250e48e (the figures recorded by 3e99fb5), and `--release` on the same layout gave SIGNOFF PASS with 30 checks and nothing open (lock, record 18 of 18 and frozen included).
 - `make signoff` from a clean clone of commit 55b16d0 (beside the working checkout, so that the locked limits lay in its parent folder, with an empty `build/`) rebuilt the layout and gave SIGNOFF PASS with 30 checks, the lock, frozen and record checks passing (record 18 of 18, so every figure came out the same as in the working tree), and the own checks 46 of 46, in about 29 minutes, 1,421 s of them the sign-off run. The commits after 55b16d0 change the README, run table, CI script and remove an unused release 1.3 script, not the build.
-- `make release-1x` cloned commit 6c26a8f under `build/release_1x/` and ran its `make signoff`, which rebuilt releases 1.0 to 1.3 and gave SIGNOFF PASS on all four (28, 29, 29 and 29 checks, with the lock check not applicable in a clone without the locked limits beside it, where the recorded runs had 29, 30, 30 and 30 with it), the record check 18 of 18 on each, so every recorded figure came out the same, the own checks 21 of 21 on each layout and the floorplan check 24 of 24 and 25 of 25 (4,961 s at two lanes, beside other work). `make release-1x-handoff` then built and read back the hand-off views of releases 1.3, 1.2, 1.1 and 1.0 with no failure.
+- `make release-1x` cloned commit 6c26a8f under `build/release_1x/` and ran its `make signoff`, which rebuilt releases 1.0 to 1.3 and gave SIGNOFF PASS on all four (28, 29, 29 and 29 checks, with the lock check not applicable in a clone without the locked limits beside it, where the recorded runs had 29, 30, 30 and 30 with it), the record check 18 of 18 on each, so every recorded figure came out the same, the own checks 21 of 21 on each layout and the floorplan check 24 of 24 and 25 of 25 (run as `make release-1x SIGNOFF_LANES=2`, 4,961 s beside other work). `make release-1x-handoff` then built and read back the hand-off views of releases 1.3, 1.2, 1.1 and 1.0 with no failure.
 - CI: `.ci/run` passed 27 of 27 steps in 927 s in a fresh clone of e1616f0 with an empty HOME, beside the clean clone's `make signoff`: the flow through detailed routing, the flow gate, equivalence and its fault run, early sign-off, the frozen pins, the floorplan and spare checks with their bad-input tests, clock gating, hand-off and the function lane (sign-off function checks with coverage and mutants, model tests). CI's own machine has been slower, so whether it keeps to its 30-minute aim shows at the landing. `make handoff` built and read back every view of release 2.0.
 
 ## Targets
