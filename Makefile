@@ -4,21 +4,27 @@ THREADS      := 8
 TAPS         ?=
 CLOCK_GATING ?= 1
 
-RESULTS      := build/$(DESIGN)
+# SPEED GRADES
+# Each grade builds in its own folder under the name of its sign-off
+# configuration. Its periods and bounds stand in constraints/speed_grades.sdc.
+SPEED_GRADE  ?= 1410
+GRADE_NAME   := $(if $(filter 1410,$(SPEED_GRADE)),$(DESIGN),$(DESIGN)_$(SPEED_GRADE))
+
+RESULTS      := build/$(GRADE_NAME)
 STAMPS       := $(RESULTS)/stamps
 LOGS         := $(RESULTS)/logs
 
 RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
 RTL_FILES    := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SDC_FILE     := constraints/func.sdc
-SDC_FILES    := constraints/func.sdc constraints/common.sdc
+SDC_FILES    := constraints/func.sdc constraints/common.sdc constraints/speed_grades.sdc
 SHIFT_SDC_FILE := constraints/shift.sdc
 MACROS       := fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46
 FLOW_COMMON  := flow/settings.tcl
 
 include tools/tools.mk
 
-export DESIGN PLATFORM_DIR THREADS TAPS CLOCK_GATING SDC_FILE SHIFT_SDC_FILE MACROS
+export DESIGN PLATFORM_DIR THREADS TAPS CLOCK_GATING SPEED_GRADE SDC_FILE SHIFT_SDC_FILE MACROS
 export RTL_FILES := $(RTL_FILES)
 export RESULTS_DIR := $(RESULTS)
 
@@ -40,7 +46,7 @@ views: $(RESULTS)/views/$(DESIGN)_SS.lib
 # each stamp is rewritten only when the hash of its inputs differs.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(DESIGN) $(TAPS) $(CLOCK_GATING) $(THREADS) $(PLATFORM_DIR)"; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(DESIGN) $(SPEED_GRADE) $(TAPS) $(CLOCK_GATING) $(THREADS) $(PLATFORM_DIR)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -73,8 +79,41 @@ check-power-sources: $(RESULTS)/2_floorplan.odb
 power-sources: $(RESULTS)/2_floorplan.odb
 	python3 scripts/power_sources.py --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN)_common.toml
 
+# SPEED GRADE DESCRIPTIONS
+# design.json describes the 1.41 GHz grade, and each other grade's copy
+# differs in its clock periods alone, which come from the constraints.
+GRADES := 1410 1600
+
+.PHONY: grade-designs check-grade-designs
+grade-designs:
+	python3 scripts/grade_design.py --grade 1600 --out designs/$(DESIGN)_1600.json
+
+check-grade-designs:
+	@python3 scripts/grade_design.py --grade 1410 --out design.json --check
+	@python3 scripts/grade_design.py --grade 1600 --out designs/$(DESIGN)_1600.json --check
+
+# PATH GROUPS
+# Setup slack at SS of every endpoint of a placed or clock-tree database,
+# grouped by unit and register group.
+PATH_GROUPS_STAGE ?= 4_cts
+
+.PHONY: path-groups
+path-groups: $(RESULTS)/$(PATH_GROUPS_STAGE).odb
+	PATH_GROUPS_DB=$< PATH_GROUPS_DIR=$(RESULTS)/path_groups_$(PATH_GROUPS_STAGE) \
+	  $(PNR_CMD) scripts/path_groups.tcl > $(LOGS)/path_groups_$(PATH_GROUPS_STAGE).log 2>&1 \
+	  || { tail -20 $(LOGS)/path_groups_$(PATH_GROUPS_STAGE).log; exit 1; }
+	python3 scripts/path_groups.py --endpoints $(RESULTS)/path_groups_$(PATH_GROUPS_STAGE)/endpoints.txt \
+	  > $(RESULTS)/path_groups_$(PATH_GROUPS_STAGE)/groups.txt
+	@head -20 $(RESULTS)/path_groups_$(PATH_GROUPS_STAGE)/groups.txt
+
 # PLACEMENT, SCAN STITCH AND SPARE ISLANDS
-SPARE_FILES := flow/spare_cells.tcl flow/spare_islands.tcl flow/spares.tcl flow/spare_islands.txt
+# A trial build names its own island list in SPARE_ISLAND_LIST, and the
+# base flow holds each grade to its committed one.
+ISLAND_LIST := $(or $(SPARE_ISLAND_LIST),flow/spare_islands_$(SPEED_GRADE).txt)
+ifdef SPARE_ISLAND_LIST
+export SPARE_ISLAND_LIST
+endif
+SPARE_FILES := flow/spare_cells.tcl flow/spare_islands.tcl flow/spares.tcl $(ISLAND_LIST)
 
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb $(SDC_FILES) $(FLOW_COMMON) \
   flow/place.tcl flow/scan_stitch.tcl $(SPARE_FILES) tools/tools.mk
@@ -89,7 +128,7 @@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(STAMPS)/place.hash | check-po
 .PHONY: islands
 islands: $(RESULTS)/2_floorplan.odb | check-power-sources
 	SPARE_ISLANDS_ONLY=1 $(PNR_CMD) flow/place.tcl > $(LOGS)/spare_islands.log 2>&1 || { tail -30 $(LOGS)/spare_islands.log; exit 1; }
-	cp $(RESULTS)/spare_islands.txt flow/spare_islands.txt
+	cp $(RESULTS)/spare_islands.txt $(ISLAND_LIST)
 	@grep -E "^spares: [0-9]+ (registers|islands)" $(LOGS)/spare_islands.log
 
 $(STAMPS)/placed_png.hash: $(RESULTS)/3_place.def flow/picture.tcl $(FLOW_COMMON)
@@ -180,6 +219,31 @@ signoff: finish views check-power-sources
 	tail -2 build/signoff_logs/$(SIGNOFF_CONFIG).log; \
 	$(MAKE) checks; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0
+
+# RELEASE 2.0
+# Rebuilt and signed off from its own commit in a clone under build/, for
+# metal-only changes on its silicon. The clone's build/ is a plain folder.
+RELEASE_20_COMMIT := 55b16d0
+RELEASE_20_DIR    := build/release_20
+RELEASE_20_SOURCE := $(RELEASE_20_DIR)/guanabana-dpd
+
+.PHONY: release-20 release-20-source
+
+$(RELEASE_20_SOURCE)/.git:
+	rm -rf $(RELEASE_20_SOURCE)
+	@mkdir -p $(RELEASE_20_DIR)
+	git clone --quiet --no-checkout . $(RELEASE_20_SOURCE)
+	git -C $(RELEASE_20_SOURCE) checkout --quiet --detach $(RELEASE_20_COMMIT)
+	@test "$$(git -C $(RELEASE_20_SOURCE) rev-parse --short=7 HEAD)" = $(RELEASE_20_COMMIT) || { echo "release-20: checkout is not $(RELEASE_20_COMMIT)"; exit 1; }
+
+release-20-source: $(RELEASE_20_SOURCE)/.git
+
+release-20: release-20-source
+	@start=$$(date +%s); \
+	$(MAKE) -C $(RELEASE_20_SOURCE) signoff > $(RELEASE_20_DIR)/signoff.log 2>&1; status=$$?; \
+	echo "release-20: make signoff of $(RELEASE_20_COMMIT) exit $$status in $$(( $$(date +%s) - start )) s"; \
+	grep -h "^SIGNOFF " $(RELEASE_20_SOURCE)/build/signoff_logs/*.log; \
+	exit $$status
 
 # RELEASES 1.0 TO 1.3
 # They are rebuilt from release 1.3's commit in a clone of their own under

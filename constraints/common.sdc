@@ -24,5 +24,5 @@ set_load 4 [all_outputs]
 set reset_ports [get_ports {core_rst_n cfg_rst_n cap_rst_n}]
 
 # The resets assert asynchronously and release through their reset_sync, so they are bounded like a crossing and get no hold check.
-set_max_delay 700 -ignore_clock_latency -from $reset_ports
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

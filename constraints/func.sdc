@@ -1,7 +1,9 @@
+source [file join [file dirname [info script]] speed_grades.sdc]
+
 # CLOCKS
-create_clock -name core_clk -period 709.2 [get_ports core_clk]
-create_clock -name cfg_clk -period 1418.4 [get_ports cfg_clk]
-create_clock -name cap_clk -period 709.2 [get_ports cap_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+create_clock -name cap_clk -period $cap_period [get_ports cap_clk]
 
 # TEST PORTS
 # Functional operation holds the test controls low, so every clock_mux passes its functional clock.
@@ -55,7 +57,7 @@ proc first_stages_on {clock} {
 
 # The Gray pointers and the reset status cross between cap_clk and core_clk into two-stage sync_cells.
 # The bound keeps the bits of a pointer within one core period of each other, and hold has no meaning across these clocks.
-set_max_delay 700 -ignore_clock_latency -from [get_clocks cap_clk] -to [first_stages_on core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cap_clk] -to [first_stages_on core_clk]
 set_false_path -hold -from [get_clocks cap_clk] -to [first_stages_on core_clk]
-set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [first_stages_on cap_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [first_stages_on cap_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [first_stages_on cap_clk]

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] speed_grades.sdc]
+
 # CLOCKS
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 

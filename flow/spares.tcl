@@ -43,8 +43,16 @@ set spare_core_clearance 2.16
 # The query gave these islands on the global placement of the base flow. The
 # placement stops if it gives others, so that every island keeps its name
 # and point for later changes.
-set spare_island_count 60
-set spare_island_list  $flow_dir/spare_islands.txt
+set spare_island_counts {1410 60 1600 59}
+set spare_island_count [dict get $spare_island_counts $::env(SPEED_GRADE)]
+set spare_island_list  $flow_dir/spare_islands_$::env(SPEED_GRADE).txt
+
+# A trial build outside the base flow names its own list here.
+if {[info exists ::env(SPARE_ISLAND_LIST)]} {
+  set spare_island_list $::env(SPARE_ISLAND_LIST)
+  set spare_island_count [llength [lsearch -all -regexp [split [read [set list [open $spare_island_list]]] \n] {^spare_}]]
+  close $list
+}
 
 # METAL REVISION
 # INFO[23:16] as the tie cells give it. A metal-only change raises it here and

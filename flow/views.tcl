@@ -17,7 +17,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # VIEW CONSTRAINTS
 # The port driver of the functional constraints would count into every arc
 # of the model, so the views are timed from a copy without it.
-foreach sdc [list $sdc_file [file join [file dirname $sdc_file] common.sdc]] {
+foreach sdc [list $sdc_file [file join [file dirname $sdc_file] common.sdc] [file join [file dirname $sdc_file] speed_grades.sdc]] {
   set source [open $sdc]
   set copy [open $views/sdc/[file tail $sdc] w]
   foreach line [split [read $source] \n] {

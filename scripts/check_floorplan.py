@@ -532,7 +532,7 @@ def read_spare_plan(path):
             "mix": {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)},
             "tie": values["spare_tie_cell"][0],
             "fanout": int(values["spare_tie_fanout"][0]),
-            "islands": int(values["spare_island_count"][0]),
+            "islands": dict(zip(values["spare_island_counts"][0::2], map(int, values["spare_island_counts"][1::2]))),
             "reach": float(values["spare_reach"][0]),
             "channel_reach": float(values["spare_channel_reach"][0]),
             "cover_slack": float(values["spare_cover_slack"][0]),
@@ -625,7 +625,7 @@ def check_used(report, layout, masters, used):
                 if not problems else "; ".join(problems[:3]) + f" ({len(problems)} faults)")
 
 
-def check_spares(report, layout, masters, plan, islands, zones, used=frozenset()):
+def check_spares(report, layout, masters, plan, islands, zones, grade, used=frozenset()):
     kinds = {component["name"]: component for component in layout["components"]}
     net_of = {}
     for index, connections in enumerate(layout["nets"]):
@@ -640,8 +640,10 @@ def check_spares(report, layout, masters, plan, islands, zones, used=frozenset()
 
     # ISLANDS AND MIX
     problems = []
-    if len(islands) != plan["islands"]:
-        problems.append(f"{len(islands)} islands listed, {plan['islands']} planned")
+    if grade not in plan["islands"]:
+        problems.append(f"the spare plan has no island count for speed grade {grade}")
+    elif len(islands) != plan["islands"][grade]:
+        problems.append(f"{len(islands)} islands listed, {plan['islands'][grade]} planned")
     if sorted(groups) != sorted(islands):
         problems.append(f"cells of {len(groups)} islands in the layout for {len(islands)} listed")
     inputs_per_island = sum(count * len(signal_inputs(masters, master)) for master, count in plan["mix"].items())
@@ -1006,6 +1008,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--spares", help="the flow's spare settings, to hold the spare islands to the plan")
     parser.add_argument("--islands", help="the island points that the ECO stage wrote (with --spares)")
+    parser.add_argument("--grade", default="1410", help="the speed grade, whose island count the spare plan gives (with --spares)")
     parser.add_argument("--used", help="the spares that a metal-only fix took (with --spares)")
     parser.add_argument("--cover", help="a table of each unit's registers against the island points (with --spares)")
     arguments = parser.parse_args()
@@ -1045,7 +1048,7 @@ def main():
     spares = frozenset()
     if plan:
         zones = list(keepouts(layout, macros, masters, settings).values()) + layout["blockages"]
-        spares = frozenset(check_spares(report, layout, masters, plan, islands, zones, frozenset(used)))
+        spares = frozenset(check_spares(report, layout, masters, plan, islands, zones, options.grade, frozenset(used)))
         if used:
             check_used(report, layout, masters, used)
         check_spare_reach(report, layout, masters, plan, spares)

@@ -80,13 +80,13 @@ check-reset_synth: check-models
 # The final layout against the floorplan targets and the spare plan, with the
 # committed island list. Only the item lines go to the summary, and a run that
 # fails without a FAIL line fails there too.
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --spares flow/spares.tcl
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --spares flow/spares.tcl --grade $(SPEED_GRADE)
 SPARE_TIES     := 4
 
 check-floorplan:
 	@rm -f $(CHECKS)/floorplan.txt
 	@mkdir -p $(CHECKS)
-	@$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --islands flow/spare_islands.txt --cover $(CHECKS)/spare_cover.txt \
+	@$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --islands flow/spare_islands_$(SPEED_GRADE).txt --cover $(CHECKS)/spare_cover.txt \
 	  > $(CHECKS)/floorplan.log 2>&1; status=$$?; cat $(CHECKS)/floorplan.log; \
 	  grep -E "^(PASS|FAIL|OPEN) " $(CHECKS)/floorplan.log > $(CHECKS)/floorplan.txt; \
 	  test $$status -eq 0 || grep -q "^FAIL " $(CHECKS)/floorplan.txt || echo "FAIL floorplan exit $$status" >> $(CHECKS)/floorplan.txt
@@ -98,7 +98,7 @@ check-floorplan:
 .PHONY: spare-inventory spare-picture
 spare-inventory: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
-	python3 scripts/spare_inventory.py --plan flow/spares.tcl --islands flow/spare_islands.txt --ties $(SPARE_TIES) \
+	python3 scripts/spare_inventory.py --plan flow/spares.tcl --islands flow/spare_islands_$(SPEED_GRADE).txt --ties $(SPARE_TIES) \
 	  --die 198.72 124.2 --def $(CHECK_DEF) > $(CHECKS)/spare_inventory.rst || { cat $(CHECKS)/spare_inventory.rst; exit 1; }
 	@cat $(CHECKS)/spare_inventory.rst
 
@@ -145,8 +145,8 @@ floorplan-selftest: $(CHECK_DEF)
 	  s/( \( spare_02_tie_0 L \))/$$1 ( spare_02_invx1_0 Y )/ or die "no spare_02_tie_0 L\n"; \
 	  s/ \( u_registers\.g_metal_revision\\\[1\\\]\.u_bit\.u_low L \)// or die "no revision bit 1 TIELO\n"' \
 	  $(CHECK_DEF) > $(SELFTEST)/floorplan_spoiled.def
-	grep -v " cover$$" flow/spare_islands.txt > $(SELFTEST)/islands_without_cover.txt
-	@$(call expect_failure,floorplan_spares,$(FLOORPLAN_CHECK) --def $(SELFTEST)/floorplan_spoiled.def --islands flow/spare_islands.txt --pending /dev/null,\
+	grep -v " cover$$" flow/spare_islands_$(SPEED_GRADE).txt > $(SELFTEST)/islands_without_cover.txt
+	@$(call expect_failure,floorplan_spares,$(FLOORPLAN_CHECK) --def $(SELFTEST)/floorplan_spoiled.def --islands flow/spare_islands_$(SPEED_GRADE).txt --pending /dev/null,\
 	  floorplan.spare_islands: floorplan.spare_inputs_tied: floorplan.spare_outputs_open: floorplan.metal_revision:,floorplan.spare_cover: floorplan.scan_chains:)
 	@$(call expect_failure,floorplan_cover,$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --islands $(SELFTEST)/islands_without_cover.txt --pending /dev/null,\
 	  floorplan.spare_islands: floorplan.spare_cover:,floorplan.spare_inputs_tied:)
