@@ -199,24 +199,32 @@ include scripts/checks.mk
 include scripts/handoff.mk
 
 .PHONY: handoff
-handoff: handoff-views
+handoff:
+	$(foreach grade,$(GRADES),$(MAKE) SPEED_GRADE=$(grade) handoff-views &&) true
 
 # CLOCK GATING AND POWER FROM THE TESTBENCH'S ACTIVITY
 include scripts/power.mk
 
 # SIGN-OFF
-# One run at 8 threads, then the own checks with the floorplan and spare
-# check; every run ends before make reports a failure.
-SIGNOFF_CONFIG  := $(DESIGN)
+# Each grade in turn, since one run takes most of the memory: its layout, one
+# run at 8 threads, then its own checks. Every run ends before make reports a
+# failure.
 SIGNOFF_THREADS := 8
 
-.PHONY: signoff
-signoff: finish views check-power-sources
+.PHONY: signoff signoff-grade
+signoff:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) SPEED_GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade: finish views check-power-sources
 	@mkdir -p build/signoff_logs
 	@start=$$(date +%s); \
-	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_THREADS) > build/signoff_logs/$(SIGNOFF_CONFIG).log 2>&1; verdict=$$?; \
-	echo "signoff: $$(( $$(date +%s) - start )) s"; \
-	tail -2 build/signoff_logs/$(SIGNOFF_CONFIG).log; \
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_THREADS) > build/signoff_logs/$(GRADE_NAME).log 2>&1; verdict=$$?; \
+	echo "signoff $(GRADE_NAME): $$(( $$(date +%s) - start )) s"; \
+	tail -2 build/signoff_logs/$(GRADE_NAME).log; \
 	$(MAKE) checks; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0
 

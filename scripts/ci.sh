@@ -3,7 +3,6 @@ set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 export out=build/ci
-export results=build/guanabana_dpd
 mkdir -p "$out"
 
 passed=0
@@ -53,6 +52,9 @@ function_lane() {
     failed=0
     step signoff_function 1500 signoff run signoff/guanabana_dpd.toml --only lock,design,bench,coverage,mutants \
         --out "$out/signoff_function" -j 4
+    step signoff_function_1600 600 signoff run signoff/guanabana_dpd_1600.toml --only lock,design,bench \
+        --out "$out/signoff_function_1600" -j 2
+    step grade_designs 120 make check-grade-designs
     step model_tests 300 python3 -m pytest -q tests/test_model.py
     echo "$passed $failed" >"$out/function_lane.counts"
 }
@@ -60,13 +62,81 @@ rm -f "$out/function_lane.counts"
 function_lane >"$out/function_lane.txt" 2>&1 &
 function_lane_pid=$!
 
-# LAYOUT LANE
-# LAYOUT AT FULL SIZE
-step flow 2400 make finish views && flow_passed=1
+# LAYOUT LANES
+# Each speed grade is built at full size through detailed routing in its own
+# folder, in a lane of its own with its own counts, beside the other grade's.
+grade_lane() {
+    passed=0
+    failed=0
+    flow_passed=0
+    local grade=$1
+    local name=$2
+    export SPEED_GRADE=$grade
+    local results=build/$name
+    local config=signoff/$name.toml
+    local placed=$results/3_place.def
+    local routed=$results/5_route.def
 
-# ROUTE AND TIMING OF THE FINAL LAYOUT
-layout_step flow_result 300 python3 scripts/check_flow_result.py --results "$results"
+    step "flow_$grade" 2400 make finish views && flow_passed=1
 
+    # ROUTE AND TIMING OF THE FINAL LAYOUT
+    layout_step "flow_result_$grade" 300 python3 scripts/check_flow_result.py --results "$results"
+
+    # SIGN-OFF FEED POINTS
+    # The committed configuration must hold the grid's feed points.
+    layout_step "power_sources_$grade" 120 python3 scripts/power_sources.py --check --sources "$results/power_sources.txt" --toml signoff/guanabana_dpd_common.toml
+
+    # EQUIVALENCE OF THE FINAL NETLIST, AND ONE FAULT
+    # The same job on a copy of the final netlist with one cell changed must end with a difference.
+    layout_step "equivalence_$grade" 1800 make equivalence
+    layout_step "equivalence_finds_fault_$grade" 1800 make equivalence-fault
+
+    # CLOCK GATING
+    layout_step "clock_gating_$grade" 300 make clock-gating
+
+    # EARLY SIGN-OFF ON THE PLACED LAYOUT, AND THE FROZEN PINS AND OUTLINE
+    layout_step "signoff_early_$grade" 900 signoff run "$config" --early "$placed" --out "$out/signoff_early_$grade" -j 4
+    layout_step "signoff_frozen_$grade" 600 signoff run "$config" --only frozen --out "$out/signoff_frozen_$grade" -j 4
+
+    # FLOORPLAN, SCAN AND SPARE TARGETS
+    layout_step "floorplan_placed_$grade" 300 python3 scripts/check_floorplan.py --def "$placed" --settings flow/settings.tcl
+    layout_step "floorplan_routed_$grade" 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
+    layout_step "floorplan_final_$grade" 300 make check-floorplan
+    layout_step "spare_inventory_$grade" 300 make spare-inventory
+
+    # SELF-TESTS THAT READ A LAYOUT
+    # The floorplan and spare checks must fail on a spoiled copy of the final
+    # layout, and a base-layer change must show in the mask comparison.
+    if [ "$grade" = 1410 ]; then
+        layout_step floorplan_rejects_bad_spares 300 make floorplan-selftest
+        layout_step spare_query_rejects_bad_requests 300 make spare-query-selftest
+        check_bad_masks() {
+            python3 scripts/mask_diff.py --before "$results/3_place.def" --after "$results/5_route.def" >"$out/masks_bad.txt"
+            local status=$?
+            tail -n 3 "$out/masks_bad.txt"
+            [ "$status" -eq 1 ] && grep -q "^FAIL masks: .* cells changed master or place" "$out/masks_bad.txt"
+        }
+        export -f check_bad_masks
+        export results
+        layout_step masks_reject_base_layer_change 300 check_bad_masks
+
+        # HAND-OFF PACKAGE
+        # Every view is read back, and the read-back must fail on a block with a fault in each view.
+        layout_step handoff 900 make handoff
+        step handoff_rejects_bad_views 300 make handoff-selftest
+    fi
+    echo "$passed $failed" >"$out/lane_$grade.counts"
+}
+
+for grade in 1410 1600; do
+    rm -f "$out/lane_$grade.counts"
+done
+grade_lane 1410 guanabana_dpd >"$out/lane_1410.txt" 2>&1 &
+lane_1410_pid=$!
+grade_lane 1600 guanabana_dpd_1600 >"$out/lane_1600.txt" 2>&1 &
+lane_1600_pid=$!
+
+# SELF-TESTS ON BAD INPUTS
 # The gate must reject reports with router violations and negative setup and hold slack.
 check_bad_flow_result() {
     python3 scripts/check_flow_result.py --results tests/cases/flow_result_bad --pending /dev/null >"$out/flow_result_bad.txt"
@@ -87,10 +157,7 @@ check_missing_reports() {
 export -f check_missing_reports
 step flow_result_rejects_missing_reports 120 check_missing_reports
 
-# SIGN-OFF FEED POINTS
-# The committed configuration must hold the grid's feed points, and the comparison must fail on one moved point.
-layout_step power_sources 120 python3 scripts/power_sources.py --check --sources "$results/power_sources.txt" --toml signoff/guanabana_dpd_common.toml
-
+# The comparison of feed points must fail on one moved point.
 check_bad_power_sources() {
     python3 scripts/power_sources.py --check --sources tests/cases/power_sources_bad.txt --toml signoff/guanabana_dpd_common.toml >"$out/power_sources_bad.txt"
     local status=$?
@@ -111,52 +178,15 @@ check_bad_gate_clone() {
 export -f check_bad_gate_clone
 step gate_clone_merge_rejects_other_enable 120 check_bad_gate_clone
 
-# EQUIVALENCE OF THE FINAL NETLIST
-layout_step equivalence 1800 make equivalence
-
-# ONE FAULT
-# The same job on a copy of the final netlist with one cell changed must end with a difference.
-layout_step equivalence_finds_fault 1800 make equivalence-fault
-
-# MASK COMPARISON
-# A later metal-only change compares its masks with this layout. The comparison
-# must fail on a change that adds and moves cells: the placed DEF against the routed one.
-check_bad_masks() {
-    python3 scripts/mask_diff.py --before "$results/3_place.def" --after "$results/5_route.def" >"$out/masks_bad.txt"
-    local status=$?
-    tail -n 3 "$out/masks_bad.txt"
-    [ "$status" -eq 1 ] && grep -q "^FAIL masks: .* cells changed master or place" "$out/masks_bad.txt"
-}
-export -f check_bad_masks
-layout_step masks_reject_base_layer_change 300 check_bad_masks
-
-# CLOCK GATING
-# The share of registers behind each gate, and the gating and power scripts failing on bad inputs.
-layout_step clock_gating 300 make clock-gating
 step clock_gating_rejects_bad_inputs 600 make power-selftest
 
-# HAND-OFF PACKAGE
-# Every view is read back, and the read-back must fail on a block with a fault in each view.
-layout_step handoff 900 make handoff
-step handoff_rejects_bad_views 300 make handoff-selftest
-
-# EARLY SIGN-OFF ON THE PLACED LAYOUT
-placed=$results/3_place.def
-routed=$results/5_route.def
-layout_step signoff_early 900 signoff run signoff/guanabana_dpd.toml --early "$placed" --out "$out/signoff_early" -j 4
-
-# RELEASE 1.3'S PINS AND OUTLINE
-layout_step signoff_frozen 600 signoff run signoff/guanabana_dpd.toml --only frozen --out "$out/signoff_frozen" -j 4
-
-# FLOORPLAN AND SCAN TARGETS
-layout_step floorplan_placed 300 python3 scripts/check_floorplan.py --def "$placed" --settings flow/settings.tcl
-layout_step floorplan_routed 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
-layout_step floorplan_final 300 make check-floorplan
-layout_step floorplan_rejects_bad_spares 300 make floorplan-selftest
-# The example fix of make spare-query is a listed miss on release 2.0's final
-# layout (two FIFO cells out of reach), so only the bad-input test runs here.
-layout_step spare_query_rejects_bad_requests 300 make spare-query-selftest
-layout_step spare_inventory 300 make spare-inventory
+# A grade description must fail when its periods disagree with the constraints.
+check_bad_grade_design() {
+    python3 scripts/grade_design.py --grade 1600 --out design.json --check
+    [ $? -eq 1 ]
+}
+export -f check_bad_grade_design
+step grade_design_rejects_other_periods 120 check_bad_grade_design
 
 # The floorplan check must reject a layout with a rotated macro, a west pin on the north edge and M1 routing.
 check_bad_floorplan() {
@@ -190,18 +220,21 @@ check_missing_input() {
 export -f check_missing_input
 step floorplan_rejects_missing_input 120 check_missing_input
 
-# END OF THE FUNCTION LANE
-wait "$function_lane_pid"
-echo "=== function lane"
-cat "$out/function_lane.txt"
-if read -r lane_passed lane_failed <"$out/function_lane.counts" 2>/dev/null &&
-    [[ "$lane_passed" =~ ^[0-9]+$ && "$lane_failed" =~ ^[0-9]+$ ]]; then
-    passed=$((passed + lane_passed))
-    failed=$((failed + lane_failed))
-else
-    failed=$((failed + 1))
-    echo "FAIL function_lane (it left no counts)"
-fi
+# END OF THE LANES
+# A lane that leaves no counts counts as a failure.
+wait "$lane_1410_pid" "$lane_1600_pid" "$function_lane_pid"
+for lane in lane_1410 lane_1600 function_lane; do
+    echo "=== $lane"
+    cat "$out/$lane.txt"
+    if read -r lane_passed lane_failed <"$out/$lane.counts" 2>/dev/null &&
+        [[ "$lane_passed" =~ ^[0-9]+$ && "$lane_failed" =~ ^[0-9]+$ ]]; then
+        passed=$((passed + lane_passed))
+        failed=$((failed + lane_failed))
+    else
+        failed=$((failed + 1))
+        echo "FAIL $lane (it left no counts)"
+    fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
