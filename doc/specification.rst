@@ -555,6 +555,175 @@ The gates move timing in these ways, which the layout must meet:
 
 *As built.* The RTL follows the plan with one difference in an enable. The FIFO's queue gate opens for a fetched word arriving or for any head word in ALIGNING or STREAMING, which covers every pop without the head compare, so the count difference stays off the enable. Synthesis keeps 63 of the 81 flip-flops behind the register port's access gate, because only bits 15:0 of the held write data are read, by the core and the register file, and the responses never set bit 0. The register gates are, in the order of the table, ``u_filter.u_west_lo_gate`` and ``u_west_hi_gate``, ``u_east_lo_gate`` and ``u_east_hi_gate``, ``u_fifo.u_queue_gate``, ``u_probe_gate`` and ``u_stream_gate``, ``u_control.u_start_gate``, ``u_training_gate``, ``u_record_end_gate`` and ``u_response_gate``, ``u_bridge.u_response_gate`` and ``u_registers.u_access_gate``. The macro gates are ``u_clock_gate`` in each record macro's wrapper, and ``u_read_gate`` and ``u_write_gate`` in the wrappers of the reference, the two accumulators and the FIFO's register file (Units). Synthesis keeps all 40 gates, and the clock tree step gives the active coefficient set's gate a clone for the upper half of its registers, so the layout has 41. On release 2.0's layout the clock gating check finds 6,091 of the 10,438 flip-flops (58.4%) behind a gate and all 20 macro clock pins gated.
 
+1.6 GHz speed grade
+===================
+
+Release 3.0 builds the same RTL in two speed grades, each hardened and signed off on its own. Both keep release 2.0's outline, ports, pins, pin order, layers, modes, clock names, memories and function, so either drops into the chip floorplan of release 2.0, and every target of the statement of work holds in both with the same figures. Only the periods and the bound on the crossings and reset inputs differ, and ``constraints/speed_grades.sdc`` holds them for every reader of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core_clk, cap_clk
+     - cfg_clk
+     - crossing and reset bound
+     - sign-off configuration
+     - build folder
+     - power goal
+   * - 1.41 GHz
+     - 709.2 ps
+     - 1,418.4 ps
+     - 700 ps
+     - ``signoff/guanabana_dpd.toml``
+     - ``build/guanabana_dpd``
+     - 110 mW
+   * - 1.6 GHz
+     - 625 ps
+     - 1,250 ps
+     - 625 ps
+     - ``signoff/guanabana_dpd_1600.toml``
+     - ``build/guanabana_dpd_1600``
+     - 125 mW
+
+``make SPEED_GRADE=1600`` builds the faster grade with the same scripts and settings. The 1.6 GHz power goal keeps the 1.41 GHz grade's energy per core cycle.
+
+Stage budget at 625 ps
+----------------------
+
+The trial of release 2.0's RTL at 625 ps (``runs/trial_1600.rst``) gives the overheads of a core stage at SS. A scan flip-flop's clock-to-output is 84 ps late and its setup 16 to 20 ps. The uncertainty takes 20 ps. The late and early derates apply to the clock branches below the last common buffer, about 130 ps deep below a unit gate, which costs about 13 ps, and the registers of one group lie up to 10 ps apart. The 5% late derate on about 500 ps of logic and wire costs another 25 ps. That leaves about 465 ps of logic in a 625 ps stage, against about 550 ps at 709.2 ps, so every stage that release 2.0 filled must shed about 85 ps.
+
+A memory read stage has the register file's clock-to-output of 239.8 ps with its 10% derate, plus the clock of a gated memory pin arriving up to 50 ps after the registers it feeds, so about 300 ps remain for logic after the read.
+
+Port budgets
+------------
+
+The port budgets stay in picoseconds, because the chip's routes and the neighbours' registers stand. Inside the block each port has what the period leaves, measured from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside at 709.2 / 1,418.4 ps
+     - inside at 625 / 1,250 ps
+     - trial slack at 625 ps
+   * - play_in (west)
+     - 285 ps
+     - 424.2 ps
+     - 340 ps
+     - +6.6 ps (west gate enable), +33.3 ps (data)
+   * - cap_in (against the cap_clk pin)
+     - 355 ps
+     - 354.2 ps
+     - 270 ps
+     - +52.6 ps
+   * - play_out (east)
+     - 320 ps
+     - 389.2 ps
+     - 305 ps
+     - +40.4 ps
+   * - s_axil in and out
+     - 780 ps
+     - 638.4 ps
+     - 470 ps
+     - +83.5 ps in, +241.7 ps out
+
+Every port register stays at its edge.
+
+Trial and planned fixes
+-----------------------
+
+After the clock trees and hold repair the trial missed setup by at most 4.43 ps, on 15 endpoints, and every port met. The failing groups and their planned fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (stage)
+     - worst, endpoints
+     - planned fix
+   * - ``u_correlator.gradient_re`` and ``gradient_im``, after the accumulator register file's read
+     - -4.43 ps, 9
+     - Repair on global routes first. A register on the read data costs 64 flip-flops (about 19 um2) and one cycle per block, so it comes in only if the routed layout still fails there.
+   * - ``u_engine`` twiddle multiplier, second stage
+     - -0.77 ps, 1
+     - Repair (sizing and SLVT on the cone).
+   * - ``u_correlator`` product stage
+     - -0.59 ps, 3
+     - Repair.
+   * - ``u_filter`` partial sum after the products
+     - -0.07 ps, 1
+     - Repair.
+
+No group misses by more than 1% of the period, so no group needs another stage, carry-save or Booth structure, and we add none. The area budget below is the binding limit of this grade, not the stage count.
+
+Filter and trainer stages
+-------------------------
+
+The filter keeps release 2.0's stage map inside its 10 cycles: the west register, the product stage, the two stages of the 13-input sum, and the odd sample's newest operand leaving 7 stages after the west register. Its outputs stay bit-equal to release 2.0's at every cycle. The trainer keeps its stages too, so a record trains in the same number of core cycles in both grades (3,952 in the bench's ``train_cases`` run, 3,981 in the sign-off figure), which at 625 ps is 2.47 us against 2.80 us at 709.2 ps.
+
+With no stage that only one grade needs, the RTL has no grade parameter. A stage needed only at 1.6 GHz would sit behind a top-level parameter set per grade, as TAPS is, so that the 1.41 GHz grade keeps its area and power.
+
+Clock trees
+-----------
+
+Both grades use the trees of release 2.0, with the memory gates beside their pins and cfg_clk balanced to core_clk. In the trial the mean arrivals at SS were 295.5 ps on core_clk and 306.3 ps on cfg_clk, within the 380 ps insertion target, and the 2:1 transfers see that difference as skew.
+
+Area budget
+-----------
+
+The outline is fixed and the utilization check allows 62 +/- 3% of the core less the macros (18,286.8 um2), so cells and taps may take 11,886 um2. The taps take 118.1 um2, which leaves 11,768 um2 of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.41 GHz (release 2.0, routed)
+     - 1.6 GHz trial (clock trees)
+   * - logic
+     - 7,247 um2 (after clock trees)
+     - 7,868 um2
+   * - registers, macros' wrappers aside
+     - 3,841 um2
+     - 3,852 um2
+   * - spare islands
+     - 170.6 um2
+     - 167.7 um2
+   * - hold cells
+     - 348.9 um2
+     - 123.1 um2
+   * - all cells, utilization
+     - 11,589.1 um2, 64.0%
+     - 12,010.9 um2, 66.3%
+
+Release 2.0 leaves 179 um2 below the limit. At 625 ps synthesis and repair build the same logic with larger and more SLVT cells, 621 um2 more in the trial, and routing added 87 um2 to release 2.0 after its clock trees. The faster grade therefore needs about 330 um2 of area recovered, with no new register, before its timing fixes. Synthesis at higher effort builds the logic in less area and with fewer cells, and is the first measure. Spares are the second: the islands take 2.84 um2 each, and the reach that the spare cells section derives sets their count. A register added to a stage costs about 0.3 um2 a bit, with its share of the tree.
+
+Estimates
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.41 GHz
+     - 1.6 GHz
+   * - hold cells
+     - 3.0% of cell area (release 2.0)
+     - 1 to 3%, fewer where the faster logic uses larger cells
+   * - utilization
+     - 64.0%
+     - 65% or less only with the area recovered above
+   * - SLVT share
+     - 17.0%
+     - about 30%, against the 32% limit
+   * - power at SS on the workload
+     - 91.5 mW
+     - about 101 mW: 69.5 mW of instance power scaled by 1600/1410, plus 22 mW of fixed macro power, plus the leakage of the added SLVT cells
+
+Risk
+----
+
+The 1.6 GHz grade is short of area, not of stages. If it still misses a target after three different attempts, each with its run record, it stays open with its best figure and cause, and the 1.41 GHz grade is signed off from the same RTL regardless.
+
 Units
 =====
 
