@@ -1048,7 +1048,7 @@ def main():
     spares = frozenset()
     if plan:
         zones = list(keepouts(layout, macros, masters, settings).values()) + layout["blockages"]
-        spares = frozenset(check_spares(report, layout, masters, plan, islands, zones, options.grade, frozenset(used)))
+        spares = frozenset(check_spares(report, layout, masters, plan, islands, zones, arguments.grade, frozenset(used)))
         if used:
             check_used(report, layout, masters, used)
         check_spare_reach(report, layout, masters, plan, spares)
