@@ -120,7 +120,7 @@ SPARE_REACH    := 8
 SPARE_NEEDS    := tests/cases/spare_query_needs.txt
 SPARE_USED     :=
 
-.PHONY: spare-query spare-query-selftest
+.PHONY: spare-query spare-query-selftest spare-delay
 spare-query:
 	@rm -f $(CHECKS)/spare_query.txt
 	@mkdir -p $(CHECKS)
@@ -132,6 +132,17 @@ spare-query-selftest:
 	@mkdir -p $(SELFTEST)
 	@$(call expect_failure,spare_query,$(SPARE_QUERY) --def $(CHECK_DEF) --requests tests/cases/spare_query_bad.txt,\
 	  spare_query.unknown_kind: spare_query.far_point:)
+
+# The setup delay that a spare NAND2x1 or INVx1 adds in front of a register's
+# D pin, by its distance, at SS on a routed database. The spare plan's reach
+# is derived from it at 625 ps: make spare-delay SPEED_GRADE=1600.
+SPARE_DELAY_DB ?= $(RESULTS)/6_final.odb
+
+spare-delay:
+	@mkdir -p $(CHECKS)
+	SPARE_DELAY_DB=$(SPARE_DELAY_DB) $(CHECK_TIMEOUT) $(TIMER_CMD) scripts/spare_wire_delay.tcl > $(CHECKS)/spare_delay.log 2>&1 \
+	  || { tail -20 $(CHECKS)/spare_delay.log; exit 1; }
+	@grep "^spare_delay" $(CHECKS)/spare_delay.log | tee $(CHECKS)/spare_delay.txt
 
 # The floorplan check must fail on the base layout with one spare of the wrong
 # type, one spare input cut from its tie, one spare output joined to a tie net
