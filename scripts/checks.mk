@@ -111,12 +111,12 @@ $(RESULTS)/spares.png: $(STAMPS)/spare_picture.hash
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 # SPARES BY QUERY
-# The nearest free spare of each kind for the cells of a metal-only fix.
-# SPARE_NEEDS and SPARE_USED name a fix's own requests and the spares that
-# earlier fixes took (their plans), and the example needs are a fix of
-# release 1.3's size at the capture, FIFO and correlator registers.
-SPARE_QUERY    = python3 scripts/spare_query.py --lef $(CHECK_LEFS) --reach $(SPARE_REACH)
-SPARE_REACH    := 8
+# The nearest free spare of each kind for the cells of a metal-only fix,
+# within the reach of the spare plan. SPARE_NEEDS and SPARE_USED name a fix's
+# own requests and the spares that earlier fixes took (their plans), and the
+# example needs are a fix of release 1.3's size at the capture, FIFO and
+# correlator registers.
+SPARE_QUERY    = python3 scripts/spare_query.py --lef $(CHECK_LEFS) --spares flow/spares.tcl
 SPARE_NEEDS    := tests/cases/spare_query_needs.txt
 SPARE_USED     :=
 
