@@ -60,12 +60,12 @@ if {[info exists ::env(SPARE_ISLAND_LIST)]} {
 set metal_revision 0
 
 # REACH
-# Every register stands within spare_reach of an island point, and a change is
-# built from spares no further than that from the cells it joins. A change of
-# release 1.1's size inside a macro channel takes more spares than the
-# channel's island holds and also draws from the channel's mouth.
+# Every register stands within spare_reach of an island point, and a fix takes
+# its spares no further than that from the cells they stand for, in the
+# channels too. A spare gate costs about 2.7 ps at SS for each um of reach, so
+# a cone of five spare gates at 25 um still fits a 625 ps stage, while a shorter
+# reach takes more islands from an outline that has little area left.
 set spare_reach 25.0
-set spare_channel_reach 40.0
 set spare_cover_lattice 1.35           ;# cover islands stand on this lattice
 set spare_cover_search  10.8           ;# and this far from a register whose own point is refused
 

@@ -534,7 +534,6 @@ def read_spare_plan(path):
             "fanout": int(values["spare_tie_fanout"][0]),
             "islands": dict(zip(values["spare_island_counts"][0::2], map(int, values["spare_island_counts"][1::2]))),
             "reach": float(values["spare_reach"][0]),
-            "channel_reach": float(values["spare_channel_reach"][0]),
             "cover_slack": float(values["spare_cover_slack"][0]),
             "revision": int(values["metal_revision"][0]),
         }
@@ -809,28 +808,30 @@ RELEASE_1_1_CELLS = (["INVx1"] * 9 + ["AND3x1"] * 5 + ["AND2x2"] * 5 + ["AND4x1"
 
 
 def check_spare_reach(report, layout, masters, plan, spares):
-    # The FIFO's core-side control stands in the channel between two ADC
-    # record macros, so it takes the channel reach. A layout without release
-    # 1.1's change builds it at the register port's registers instead.
+    # A layout without release 1.1's change builds it at the register port's
+    # registers instead. Every change is held to the reach plus the cover
+    # allowance, as the registers are, because the final layout has moved
+    # them since the query.
     template = release_1_1_change(layout, masters)
     fifo_core = r"^u_fifo\.(read_|fetch_|core_|queue_count|u_sync_write_pointer|u_sync_cap_status)"
     if any(component["name"].startswith("eco_") for component in layout["components"]):
-        first = ("release_1_1", template, plan["reach"])
+        first = ("release_1_1", template)
     else:
         template = [(master, 0.0, 0.0) for master in RELEASE_1_1_CELLS]
-        first = ("registers", unit_change(layout, masters, r"^u_registers\.", template), plan["reach"])
+        first = ("registers", unit_change(layout, masters, r"^u_registers\.", template))
     cases = [
         first,
-        ("trainer", unit_change(layout, masters, r"^u_control\.", template), plan["reach"]),
-        ("fifo_core", unit_change(layout, masters, fifo_core, template), plan["channel_reach"]),
+        ("trainer", unit_change(layout, masters, r"^u_control\.", template)),
+        ("fifo_core", unit_change(layout, masters, fifo_core, template)),
     ]
-    for case, change, reach in cases:
+    reach = plan["reach"] + plan["cover_slack"]
+    for case, change in cases:
         if not change or len(template) != 34:
             report.item(f"spare_reach_{case}", False, f"no change of release 1.1's 34 cells to build ({len(template)} cells found, {len(change or [])} placed)")
             continue
         used, distances, missing = build_change(layout, masters, spares, change, reach)
         detail = (f"{len(change)} cells from {used} spares, at most {max(distances):.1f} um and {sum(distances) / len(distances):.1f} um"
-                  f" on average from their cells (reach {reach:.0f} um)" if distances else "no spare used")
+                  f" on average from their cells (allowed {plan['reach']:g} + {plan['cover_slack']:g} um)" if distances else "no spare used")
         if missing:
             detail += f", {len(missing)} spares out of reach (first {missing[0]})"
         report.item(f"spare_reach_{case}", not missing and bool(distances), detail)
