@@ -9,6 +9,7 @@ mkdir -p "$out"
 passed=0
 failed=0
 flow_passed=0
+flow_1600_passed=0
 
 # A step that runs past its time fails, and so does one that needs a flow that failed.
 step() {
@@ -41,6 +42,17 @@ layout_step() {
         failed=$((failed + 1))
         echo "=== $1"
         echo "FAIL $1 (not run, because the flow failed)"
+    fi
+}
+
+# The same for a step on the 1.6 GHz grade's layout, after that grade's flow.
+layout_step_1600() {
+    if [ "$flow_1600_passed" -eq 1 ]; then
+        step "$@"
+    else
+        failed=$((failed + 1))
+        echo "=== $1"
+        echo "FAIL $1 (not run, because the 1.6 GHz flow did not pass)"
     fi
 }
 
@@ -153,8 +165,12 @@ layout_step floorplan_placed 300 python3 scripts/check_floorplan.py --def "$plac
 layout_step floorplan_routed 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
 layout_step floorplan_final 300 make check-floorplan
 layout_step floorplan_rejects_bad_spares 300 make floorplan-selftest
-# The example fix of make spare-query is a listed miss on release 2.0's final
-# layout (two FIFO cells out of reach), so only the bad-input test runs here.
+
+# SPARES BY QUERY
+# The example fix of release 1.3's size on each grade's final layout, within
+# the reach of the spare plan.
+layout_step spare_query 300 make spare-query
+layout_step_1600 spare_query_1600 300 make spare-query SPEED_GRADE=1600
 layout_step spare_query_rejects_bad_requests 300 make spare-query-selftest
 layout_step spare_inventory 300 make spare-inventory
 
