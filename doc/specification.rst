@@ -300,6 +300,61 @@ The mix follows release 1.1's change, which took 30 cells and 4 repair cells: 7 
 
 The gates are RVT, which leaks least and lowers the SLVT share a little. The scan flip-flop and the tie cells are LVT, as the netlist's scan flip-flops and tie cells are. An island has 25 spare cells and 4 tie cells in 195 sites (2.84 um2). Its 55 spare inputs are spread over the four TIELO cells, at most 14 loads each, on a tie net of a few microns. Spares cannot be resized in metal, so release 1.1's INVx3, OR2x4 and SLVT cells become x1 or x2 RVT spares, with a spare BUFx4 where a net needs more drive.
 
+A fix takes its spares within a reach, the distance (x plus y) from a spare to the place of the cell that it stands for. One reach, ``spare_reach`` in ``flow/spares.tcl``, serves the island query's cover step, the floorplan check and ``make spare-query``, in the macro channels as elsewhere. It is 25 um, set by timing at the 1.6 GHz grade's 625 ps and by the area that the outline leaves.
+
+A spare gate costs time in proportion to its distance, because the wire runs from the path out to the spare and back. ``make spare-delay`` (``scripts/spare_wire_delay.tcl``) measures this on a routed database at SS. It moves a register's D net onto a free spare's input, drives the D pin from the spare's output, and takes the loss of setup slack, which includes the 5% late derate. We ran it on release 2.0's final layout at 625 ps, with 14 registers (seven at which the example fix below stands, one on the FIFO's core side and one of each other unit) and spares 1 to 41 um away, and fitted a straight line to the trials of each kind (run record Spare reach at 625 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - added delay at SS
+     - at 8 um
+     - at 25 um
+     - furthest trial above the line
+   * - NAND2x1
+     - 28.7 ps + 2.73 ps per um (75 trials)
+     - 50.5 ps
+     - 97.0 ps
+     - 50.4 ps
+   * - INVx1
+     - 18.3 ps + 2.84 ps per um (76 trials)
+     - 41.0 ps
+     - 89.3 ps
+     - 50.1 ps
+
+The trials above the line are registers whose D net has a weak driver or other loads, because the wire out to the spare loads that driver too.
+
+Release 1.3's fix (Hold-off in spare cells) put one spare gate into each existing path that it joined, and its longest new path ran through five spare gates between two of its flip-flops (busy, standing, restart_n, term_1 and gate_1). At 625 ps a stage keeps about 465 ps of logic after the uncertainty, the derates and the register overhead. Without the derate, five NAND2x1 spares at reach r take 5 (28.7 + 2.73 r) / 1.05 ps, which stays within 465 ps up to r = 25.3 um (28.0 um with INVx1 spares). At 25 um they take 462 ps. A single spare gate at 25 um adds 97 ps, and up to about 147 ps behind a weak driver, so a fix joins an existing path at that distance only where the path keeps that much slack, and otherwise takes a nearer spare. On release 2.0's layout at 625 ps the registers of the example fix that the script times keep 180 to 276 ps, except the FIFO's input register (``u_fifo.input_valid``), a capture port path that misses by 3.2 ps before any fix.
+
+A shorter reach needs more islands, at 2.84 um2 each. Release 2.0 stands at 64.0% of the core less the macros, so about 180 um2 remain below the utilization limit of 62 +/- 3% for all that the 1.6 GHz grade adds. The island query on release 2.0's final layout gives these counts, against the 60 islands of the committed list, which came from the global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reach
+     - islands
+     - area beyond release 2.0's islands
+   * - 25 and 30 um
+     - 61
+     - none
+   * - 20 um
+     - 80
+     - 57 um2
+   * - 16 um
+     - 90
+     - 85 um2
+   * - 12 um
+     - 135
+     - 213 um2
+   * - 8 um
+     - 256
+     - 557 um2
+
+From 25 um up the count no longer falls, because the two grids, the channel mouths and one island on each of the eight channels' centre lines set it. So 25 um is the largest reach that the timing allows and the shortest that adds no island. The query's earlier 8 um would keep a gate within about 50 ps, but its islands would take three times the area that is left.
+
+The example fix of release 1.3's size (``tests/cases/spare_query_needs.txt``: 3 flip-flops and 16 gates at the capture, FIFO cap_clk and correlator registers) takes its spares within 14.6 um on release 2.0's final layout, and a second fix at the same places within 23.7 um. A third finds no free flip-flop within 25 um of the FIFO's flag register.
+
 Placement
 ---------
 
@@ -330,7 +385,7 @@ On release 2.0's global placement, 652 of the 10,438 registers lay beyond 25 um 
 
 The islands hold 1,500 spare cells and 240 tie cells. Their list is committed with the flow, and the placement step stops when the query gives other islands, so a later change finds every spare where this release put it. ``make islands`` runs the placement step up to the query and writes the list anew.
 
-A change is built from the spares nearest to the places of its cells. The reach is 25 um from a spare to the place of the cell it stands for. One island holds 4 inverters and a change of release 1.1's size takes 11, so a change inside a macro channel also draws from the channel's mouth, within 40 um. The query sees the global placement, and repair and detailed placement then move registers, so the floorplan check holds the final layout to 25 + 2.7 um. The allowance comes from the first run of the query, where 99% of the registers moved by less than 2.6 um (run record Release 2.0: spare islands in the base flow). The check also builds three changes of release 1.1's size (34 cells from 40 spares) from the spares of the final layout and requires every spare within reach. They stand at the register port's registers, at the registers of the trainer's control, and at the FIFO's core-side control (its pointers, fetch, flags and core-side synchronizers, in the channel between two ADC record macros), the last at the channel reach.
+A change is built from the spares nearest to the places of its cells, within the 25 um reach. The query sees the global placement, and repair and detailed placement then move registers, so the floorplan check holds the final layout to 25 + 2.7 um. The allowance comes from the first run of the query, where 99% of the registers moved by less than 2.6 um (run record Release 2.0: spare islands in the base flow). The check also builds three changes of release 1.1's size (34 cells from 40 spares) from the spares of the final layout and requires every spare within the same 25 + 2.7 um. They stand at the register port's registers, at the registers of the trainer's control, and at the FIFO's core-side control (its pointers, fetch, flags and core-side synchronizers, in the channel between two ADC record macros). One island holds 4 inverters and such a change takes 11, so in a channel it also draws from the channel's mouth.
 
 Release 2.0's final layout gives these figures in the floorplan check:
 
@@ -350,7 +405,7 @@ Release 2.0's final layout gives these figures in the floorplan check:
    * - change at the trainer's control
      - at most 14.4 um, 8.2 um on average
    * - change at the FIFO's core side
-     - at most 26.2 um, 21.6 um on average (reach 40 um)
+     - at most 26.2 um, 21.6 um on average
    * - spare and tie cells
      - 1,740 in 60 islands
    * - their area

@@ -16,9 +16,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # REGISTERS AND SPARES
-# The registers of the example fix of make spare-query and one of each other
-# unit, and the distances (um, x plus y, centre to centre) at which a spare
-# is sought for each.
+# Seven registers at which the example fix of make spare-query stands, one on
+# the FIFO's core side and one of each other unit, and the distances (um, x
+# plus y, centre to centre) at which a spare is sought for each.
 set registers {
   {u_capture.capturing$_SDFFE_PP0P_}
   {u_capture.done$_SDFF_PP0_}

@@ -45,7 +45,7 @@ Release 2.0 at commit 250e48e's layout, from the sign-off command (S) in the `--
 - Clock gating: each of the 12 record memories, the correlator's six register file ports and the FIFO's two ports has a gate enabled by its own access, and 13 register groups of 16 or more flip-flops that hold a value have gates on their load conditions (specification, Release 2.0 clock gating plan). The plan came before the RTL, from the run record [runs/power_release13.rst](runs/power_release13.rst), and its estimate (about 90 mW) matched the sign-off figure. The memory clock pins fell from 72.0 to 24.5 mW of the sign-off figure. The clock gating check (`make clock-gating`) now requires 41 gates, every memory clock pin gated and each unit's share, and fails on release 1.3's netlist.
 - Clock trees: a memory clock pin behind its own gate keeps its net, and the gate is placed beside the pin, so that the tree builder reaches it as a sink ([flow/cts.tcl](flow/cts.tcl)). The gated memory pins arrive among the registers, within the skew above.
 - Pins: the floorplan places every signal pin from [flow/pins.def](flow/pins.def), which [scripts/pin_list.py](scripts/pin_list.py) generated from release 1.3's final DEF, and the sign-off configuration freezes ports, pins, pin order and outline against it. A first full pass had placed the pins again and moved 192 of them, and that layout fails the frozen check.
-- Spares: the island query runs in the placement step after global placement, with release 1.2's mix, and a cover step adds islands on the macro channels' centre lines until every register lies within 25 um of one, the cap_clk registers included ([runs/spares_base.rst](runs/spares_base.rst)). `make spare-query` plans a fix of release 1.3's size from the final layout by query, `make spare-inventory` counts what is left, `scripts/mask_diff.py` compares masks, and `make check-floorplan` holds the spares to their rules.
+- Spares: the island query runs in the placement step after global placement, with release 1.2's mix, and a cover step adds islands on the macro channels' centre lines until every register lies within 25 um of one, the cap_clk registers included ([runs/spares_base.rst](runs/spares_base.rst)). `make spare-query` plans a fix of release 1.3's size from the final layout by query, `make spare-inventory` counts what is left, `scripts/mask_diff.py` compares masks, and `make check-floorplan` holds the spares to their rules. The cover, the check and the query share one reach, 25 um in `flow/spares.tcl`, the largest at which five spare gates in series still fit a 625 ps stage and the shortest that adds no island ([runs/spare_reach.rst](runs/spare_reach.rst)). On release 2.0's final layout the query's example fix takes its spares within 14.6 um, and CI runs it on each grade's final layout.
 - Equivalence: the project's own job (`make equivalence`) proved release 2.0's final netlist equal to its RTL, and `make equivalence-fault` sees it find a one-cell fault ([tools/README.rst](tools/README.rst)).
 - Review: findings P-1 to P-10 in [doc/design_review.rst](doc/design_review.rst), worked on the plan, the RTL and the first layouts before the release.
 
@@ -57,7 +57,7 @@ Open or estimated in release 2.0:
 - The comment in `flow/cts.tcl` on the memory gates describes the tree less exactly than finding P-1 does, and is left until that stage next changes.
 - The 16 memories are fake macros with typical-only views, so paths through them, their power and the drop are estimates. A compiled memory gates its own clock, so on its real view the memory gates would save much less.
 - The FIFO's register file is read and written on nearly every cycle while the ADC stream runs, and the filter's lanes load on every cycle, so together they keep about 29 mW of the workload figure.
-- `make spare-query` fails on the final layout, a listed miss outside CI: of its example fix of release 1.3's size (19 cells at the capture, FIFO cap_clk and correlator registers, written against an earlier layout of this release), the FIFO's flag register is 8.3 um from a free flip-flop and its status synchronizer 14.6 um from a free NOR2, against the 8 um reach. 38 of the 80 cap_clk registers stand more than 8 um from an island (all within 25 um), and a second fix at the same places runs out of near flip-flops. CI runs the query's bad-input test.
+- A spare gate at the full 25 um reach adds about 97 ps at SS, so a fix joins an existing path there only where the path keeps that slack at 625 ps. Five registers have a spare kind between 25.0 and 25.5 um, and a third fix at the example's places finds no free flip-flop within 25 um of the FIFO.
 - The DRC deck checks 52 of the die's 260 windows a draw, and release 2.0's `--record` and `--release` runs drew the default windows and passed. No seeded draws were run for release 2.0.
 - Surviving mutants are listed in [tb/README.rst](tb/README.rst) and [runs/mutants.rst](runs/mutants.rst).
 
@@ -74,10 +74,11 @@ The project needs the installed sign-off command `signoff`, the synthesis, place
 | `make clock-gating power-activity`, `make power-breakdown` | clock gating shares and power from the testbench's activity, and the sign-off power by unit and group |
 | `make equivalence`, `make equivalence-fault` | the final netlist against the RTL, and the same job on a netlist with one fault |
 | `make spare-query`, `make spare-inventory`, `make spare-picture` | spares by query for a metal-only fix, the spare inventory and the picture of the islands |
+| `make spare-delay` | the setup delay that a spare gate adds by its distance, on a routed database (`SPARE_DELAY_DB`) |
 | `make handoff` | the hand-off views, read back, with a manifest |
 | `make signoff` | the whole flow from a clean build, the sign-off command and the own checks |
 | `make release-1x`, `make release-1x-handoff` | releases 1.0 to 1.3 rebuilt and signed off from commit 6c26a8f in a clone under `build/release_1x/`, and their hand-off views |
-| `make ci` | the test command: function sign-off with coverage and mutants, model tests, the flow at full size, the flow gate, equivalence and its fault run, clock gating, hand-off, early sign-off, the frozen pins, the floorplan and spare checks and their bad-input tests |
+| `make ci` | the test command: function sign-off with coverage and mutants, model tests, the flow at full size, the flow gate, equivalence and its fault run, clock gating, hand-off, early sign-off, the frozen pins, the floorplan and spare checks and their bad-input tests, the spare query's example fix on each grade's final layout |
 
 `build/` holds every result and is not committed. A whole sign-off run at 8 threads takes about 20 minutes and up to about 20 GB of memory. `make release-1x` runs four at most three side by side, because four at once ran this 47 GB machine out of memory ([runs/eco_spares.rst](runs/eco_spares.rst)).
 
