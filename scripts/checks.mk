@@ -111,16 +111,16 @@ $(RESULTS)/spares.png: $(STAMPS)/spare_picture.hash
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 # SPARES BY QUERY
-# The nearest free spare of each kind for the cells of a metal-only fix.
-# SPARE_NEEDS and SPARE_USED name a fix's own requests and the spares that
-# earlier fixes took (their plans), and the example needs are a fix of
-# release 1.3's size at the capture, FIFO and correlator registers.
-SPARE_QUERY    = python3 scripts/spare_query.py --lef $(CHECK_LEFS) --reach $(SPARE_REACH)
-SPARE_REACH    := 8
+# The nearest free spare of each kind for the cells of a metal-only fix,
+# within the reach of the spare plan. SPARE_NEEDS and SPARE_USED name a fix's
+# own requests and the spares that earlier fixes took (their plans), and the
+# example needs are a fix of release 1.3's size at the capture, FIFO and
+# correlator registers.
+SPARE_QUERY    = python3 scripts/spare_query.py --lef $(CHECK_LEFS) --spares flow/spares.tcl
 SPARE_NEEDS    := tests/cases/spare_query_needs.txt
 SPARE_USED     :=
 
-.PHONY: spare-query spare-query-selftest
+.PHONY: spare-query spare-query-selftest spare-delay
 spare-query:
 	@rm -f $(CHECKS)/spare_query.txt
 	@mkdir -p $(CHECKS)
@@ -132,6 +132,17 @@ spare-query-selftest:
 	@mkdir -p $(SELFTEST)
 	@$(call expect_failure,spare_query,$(SPARE_QUERY) --def $(CHECK_DEF) --requests tests/cases/spare_query_bad.txt,\
 	  spare_query.unknown_kind: spare_query.far_point:)
+
+# The setup delay that a spare NAND2x1 or INVx1 adds in front of a register's
+# D pin, by its distance, at SS on a routed database. The spare plan's reach
+# is derived from it at 625 ps: make spare-delay SPEED_GRADE=1600.
+SPARE_DELAY_DB ?= $(RESULTS)/6_final.odb
+
+spare-delay:
+	@mkdir -p $(CHECKS)
+	SPARE_DELAY_DB=$(SPARE_DELAY_DB) $(CHECK_TIMEOUT) $(TIMER_CMD) scripts/spare_wire_delay.tcl > $(CHECKS)/spare_delay.log 2>&1 \
+	  || { tail -20 $(CHECKS)/spare_delay.log; exit 1; }
+	@grep "^spare_delay" $(CHECKS)/spare_delay.log | tee $(CHECKS)/spare_delay.txt
 
 # The floorplan check must fail on the base layout with one spare of the wrong
 # type, one spare input cut from its tie, one spare output joined to a tie net

@@ -104,6 +104,10 @@ grade_lane() {
     layout_step "floorplan_final_$grade" 300 make check-floorplan
     layout_step "spare_inventory_$grade" 300 make spare-inventory
 
+    # SPARES BY QUERY
+    # The example fix of release 1.3's size on the final layout, within the reach of the spare plan.
+    layout_step "spare_query_$grade" 300 make spare-query
+
     # SELF-TESTS THAT READ A LAYOUT
     # The floorplan and spare checks must fail on a spoiled copy of the final
     # layout, and a base-layer change must show in the mask comparison.
