@@ -498,3 +498,58 @@ Hold and skew were first worked from the views alone. The kit's ICG delays with 
      - The plan's 48 mW saving gives 89.6 mW against the 110 mW goal, 22 mW of it the locked macro figure. The sign-off power check of the first full pass (6f3511e, before the spares) gave 90.1 mW. On the first layout with spares the own workload window gives 75.84 mW of cells, with ``u_capture`` at 12.42 mW and ``u_correlator`` at 13.38 mW. The record macro gates alone would reach the goal. Synthesis gives 70,229 cells and 14,754.9 um2 against 70,630 and 14,789.1 um2 for release 1.3's RTL, utilization is 64.0% (63.6%), SLVT 17.0% and hold cells 3.01%. The saving rests on the macros' placeholder view, which charges every clock edge, so power_mw is an estimate.
      - None.
      - Sign-off ``power`` and ``goals`` on the final 2.0 layout. Own checks ``utilization``, ``slvt_share`` and ``hold_cell_area``.
+
+
+Review of the 1.6 GHz speed grade
+=================================
+
+Release 3.0 builds release 2.0's RTL in a second speed grade, with 625 ps on core_clk and cap_clk and 1,250 ps on cfg_clk, in the same outline, pins and function (specification, 1.6 GHz speed grade). The grade's plan in the specification, with its Timing budgets, Spare cells, Clock trees and Release 2.0 clock gating plan sections for context, went to a reviewer who had no part in it, together with the statement of work, the constraints, the grade's sign-off configuration and locked limits, the trial of release 2.0's RTL at 625 ps (``runs/trial_1600.rst``, its logs and path lists) and the logs of release 2.0's routed layout. It reads the project at commit 6f08c35, which also holds the reach derived at 625 ps (run record Spare reach at 625 ps) and a CI lane for each grade. The cases worked were the stage and port budgets at 625 and 1,250 ps, the crossing and reset bounds, hold at FF, area against the fixed outline and the utilization check of 62 +/- 3%, the SLVT share, the spares, the clock trees, power, training cycles and the claim that the RTL needs no grade parameter. Nothing was run for the review. It also read the logs of further 625 ps builds of the same RTL at higher and at maximum synthesis effort, which have no run record yet. The findings are V-1 to V-7, and the fix column proposes a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 4 30 30 28
+
+   * - name
+     - sev
+     - failing case
+     - fix
+     - test or run
+   * - V-1 area, setup and SLVT on one layout
+     - high
+     - The trial misses setup by only 4.43 ps because synthesis and repair grew its logic by 621 um2, to 66.3% utilization, which the outline does not allow. The plan then recovers the area and keeps the timing, but the builds that come near the area lose the timing. A build with higher synthesis effort stands at 64.5% after the clock tree (65.0% with the 87 um2 that routing added to release 2.0) and misses setup by 21.7 ps on 308 endpoints (20.4 ps on 355 with another repair order): the correlator's gradient read by 21.7 ps, the engine's multiplier outputs by 18.4 ps and the filter's multiplier and sum stages by 15.2 and 12.6 ps. After global routing it stands at 65.1% and -33.5 ps. A build at maximum synthesis effort (11,705.5 um2 after the clock tree, 64.7%) misses by 12.4 ps with 38.3% SLVT against the 32% limit. The trial's own 30.4% SLVT comes to about 31.2% if routing adds release 2.0's 0.8 points, before the planned sizing and SLVT on the failing cones. So "no group needs another stage" and "short of area, not of stages" rest on a layout that fails utilization, and the filter, which fails in both its multiply and its sum there, has no spare stage.
+     - Budget area, setup and SLVT together on one layout that passes utilization, starting from the area-feasible build rather than the trial. Restructure the stages that fail there within their cycle counts (carry-save sums and Booth or split products in the filter's 7 stages, a register on the gradient read and a third engine multiplier stage where the trainer's cycles allow), each with its area, and put any that is not area-neutral behind a grade parameter. If no such layout is found, the plan's risk rule applies and is recorded.
+     - A 1.6 GHz build through detailed routing, recorded in ``runs/`` before the RTL changes, on which the own checks ``utilization``, ``slvt_share`` and ``hold_cell_area`` pass and setup meets at SS. ``make path-groups SPEED_GRADE=1600`` on that build.
+   * - V-2 hold cells in the area budget
+     - medium
+     - The trial's 123.1 um2 of hold cells (1.02%) is not a lower need. Its hold repair stopped at +0.67 ps against the flow's 10 ps margin, because rows were packed where 230 hold fixes wanted cells, and it reported that it could not repair hold within the margin. Release 2.0 reached the margin after its clock tree with 2,988 hold cells (242.8 um2), and routing added 1,445 more (348.9 um2, 3.01%). The higher-effort build of V-1, which had room, reached the margin with 2,916 hold cells (234.7 um2) after the clock tree and had 4,170 (326.8 um2, 2.77%) after global routing, so the faster logic needs no fewer hold cells. With release 2.0's 242.8 um2 of hold cells after the tree and its routing increment of 87 um2, the trial comes to about 12,210 um2 of cells, 67.4%, which is 440 to 450 um2 over the limit rather than 330 um2. The area table sets the trial's hold cells after the tree beside release 2.0's after routing.
+     - Carry hold cells in the area budget at release 2.0's 3%, about 350 um2 after routing, and compare both grades at the same stage. The area to recover becomes about 450 um2, and the estimate of 1 to 3% with fewer hold cells is replaced by that figure.
+     - Own check ``hold_cell_area`` and hold at FF in both modes on the routed 1.6 GHz layout, with the hold repair after the clock tree reaching its margin.
+   * - V-3 spares in the area budget and the reach
+     - medium
+     - The 1.6 GHz section counts spares as the second area measure, with their count set by the reach. The Spare cells section's own query gives 61 islands at both 25 and 30 um and 80 to 256 islands at 20 to 8 um, so no reach that the timing allows saves an island, and the spares give no area (59 islands in the 1.6 GHz list against 60). The reach of 25 um rests on the 465 ps stage, which the stage's items do not give (V-7). In 453 to 457 ps five NAND2x1 spares fit up to 24.3 to 24.6 um, and at 25 um they take 462 ps. The floorplan check builds its changes with spares up to 25 + 2.7 um, where five NAND2x1 spares take 5 (28.7 + 2.73 x 27.7) / 1.05 = 497 ps, and it passes the FIFO's core-side change with four spares beyond 25 um (up to 26.2 um), which ``make spare-query`` would refuse. So the check and the query still differ by the 2.7 um that the Placement section allows for registers that move after the global placement.
+     - Take the spares out of the area recovery. Derive the reach from the corrected stage figure (about 24 um for five NAND2x1 spares), or state a limit of four spares in series at 25 um (370 ps). Hold the check's changes to the query's reach, and keep the 2.7 um for the cover alone.
+     - ``make spare-query`` and ``make check-floorplan`` on both grades' final layouts, and ``make spare-delay`` on the 1.6 GHz grade's final layout, since the delays were measured on release 2.0's layout at 625 ps.
+   * - V-4 utilization check in CI
+     - medium
+     - Since commit f586ab2 CI builds both grades, but its only utilization check is the floorplan check, which allows 62 +/- 6% on the placed, routed and final layouts, so the trial's 66.3% passes it on either grade. The check of 62 +/- 3%, with the SLVT share and the hold cells (own checks ``utilization``, ``slvt_share`` and ``hold_cell_area``), runs only under ``make signoff``. A shared RTL change that took the 1.41 GHz grade from 64.0% to 66%, or the 1.6 GHz grade's SLVT over 32%, would land with CI passing.
+     - CI runs the utilization, SLVT and hold-cell checks on each grade's routed layout. The floorplan check keeps 6% for the placed layout alone and takes 3% on the routed and final ones.
+     - CI steps for each grade, with the utilization check failing on the trial's clock-tree layout (66.3%) as its bad input.
+   * - V-5 one RTL for two mask sets
+     - medium
+     - Each grade has its own layout and masks, but INFO comes from one RTL: TAPS, the version and METAL_REVISION are constants of the register port, and the spare plan holds one ``metal_revision``. A metal-only fix on the 1.6 GHz grade raises METAL_REVISION in the RTL and the spare plan, as the Metal revision section requires. The 1.41 GHz grade's unchanged masks then read the old value while its RTL and spare plan give the new one, so its equivalence and the floorplan check's revision structure fail. Both grades also read the same version, so software cannot tell which layout, and so which revision history, it runs on. The claim that the RTL needs no grade parameter fails here with no stage involved.
+     - A grade parameter at the top, set per grade as TAPS is, gives each grade its own METAL_REVISION and reads the grade in INFO[31:24], which is unused. The spare plan keeps ``metal_revision`` per grade, as it keeps the island count, and INFO's version is raised for release 3.0 as the plan states.
+     - Bench run ``registers`` reading INFO with each grade's parameter. Equivalence of each grade's netlist against the RTL with its own parameter. The floorplan check's revision structure on both final layouts.
+   * - V-6 west gate enable
+     - low
+     - The west ports keep 340 ps inside the block, but each band's west gate times its enable against the gate's clock pin, and in the trial play_in_lo_valid must reach ``u_filter.u_west_lo_gate`` about 154 ps earlier than the west data (required 702.8 ps against 856.9 ps). It does so with +6.6 ps after the clock tree, before any routing, 57 ps less than the high band's gate (+63.8 ps). Release 2.0 signed off with +147.1 ps there. The enable cannot be registered, because the gate would then open a cycle after the word arrives.
+     - The clock tree step places the west gates so that their clock pins stand no more than one buffer ahead of the west registers, and the port table gives the enable's own budget.
+     - The west list of ``make path-groups SPEED_GRADE=1600`` and sign-off setup at SS on the routed 1.6 GHz layout.
+   * - V-7 figures
+     - low
+     - The stage budget's items (84, 16 to 20, 20, 13, 10 and 25 ps) leave 453 to 457 ps of logic, not 465 ps, and setups of up to 24.5 ps appear in the trial (the filter's failing path). The trial fails on 14 endpoints, not 15. An SDFHx1 takes 1.35 x 0.27 um (0.3645 um2), so a register costs at least 0.36 um2 a bit (3,852 um2 over 10,438 registers in the trial is 0.369 um2), and 64 read-data flip-flops take at least 23.3 um2, not 19 um2. The filter's failing group ``partial_low`` is the first multiplier stage (operand times the low coefficient byte), not a partial sum after the products. The 1.41 GHz area column adds release 2.0's logic after the clock tree to routed figures, and its rows sum to 11,607.5 um2, not 11,589.1 um2. The capture inputs are timed against the cap_clk pin, not the mean clock arrival. cfg_clk's mean arrival of 306.3 ps is 10.8 ps after core_clk's 295.5 ps, outside the Clock trees section's 10 ps, and the balance step only adds buffers, so it cannot bring cfg_clk back.
+     - Correct the figures in the specification. For the cfg_clk balance, the step also accepts a cfg_clk that is at most 10 ps late, or the section states the bound as the skew over both trees.
+     - Reading. Own check ``clock_skew_cfg_core`` on the routed 1.6 GHz layout.
+
+The plan's review findings SG-1 to SG-4 stand as follows. SG-1 (spare reach) is met in part. Since commit c17359b one reach of 25 um, derived at 625 ps in the Spare cells section, serves the cover and the query, and the query's example fix passes on release 2.0's final layout. V-3 carries the rest: the check still allows 2.7 um more than the query, the derivation rests on 465 ps, and the 1.6 GHz section still counts the spares as area. SG-2 (area in the fixed outline) is V-1 and V-2. The plan keeps an area budget, but the trial under it fails utilization and undercounts the hold cells. SG-3 (the 1.41 GHz grade in the shared RTL) holds for stages, since the plan adds none, and the rebuild of release 2.0's layout with the graded constraints at commit 030650a kept its slack (+14.1 ps setup, +7.9 ps hold). Both grades' flows run in CI since commit f586ab2. V-4 adds the utilization, SLVT and hold-cell checks to those lanes, and V-5 is the one place where the grades need a parameter. SG-4 (reset input bound) is met in the constraints. ``constraints/speed_grades.sdc`` sets the crossing and reset bound to 625 ps at 1.6 GHz and 700 ps at 1.41 GHz, against the locked 0.625 and 0.709 ns, and in the trial every reset input and Gray pointer path meets it by at least 430 ps. The sdc check of the CI step ``signoff_early_1600`` covers it. That step runs only after the grade's flow passes, and no run of it is recorded yet.
+
+Checked and found sound: the port budgets at 625 and 1,250 ps (340, 270, 305 and 470 ps, with +33.3 ps on the west data registers, +52.6, +40.4, +83.5 and +241.7 ps in the trial), the cfg-to-core transfers at one core period (``u_bridge`` +144.6 ps), the memory read stage of about 300 ps (625 - 239.8 - 50 - 20 - 16 ps), the port-register skew limit of 5% of the period (31.25 ps, against 8.2 ps in release 2.0), skew and insertion in the trial (at most 47.9 ps and 320.4 ps at SS without derates), the training cycles (3,952 in ``train_cases`` and 3,981 in the sign-off figure, the same in both grades), the latency of 10 cycles, and power of about 101 mW against 125 mW. The added SLVT cells leak about 0.6 mW more at SS (about 12,000 cells at about 52 nW each over LVT, from the kit's NAND2x1 tables), and the static drop scales from release 2.0's 1.85% on VSS to about 2.1%.
