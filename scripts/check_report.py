@@ -59,8 +59,11 @@ class Report:
         text = f"{key} {figure} (limit {limit})"
         if detail:
             text += f", {detail}"
+        # A grade other than 1.41 GHz lists its open items with the grade after the key.
+        grade = os.environ.get("SPEED_GRADE", "1410")
+        pending_key = key if grade == "1410" else f"{key}_{grade}"
         # A pending key that passes is stale and must come off the list.
-        if key in self.pending:
+        if pending_key in self.pending:
             status = "FAIL" if ok else "OPEN"
             if ok:
                 text += ", passes but stands in signoff/pending"

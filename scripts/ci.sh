@@ -103,6 +103,7 @@ grade_lane() {
     layout_step "floorplan_routed_$grade" 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
     layout_step "floorplan_final_$grade" 300 make check-floorplan
     layout_step "spare_inventory_$grade" 300 make spare-inventory
+    layout_step "layout_targets_$grade" 300 make check-layout
 
     # SPARES BY QUERY
     # The example fix of release 1.3's size on the final layout, within the reach of the spare plan.
