@@ -248,7 +248,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - core
      - the same for the high band
 
-INFO identifies the block. Its version is 4 in release 2.0, a new base-layer revision, whose METAL_REVISION is 0. Every later change made in metal and via layers alone raises METAL_REVISION, so software can tell such revisions apart. Releases 1.2 and 1.3 read version 3 with METAL_REVISION 0 and 1. INFO is read like any cfg register, also in the first cfg_clk cycle after a cfg reset.
+INFO identifies the block. Its version is 5 in release 3.0, in both speed grades, with METAL_REVISION 0. Release 2.0, the previous base-layer revision, reads version 4. Every later change made in metal and via layers alone raises METAL_REVISION, so software can tell such revisions apart. Releases 1.2 and 1.3 read version 3 with METAL_REVISION 0 and 1. INFO is read like any cfg register, also in the first cfg_clk cycle after a cfg reset.
 
 Coefficient i is lag ``i - P`` with ``P = TAPS - 1 - floor(TAPS / 2)``. Indices i of TAPS and above read as zero and ignore writes. The readable bank is the bank of the last record that was swapped or rejected. It is busy while a new record is captured or trained in it, which never happens while another record is trained, because records alternate banks.
 

@@ -43,7 +43,7 @@ module axil_registers #(
   output logic [1:0]  output_mute
 );
 
-  localparam logic [7:0] VERSION        = 8'd4;
+  localparam logic [7:0] VERSION        = 8'd5;
   localparam logic [7:0] METAL_REVISION = 8'd0;   // raised by every metal-only change
   localparam logic [1:0] OKAY    = 2'b00;
   localparam logic [1:0] SLVERR  = 2'b10;
