@@ -645,14 +645,14 @@ Release 3.0 builds the same RTL in two speed grades, each hardened and signed of
 Stage budget at 625 ps
 ----------------------
 
-The trial of release 2.0's RTL at 625 ps (``runs/trial_1600.rst``) gives the overheads of a core stage at SS. A scan flip-flop's clock-to-output is 84 ps late and its setup 16 to 20 ps. The uncertainty takes 20 ps. The late and early derates apply to the clock branches below the last common buffer, about 130 ps deep below a unit gate, which costs about 13 ps, and the registers of one group lie up to 10 ps apart. The 5% late derate on about 500 ps of logic and wire costs another 25 ps. That leaves about 465 ps of logic in a 625 ps stage, against about 550 ps at 709.2 ps, so every stage that release 2.0 filled must shed about 85 ps.
+The trial of release 2.0's RTL at 625 ps (``runs/trial_1600.rst``) gives the overheads of a core stage at SS. A scan flip-flop's clock-to-output is 84 ps late and its setup 16 to 25 ps. The uncertainty takes 20 ps. The late and early derates apply to the clock branches below the last common buffer, about 130 ps deep below a unit gate, which costs about 13 ps, and the registers of one group lie up to 10 ps apart. The 5% late derate on about 500 ps of logic and wire costs another 25 ps. That leaves about 455 ps of logic in a 625 ps stage, against about 550 ps at 709.2 ps, so every stage that release 2.0 filled must shed about 95 ps.
 
 A memory read stage has the register file's clock-to-output of 239.8 ps with its 10% derate, plus the clock of a gated memory pin arriving up to 50 ps after the registers it feeds, so about 300 ps remain for logic after the read.
 
 Port budgets
 ------------
 
-The port budgets stay in picoseconds, because the chip's routes and the neighbours' registers stand. Inside the block each port has what the period leaves, measured from the mean clock arrival.
+The port budgets stay in picoseconds, because the chip's routes and the neighbours' registers stand. Inside the block each port has what the period leaves, measured from the mean clock arrival, and the capture inputs from the cap_clk pin.
 
 .. list-table::
    :header-rows: 1
@@ -688,7 +688,7 @@ Every port register stays at its edge.
 Trial and planned fixes
 -----------------------
 
-After the clock trees and hold repair the trial missed setup by at most 4.43 ps, on 15 endpoints, and every port met. The failing groups and their planned fixes:
+After the clock trees and hold repair the trial missed setup by at most 4.43 ps, on 14 endpoints, and every port met. The failing groups and their planned fixes:
 
 .. list-table::
    :header-rows: 1
@@ -705,11 +705,11 @@ After the clock trees and hold repair the trial missed setup by at most 4.43 ps,
    * - ``u_correlator`` product stage
      - -0.59 ps, 3
      - Repair.
-   * - ``u_filter`` partial sum after the products
+   * - ``u_filter`` first multiplier stage (``partial_low``)
      - -0.07 ps, 1
      - Repair.
 
-No group misses by more than 1% of the period, so no group needs another stage, carry-save or Booth structure, and we add none. The area budget below is the binding limit of this grade, not the stage count.
+No group misses by more than 1% of the period in the trial, but the trial does not fit the outline. Built in the area that the outline allows, the same RTL misses by 12 to 34 ps in the filter's multiplier and sum stages, the engine's multipliers and the correlator's read (``runs/closure_1600.rst``). Those stages would need carry-save sums and Booth products that are fast at release 2.0's area, and a register after the correlator's read, which release 3.0 does not make (Risk).
 
 Filter and trainer stages
 -------------------------
@@ -732,25 +732,25 @@ The outline is fixed and the utilization check allows 62 +/- 3% of the core less
    :header-rows: 1
 
    * - item
-     - 1.41 GHz (release 2.0, routed)
+     - 1.41 GHz (release 2.0, clock trees)
      - 1.6 GHz trial (clock trees)
    * - logic
-     - 7,247 um2 (after clock trees)
+     - 7,247 um2
      - 7,868 um2
    * - registers, macros' wrappers aside
-     - 3,841 um2
+     - 3,842 um2
      - 3,852 um2
    * - spare islands
      - 170.6 um2
      - 167.7 um2
    * - hold cells
-     - 348.9 um2
+     - 242.8 um2
      - 123.1 um2
    * - all cells, utilization
-     - 11,589.1 um2, 64.0%
+     - 11,502.5 um2, 63.5%
      - 12,010.9 um2, 66.3%
 
-Release 2.0 leaves 179 um2 below the limit. At 625 ps synthesis and repair build the same logic with larger and more SLVT cells, 621 um2 more in the trial, and routing added 87 um2 to release 2.0 after its clock trees. The faster grade therefore needs about 330 um2 of area recovered, with no new register, before its timing fixes. Synthesis at higher effort builds the logic in less area and with fewer cells, and is the first measure. Spares are the second: the islands take 2.84 um2 each, and the reach that the spare cells section derives sets their count. A register added to a stage costs about 0.3 um2 a bit, with its share of the tree.
+Routing took release 2.0 to 11,589.1 um2 (64.0%). Release 2.0 leaves 179 um2 below the limit. At 625 ps synthesis and repair build the same logic with larger and more SLVT cells, 621 um2 more in the trial, and routing added 87 um2 to release 2.0 after its clock trees. Hold cells must be counted at release 2.0's 3% after routing (about 350 um2), not at the trial's 123 um2, which its repair left short of the 10 ps margin in packed rows. The faster grade therefore needs about 450 um2 of area recovered, with no new register, before its timing fixes. Synthesis at higher effort builds the logic in less area and with fewer cells. The spares give no area: the query gives 61 to 63 islands at every reach from 25 to 30 um, and a shorter reach needs more. A register added to a stage costs at least 0.36 um2 a bit (an SDFHx1 is 0.3645 um2), so the correlator's 64-bit read register takes at least 23.3 um2.
 
 Estimates
 ---------
@@ -763,13 +763,13 @@ Estimates
      - 1.6 GHz
    * - hold cells
      - 3.0% of cell area (release 2.0)
-     - 1 to 3%, fewer where the faster logic uses larger cells
+     - about 3%, as release 2.0
    * - utilization
      - 64.0%
      - 65% or less only with the area recovered above
    * - SLVT share
      - 17.0%
-     - about 30%, against the 32% limit
+     - about 31% after routing, against the 32% limit
    * - power at SS on the workload
      - 91.5 mW
      - about 101 mW: 69.5 mW of instance power scaled by 1600/1410, plus 22 mW of fixed macro power, plus the leakage of the added SLVT cells
@@ -777,7 +777,7 @@ Estimates
 Risk
 ----
 
-The 1.6 GHz grade is short of area, not of stages. If it still misses a target after three different attempts, each with its run record, it stays open with its best figure and cause, and the 1.41 GHz grade is signed off from the same RTL regardless.
+On this RTL each build of the 1.6 GHz grade meets two of utilization, setup and the SLVT share, never all three. If it still misses a target after three different attempts, each with its run record, it stays open with its best figure and cause, and the 1.41 GHz grade is signed off from the same RTL regardless. The attempts and their figures are in ``runs/closure_1600.rst``.
 
 Units
 =====
