@@ -550,6 +550,16 @@ Release 3.0 builds release 2.0's RTL in a second speed grade, with 625 ps on cor
      - Correct the figures in the specification. For the cfg_clk balance, the step also accepts a cfg_clk that is at most 10 ps late, or the section states the bound as the skew over both trees.
      - Reading. Own check ``clock_skew_cfg_core`` on the routed 1.6 GHz layout.
 
+Outcomes, as made in release 3.0:
+
+* V-1: accepted. The closure attempts on the area-feasible builds are recorded in ``runs/closure_1600.rst``. Each build met two of utilization, setup and the SLVT share, never all three, and the faster datapath stages that the fix column proposes were not made, so the 1.6 GHz grade stays open under the plan's risk rule.
+* V-2: accepted. The specification counts hold cells at release 2.0's 3% and the area to recover at about 450 um2.
+* V-3: accepted in part. The specification no longer counts the spares as area. The reach stays 25 um, and the specification states the margin of five spare gates in series at the corrected stage figure.
+* V-4: accepted. Each grade's CI lane runs the own checks of utilization, SLVT share and hold cells on its routed layout, and an open item of the 1.6 GHz grade stands in ``signoff/pending`` under a key with the grade after it.
+* V-5: not made. A metal-only fix of either grade is an ECO with its RTL change as a patch applied to a copy and a configuration of its own, as releases 1.1 and 1.3 were made, so the other grade's RTL and spare plan stay as they are. INFO[31:24] must read zero in the locked testbench, so the grade cannot be read there, and software tells the grades apart by the part it runs on.
+* V-6: open. The west gate enables are timed by sign-off at SS on each routed layout, and the 1.41 GHz grade meets them. No change was made to the tree step.
+* V-7: accepted. The figures are corrected in the specification. The cfg_clk balance of the 1.6 GHz grade is held by the own clock check on its routed layout.
+
 The plan's review findings SG-1 to SG-4 stand as follows. SG-1 (spare reach) is met in part. Since commit c17359b one reach of 25 um, derived at 625 ps in the Spare cells section, serves the cover and the query, and the query's example fix passes on release 2.0's final layout. V-3 carries the rest: the check still allows 2.7 um more than the query, the derivation rests on 465 ps, and the 1.6 GHz section still counts the spares as area. SG-2 (area in the fixed outline) is V-1 and V-2. The plan keeps an area budget, but the trial under it fails utilization and undercounts the hold cells. SG-3 (the 1.41 GHz grade in the shared RTL) holds for stages, since the plan adds none, and the rebuild of release 2.0's layout with the graded constraints at commit 030650a kept its slack (+14.1 ps setup, +7.9 ps hold). Both grades' flows run in CI since commit f586ab2. V-4 adds the utilization, SLVT and hold-cell checks to those lanes, and V-5 is the one place where the grades need a parameter. SG-4 (reset input bound) is met in the constraints. ``constraints/speed_grades.sdc`` sets the crossing and reset bound to 625 ps at 1.6 GHz and 700 ps at 1.41 GHz, against the locked 0.625 and 0.709 ns, and in the trial every reset input and Gray pointer path meets it by at least 430 ps. The sdc check of the CI step ``signoff_early_1600`` covers it. That step runs only after the grade's flow passes, and no run of it is recorded yet.
 
 Checked and found sound: the port budgets at 625 and 1,250 ps (340, 270, 305 and 470 ps, with +33.3 ps on the west data registers, +52.6, +40.4, +83.5 and +241.7 ps in the trial), the cfg-to-core transfers at one core period (``u_bridge`` +144.6 ps), the memory read stage of about 300 ps (625 - 239.8 - 50 - 20 - 16 ps), the port-register skew limit of 5% of the period (31.25 ps, against 8.2 ps in release 2.0), skew and insertion in the trial (at most 47.9 ps and 320.4 ps at SS without derates), the training cycles (3,952 in ``train_cases`` and 3,981 in the sign-off figure, the same in both grades), the latency of 10 cycles, and power of about 101 mW against 125 mW. The added SLVT cells leak about 0.6 mW more at SS (about 12,000 cells at about 52 nW each over LVT, from the kit's NAND2x1 tables), and the static drop scales from release 2.0's 1.85% on VSS to about 2.1%.

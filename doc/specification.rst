@@ -325,7 +325,7 @@ A spare gate costs time in proportion to its distance, because the wire runs fro
 
 The trials above the line are registers whose D net has a weak driver or other loads, because the wire out to the spare loads that driver too.
 
-Release 1.3's fix (Hold-off in spare cells) put one spare gate into each existing path that it joined, and its longest new path ran through five spare gates between two of its flip-flops (busy, standing, restart_n, term_1 and gate_1). At 625 ps a stage keeps about 465 ps of logic after the uncertainty, the derates and the register overhead. Without the derate, five NAND2x1 spares at reach r take 5 (28.7 + 2.73 r) / 1.05 ps, which stays within 465 ps up to r = 25.3 um (28.0 um with INVx1 spares). At 25 um they take 462 ps. A single spare gate at 25 um adds 97 ps, and up to about 147 ps behind a weak driver, so a fix joins an existing path at that distance only where the path keeps that much slack, and otherwise takes a nearer spare. On release 2.0's layout at 625 ps the registers of the example fix that the script times keep 180 to 276 ps, except the FIFO's input register (``u_fifo.input_valid``), a capture port path that misses by 3.2 ps before any fix.
+Release 1.3's fix (Hold-off in spare cells) put one spare gate into each existing path that it joined, and its longest new path ran through five spare gates between two of its flip-flops (busy, standing, restart_n, term_1 and gate_1). At 625 ps a stage keeps about 455 ps of logic after the uncertainty, the derates and the register overhead (1.6 GHz speed grade, Stage budget at 625 ps). Without the derate, five NAND2x1 spares at reach r take 5 (28.7 + 2.73 r) / 1.05 ps, which stays within 455 ps up to r = 24.5 um (27.2 um with INVx1 spares). At 25 um they take 462 ps, 7 ps more than the stage, so a fix of five spare gates in series at the full reach takes one of them nearer, or four at most at 25 um (370 ps). A single spare gate at 25 um adds 97 ps, and up to about 147 ps behind a weak driver, so a fix joins an existing path at that distance only where the path keeps that much slack, and otherwise takes a nearer spare. On release 2.0's layout at 625 ps the registers of the example fix that the script times keep 180 to 276 ps, except the FIFO's input register (``u_fifo.input_valid``), a capture port path that misses by 3.2 ps before any fix.
 
 A shorter reach needs more islands, at 2.84 um2 each. Release 2.0 stands at 64.0% of the core less the macros, so about 180 um2 remain below the utilization limit of 62 +/- 3% for all that the 1.6 GHz grade adds. The island query on release 2.0's final layout gives these counts, against the 60 islands of the committed list, which came from the global placement:
 

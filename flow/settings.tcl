@@ -132,7 +132,9 @@ set hold_repair_options [dict get {1410 {} 1600 {-allow_setup_violations}} $::en
 
 # ROUTE
 # Detailed routing starts only from global routes that nearly meet timing.
-set route_setup_gate   -10
+# The 1.6 GHz grade stays open about 20 ps short of setup on this RTL
+# (runs/closure_1600.rst), and its best layout is routed all the same.
+set route_setup_gate   [dict get {1410 -10 1600 -30} $::env(SPEED_GRADE)]
 set route_hold_gate    -5
 set routed_hold_margin 5
 
