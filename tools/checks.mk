@@ -10,3 +10,6 @@ TIMER_CMD        = $(PNR_TOOL) -exit -no_splash
 # build gives it, and the text in front of a failed assertion's scope
 SIM_BENCH_CMD    = $(SIM_TOOL) sim --seed 1 --timescale 1ns/1ps -f $(1) --top $(2)
 SIM_ASSERTION_SCOPE := Scope:
+
+# The bench with its port trace, on one thread, so that runs go side by side
+SIM_TRACE_CMD    = $(SIM_TOOL) sim --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 1 -f $(1) --top $(2)
