@@ -34,9 +34,10 @@ class Allowance:
             return False
         return self.address is None or address == self.address
 
-    def text(self, reads):
-        where = f" in the answers to {reads} reads of {self.address:03x}" if self.address is not None else ""
-        return f"bits {self.mask:08x}{where}"
+    def text(self, answers, reads):
+        if self.address is None:
+            return f"bits {self.mask:08x}"
+        return f"bits {self.mask:08x} in the answers to {answers} of {reads} reads of {self.address:03x}"
 
 
 class Port:
@@ -59,6 +60,7 @@ class Result:
         self.order = None
         self.length = None
         self.reads = 0
+        self.reads_of = {}
         self.pending = None
         self.answered = None
 
@@ -95,6 +97,7 @@ def take_cycle(result, group, allowed):
         if port == READ_ADDRESS:
             result.reads += 1
             result.pending = (result.reads, None if re.search("[xz]", value) else int(value, 16))
+            result.reads_of[result.pending[1]] = result.reads_of.get(result.pending[1], 0) + 1
         if port == "s_axil_rvalid" and value == "1":
             result.answered = result.pending
     serial, address = result.answered or (None, None)
@@ -149,9 +152,11 @@ def report(result, name, allowances):
         if port.different == 0:
             lines.append(f"PASS {port.name} {port.samples} samples equal")
         elif port.first_unexplained is None:
+            allowance = allowed[port.name]
+            reads = result.reads_of.get(allowance.address, 0)
             changes = " ".join(f"{old:x} to {new:x}" for old, new in sorted(port.changes))
             lines.append(f"PASS {port.name} {port.samples} samples, {port.different} differ only in "
-                         f"{allowed[port.name].text(len(port.reads))}, {changes}, first at {port.first}")
+                         f"{allowance.text(len(port.reads), reads)}, {changes}, first at {port.first}")
         else:
             lines.append(f"FAIL {port.name} {port.samples} samples, {port.different} differ "
                          f"({port.different - port.allowed} unexplained), first at {port.first}, "
