@@ -198,6 +198,9 @@ include scripts/checks.mk
 # CLOCK GATE ENABLE FAULTS
 include scripts/faults.mk
 
+# PORT TRACES AGAINST RELEASE 2.0
+include scripts/port_traces.mk
+
 # HAND-OFF PACKAGE
 include scripts/handoff.mk
 
