@@ -13,6 +13,7 @@ from compare_traces import Allowance, InputError, compare, report
 TRACE_FILES = ["scripts/port_trace.sv", "scripts/port_trace_tb.sv"]
 TRACE_TOP = "port_trace_tb"
 FIGURES = ("latency_cycles", "train_cycles")
+SHOWN_FAILURES = 4
 
 
 def arguments():
@@ -176,8 +177,10 @@ def main():
         table.append(row(test, runs, result, problems))
         verdicts.append(f"{'FAIL' if problems else 'PASS'} {test}" + (": " + "; ".join(problems) if problems else ""))
         for release, run in runs.items():
-            for failure in run["failures"]:
+            for failure in run["failures"][:SHOWN_FAILURES]:
                 verdicts.append(f"  {release} bench: {failure}")
+            if len(run["failures"]) > SHOWN_FAILURES:
+                verdicts.append(f"  {release} bench: {len(run['failures']) - SHOWN_FAILURES} more failures in {run['log']}")
     widths = [max(len(line[column]) for line in table) for column in range(len(header))]
     text = ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in table]
     failed = sum(line.startswith("FAIL ") for line in verdicts)
