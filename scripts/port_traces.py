@@ -106,6 +106,9 @@ def bench_problems(options, runs):
     for release, run in runs.items():
         if run["verdict"] is None or not run["verdict"].startswith("BENCH"):
             problems.append(f"{release} gave no bench verdict ({run['verdict'] or 'exit ' + str(run['status'])})")
+        elif run["verdict"] == "BENCH PASS" and run["status"] != 0:
+            # A failed assertion in the RTL leaves the bench's own verdict as it is.
+            problems.append(f"{release} BENCH PASS with exit {run['status']}")
         elif run["verdict"] != "BENCH PASS":
             expected = release == "release_20" and options.reference_failure and run["failures"] and all(
                 re.search(options.reference_failure, failure) for failure in run["failures"])
@@ -125,7 +128,7 @@ def row(test, runs, result, problems):
     def verdict(release):
         run = runs[release]
         if run["verdict"] == "BENCH PASS":
-            return "pass"
+            return "pass" if run["status"] == 0 else f"pass, exit {run['status']}"
         return f"fail ({len(run['failures'])})" if run["failures"] else "none"
 
     if result is None:
