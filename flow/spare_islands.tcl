@@ -287,7 +287,7 @@ proc island_distance {x y} {
   return $nearest
 }
 
-proc cover_candidate {x y} {
+proc cover_candidate {x y need_room} {
   set step $::spare_cover_lattice
   set point [channel_point $x $y]
   if {[llength $point]} {
@@ -296,17 +296,17 @@ proc cover_candidate {x y} {
     set x [expr {round($x / $step) * $step}]
   }
   set y [expr {round($y / $step) * $step}]
-  if {[refusal $x $y] eq "" || ([llength $point] && [regexp {^(pin edge|channel) } [refusal $x $y]])} {
+  if {([refusal $x $y] eq "" || ([llength $point] && [regexp {^(pin edge|channel) } [refusal $x $y]])) && (!$need_room || [fits $x $y])} {
     return [list $x $y]
   }
 
-  # A register beside a macro's halo, pin edge or the core's edge takes the
-  # nearest free lattice point instead, ring by ring in a fixed order, and
-  # along the centre line in a channel.
+  # A register beside a macro's halo, pin edge or the core's edge, or where
+  # an island has no room, takes the nearest free lattice point instead, ring
+  # by ring in a fixed order, and along the centre line in a channel.
   for {set ring 1} {$ring * $step <= $::spare_cover_search} {incr ring} {
     if {[llength $point]} {
       foreach near_y [list [expr {$y + $ring * $step}] [expr {$y - $ring * $step}]] {
-        if {[refusal $x $near_y] eq "" || [regexp {^(pin edge|channel) } [refusal $x $near_y]]} {
+        if {([refusal $x $near_y] eq "" || [regexp {^(pin edge|channel) } [refusal $x $near_y]]) && (!$need_room || [fits $x $near_y])} {
           return [list $x $near_y]
         }
       }
@@ -317,7 +317,7 @@ proc cover_candidate {x y} {
       foreach sign [lsort -unique [list $dy [expr {-$dy}]]] {
         set near_x [expr {$x + $dx * $step}]
         set near_y [expr {$y + $sign * $step}]
-        if {[refusal $near_x $near_y] eq ""} {
+        if {[refusal $near_x $near_y] eq "" && (!$need_room || [fits $near_x $near_y])} {
           return [list $near_x $near_y]
         }
       }
@@ -325,6 +325,126 @@ proc cover_candidate {x y} {
   }
   return {}
 }
+
+# ROOM
+# The cells of a cover island must fit within half the reach of its point, in
+# the room that the global placement leaves below its target density. Where
+# the placement has reached that density, as in the channels at the pins of
+# the FIFO macro, the hold cells that come with the clock trees fill the rest
+# and push the island's cells out past half the reach.
+proc island_area {} {
+  set area 0.0
+  set inputs 0
+  foreach {name count} $::spare_mix {
+    set master [[ord::get_db] findMaster $name]
+    set area [expr {$area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        incr inputs $count
+      }
+    }
+  }
+  set tie [[ord::get_db] findMaster $::spare_tie_cell]
+  set ties [expr {($inputs + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+  return [expr {$area + $ties * [microns [$tie getWidth]] * [microns [$tie getHeight]]}]
+}
+
+# The room is kept on the cover lattice: the site area of each bin outside
+# the macro halos and blockages at the placement density, less its cells.
+proc room_bins {} {
+  set step $::spare_cover_lattice
+  lassign $::spare_core core_left core_bottom core_right core_top
+  set columns [expr {int(ceil(($core_right - $core_left) / $step))}]
+  set rows [expr {int(ceil(($core_top - $core_bottom) / $step))}]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set left [expr {$core_left + $column * $step}]
+      set bottom [expr {$core_bottom + $row * $step}]
+      set width [expr {min($left + $step, $core_right) - $left}]
+      set height [expr {min($bottom + $step, $core_top) - $bottom}]
+      set ::spare_room($column,$row) [expr {$width * $height}]
+    }
+  }
+
+  set keepouts {}
+  foreach macro $::spare_macros {
+    lassign $macro - left bottom right top
+    set halo $::macro_halo
+    lappend keepouts [list [expr {$left - $halo}] [expr {$bottom - $halo}] [expr {$right + $halo}] [expr {$top + $halo}]]
+  }
+  foreach blockage [$::block getBlockages] {
+    lappend keepouts [box_microns [$blockage getBBox]]
+  }
+  foreach keepout $keepouts {
+    lassign $keepout left bottom right top
+    set first_column [expr {max(0, int(floor(($left - $core_left) / $step)))}]
+    set last_column [expr {min($columns - 1, int(floor(($right - $core_left) / $step)))}]
+    set first_row [expr {max(0, int(floor(($bottom - $core_bottom) / $step)))}]
+    set last_row [expr {min($rows - 1, int(floor(($top - $core_bottom) / $step)))}]
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+      for {set row $first_row} {$row <= $last_row} {incr row} {
+        set bin_left [expr {$core_left + $column * $step}]
+        set bin_bottom [expr {$core_bottom + $row * $step}]
+        set width [expr {min($right, $bin_left + $step) - max($left, $bin_left)}]
+        set height [expr {min($top, $bin_bottom + $step) - max($bottom, $bin_bottom)}]
+        if {$width > 0 && $height > 0} {
+          set ::spare_room($column,$row) [expr {$::spare_room($column,$row) - $width * $height}]
+        }
+      }
+    }
+  }
+  foreach bin [array names ::spare_room] {
+    set ::spare_room($bin) [expr {max(0.0, $::spare_room($bin)) * $::place_density}]
+  }
+
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] left bottom right top
+    set column [expr {int(floor((($left + $right) / 2 - $core_left) / $step))}]
+    set row [expr {int(floor((($bottom + $top) / 2 - $core_bottom) / $step))}]
+    if {[info exists ::spare_room($column,$row)]} {
+      set ::spare_room($column,$row) [expr {$::spare_room($column,$row) - ($right - $left) * ($top - $bottom)}]
+    }
+  }
+}
+
+proc room {x y} {
+  if {[dict exists $::spare_room_at "$x $y"]} {
+    return [dict get $::spare_room_at "$x $y"]
+  }
+  set step $::spare_cover_lattice
+  set radius [expr {$::spare_reach / 2}]
+  lassign $::spare_core core_left core_bottom
+  set span [expr {int(ceil($radius / $step))}]
+  set centre_column [expr {int(floor(($x - $core_left) / $step))}]
+  set centre_row [expr {int(floor(($y - $core_bottom) / $step))}]
+  set room 0.0
+  for {set column [expr {$centre_column - $span}]} {$column <= $centre_column + $span} {incr column} {
+    for {set row [expr {$centre_row - $span}]} {$row <= $centre_row + $span} {incr row} {
+      if {![info exists ::spare_room($column,$row)]} {
+        continue
+      }
+      set bin_x [expr {$core_left + ($column + 0.5) * $step}]
+      set bin_y [expr {$core_bottom + ($row + 0.5) * $step}]
+      if {abs($bin_x - $x) + abs($bin_y - $y) <= $radius} {
+        set room [expr {$room + $::spare_room($column,$row)}]
+      }
+    }
+  }
+  dict set ::spare_room_at "$x $y" $room
+  return $room
+}
+
+proc fits {x y} {
+  return [expr {[room $x $y] >= $::spare_island_area}]
+}
+
+room_bins
+set spare_room_at [dict create]
+set spare_island_area [island_area]
+puts [format "spares: an island takes %.2f um2" $spare_island_area]
 
 set spare_registers [register_points]
 set reach $spare_reach
@@ -335,32 +455,55 @@ foreach point $spare_registers {
   }
 }
 puts "spares: [llength $spare_registers] registers, [llength $uncovered] beyond $reach um of the grid islands"
+# Points with room come first. Registers that only a crowded point can reach,
+# deep in a channel or under a macro, take the point with the most room among
+# the points of all registers near them that bring the most within reach.
 while {[llength $uncovered]} {
-  set candidates [dict create]
-  foreach point $uncovered {
-    set candidate [cover_candidate {*}[lrange $point 0 1]]
-    if {[llength $candidate]} {
-      dict set candidates $candidate 1
-    }
-  }
   set best {}
   set best_count 0
-  foreach candidate [lsort -real -index 1 [lsort -real -index 0 [dict keys $candidates]]] {
-    lassign $candidate x y
-    set count 0
-    foreach point $uncovered {
-      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
-        incr count
+  foreach need_room {1 0} {
+    set sources $uncovered
+    if {!$need_room} {
+      set sources {}
+      foreach point $spare_registers {
+        foreach other $uncovered {
+          if {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1]) <= $reach} {
+            lappend sources $point
+            break
+          }
+        }
       }
     }
-    if {$count > $best_count} {
-      set best $candidate
-      set best_count $count
+    set candidates [dict create]
+    foreach point $sources {
+      set candidate [cover_candidate {*}[lrange $point 0 1] $need_room]
+      if {[llength $candidate]} {
+        dict set candidates $candidate 1
+      }
+    }
+    foreach candidate [lsort -real -index 1 [lsort -real -index 0 [dict keys $candidates]]] {
+      lassign $candidate x y
+      set count 0
+      foreach point $uncovered {
+        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
+          incr count
+        }
+      }
+      if {$count > $best_count || (!$need_room && $count == $best_count && $count && [room $x $y] > [room {*}$best])} {
+        set best $candidate
+        set best_count $count
+      }
+    }
+    if {$best_count} {
+      break
     }
   }
   if {!$best_count} {
     lassign [lindex $uncovered 0] x y name
     error [format "spares: no island site brings %s at %.2f %.2f within %.1f um (%s)" $name $x $y $reach [refusal $x $y]]
+  }
+  if {![fits {*}$best]} {
+    puts [format "spares: cover island at %.2f %.2f has %.1f um2 of room within half the reach" {*}$best [room {*}$best]]
   }
   add_island {*}$best cover
   lassign $best x y
