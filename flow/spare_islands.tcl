@@ -191,9 +191,9 @@ proc north_of_macros {x y} {
 
 proc add_island {x y origin} {
   set reason [refusal $x $y]
-  if {$origin eq "cover"} {
-    # The cover step has checked its points, and a channel's centre line
-    # lies inside the pin edge keep-outs.
+  if {$origin in {cover capacity}} {
+    # The cover and capacity steps have checked their points, and a
+    # channel's centre line lies inside the pin edge keep-outs.
     set reason ""
   }
   if {$reason ne ""} {
@@ -514,6 +514,107 @@ while {[llength $uncovered]} {
     }
   }
   set uncovered $left
+}
+
+# CAPACITY
+# A channel holds few islands, so a change of release 1.1's size at the
+# registers inside it can run out of spares of one kind, though every register
+# is within reach. The change's group is the channel's registers nearest to
+# their middle, as many as the change has cells, and an island serves it when
+# its point is within reach of the group's middle. While those islands hold
+# fewer spares of a kind than the change takes, the free point on the centre
+# line or at the mouth nearest the middle becomes an island, where its room
+# holds it and the islands already standing within half the reach. A channel
+# without such a point is reported and keeps its islands, because a crowded
+# point pushes the island's cells out past half the reach.
+proc spare_kind {master} {
+  regexp {^(INV|BUF|NAND\d|NOR\d|AND\d|OR\d|AOI\d+|OAI\d+|XOR\d|SDF|TIE(HI|LO))} $master kind
+  return $kind
+}
+
+proc change_shortfall {count} {
+  foreach {kind need} $::spare_change {
+    set have 0
+    foreach {master number} $::spare_mix {
+      if {[spare_kind $master] eq $kind} {
+        incr have [expr {$count * $number}]
+      }
+    }
+    if {$have < $need} {
+      return "$have $kind spares for $need"
+    }
+  }
+  return ""
+}
+
+proc islands_within {x y distance} {
+  set count 0
+  foreach island $::spare_islands {
+    lassign $island name island_x island_y
+    if {abs($island_x - $x) + abs($island_y - $y) <= $distance} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+foreach channel $spare_channels {
+  lassign $channel left bottom right top
+  set inside {}
+  foreach point $spare_registers {
+    lassign $point x y
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      lappend inside $point
+    }
+  }
+  if {[llength $inside] < $spare_change_cells} {
+    continue
+  }
+  set middle_x [median [lmap point $inside {lindex $point 0}]]
+  set middle_y [median [lmap point $inside {lindex $point 1}]]
+  set group [lsort -real -index 0 [lmap point $inside {
+    list [expr {abs([lindex $point 0] - $middle_x) + abs([lindex $point 1] - $middle_y)}] {*}$point
+  }]]
+  set group [lrange $group 0 [expr {$spare_change_cells - 1}]]
+  set middle_x [median [lmap point $group {lindex $point 1}]]
+  set middle_y [median [lmap point $group {lindex $point 2}]]
+
+  set centre [expr {($left + $right) / 2}]
+  set candidates {}
+  for {set y [expr {ceil($bottom / $spare_cover_lattice) * $spare_cover_lattice}]} {$y <= $top} {set y [expr {$y + $spare_cover_lattice}]} {
+    lappend candidates [list $centre $y]
+  }
+  lappend candidates [list $centre [north_of_macros $centre $top]]
+
+  while {[set short [change_shortfall [islands_within $middle_x $middle_y $reach]]] ne ""} {
+    puts [format "spares: channel %.2f %.2f %.2f %.2f has %d registers, %s at their middle %.2f %.2f" \
+      {*}$channel [llength $inside] $short $middle_x $middle_y]
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate x y
+      set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+      set reason [refusal $x $y]
+      if {$distance > $reach || ($reason ne "" && ![regexp {^(pin edge|channel) } $reason]) || [islands_within $x $y 0.0]} {
+        continue
+      }
+      if {[room $x $y] < $spare_island_area * (1 + [islands_within $x $y [expr {$reach / 2}]])} {
+        continue
+      }
+      if {![llength $best] || $distance < [lindex $best 2]} {
+        set best [list $x $y $distance]
+      }
+    }
+    if {![llength $best]} {
+      puts [format "spares: channel %.2f %.2f %.2f %.2f stays at %s, no free point within reach has room" {*}$channel $short]
+      break
+    }
+    add_island {*}[lrange $best 0 1] capacity
+  }
 }
 
 foreach macro $spare_macros {

@@ -69,6 +69,15 @@ set spare_reach 25.0
 set spare_cover_lattice 1.35           ;# cover islands stand on this lattice
 set spare_cover_search  10.8           ;# and this far from a register whose own point is refused
 
+# CHANGE SIZE
+# Release 1.1's change took 34 cells, built from these spares. A register
+# group in a macro channel must find them all within the reach.
+set spare_change_cells 34
+set spare_change {
+  INV 11 BUF 2 NAND2 3 NAND3 1 NOR2 2 NOR3 1 AND2 5 AND3 5
+  OR2 3 OR3 1 AOI21 2 AOI22 2 SDF 2
+}
+
 # The query sees the global placement, and detailed placement and repair
 # then move registers, 99% of them by less than 2.6 um on release 1.3's RTL
 # (run record Spare islands in the base flow). The final layout is held to
