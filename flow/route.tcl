@@ -21,7 +21,7 @@ scene_slack_summary
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -126,8 +126,10 @@ set setup_margin 5
 set hold_margin  10
 
 # At 1.6 GHz setup misses on the datapath cones that also need hold cells,
-# and the repair would take its hold cells back to spare setup. A hold miss
-# fails at every frequency, so there hold is repaired even at setup's cost.
+# and the repair after the clock trees would take its hold cells back to
+# spare setup. A hold miss fails at every frequency, so there hold is
+# repaired even at setup's cost. On global routes it is not, because the
+# padding of the register port's inputs then cost up to 126 ps of setup.
 set hold_repair_options [dict get {1410 {} 1600 {-allow_setup_violations}} $::env(SPEED_GRADE)]
 
 # ROUTE
