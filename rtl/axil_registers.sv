@@ -358,4 +358,8 @@ module axil_registers #(
     end
   end
 
+  // CHECKS
+  access_gate_covers_load: assert property (@(posedge clk) rst || state == IDLE && (s_axil_awvalid && s_axil_wvalid || s_axil_arvalid) || state == ACCEPT && !is_core(access_address[11:5]) || state == WAIT_CORE && reply |-> u_access_gate.enable);
+  register_gate_covers_load: assert property (@(posedge clk) rst || register_write |-> u_register_gate.enable);
+
 endmodule

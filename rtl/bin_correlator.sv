@@ -271,4 +271,7 @@ module bin_correlator
     end
   end
 
+  // CHECKS
+  clock_gate_covers_load: assert property (@(posedge clk) rst || reference_point || error_point || gradient_read || reference_write || busy || gradient_pending || gradient_valid |-> u_clock_gate.enable);
+
 endmodule

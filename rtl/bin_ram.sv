@@ -41,4 +41,8 @@ module bin_ram (
     .wmask_in  (write_mask)
   );
 
+  // CHECKS
+  read_gate_covers_access: assert property (@(posedge clk) read_enable |-> u_read_gate.enable);
+  write_gate_covers_access: assert property (@(posedge clk) write_enable |-> u_write_gate.enable);
+
 endmodule

@@ -394,4 +394,9 @@ module capture_fifo (
     end
   end
 
+  // CHECKS
+  queue_gate_covers_load: assert property (@(posedge clk) fetch_pending || pop |-> u_queue_gate.enable);
+  probe_gate_covers_load: assert property (@(posedge clk) phase == PROBING |-> u_probe_gate.enable);
+  stream_gate_covers_load: assert property (@(posedge clk) rst || hold || phase == STREAMING || start |-> u_stream_gate.enable);
+
 endmodule

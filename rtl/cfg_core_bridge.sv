@@ -190,4 +190,7 @@ module cfg_core_bridge (
     end
   end
 
+  // CHECKS
+  response_gate_covers_load: assert property (@(posedge clk) busy && response_valid |-> u_response_gate.enable);
+
 endmodule

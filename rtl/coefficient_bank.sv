@@ -64,4 +64,8 @@ module coefficient_bank #(
     end
   end
 
+  // CHECKS
+  active_gate_covers_load: assert property (@(posedge clk) rst || swap |-> u_active_gate.enable);
+  shadow_gate_covers_load: assert property (@(posedge clk) rst || restore || shadow_write |-> u_shadow_gate.enable);
+
 endmodule

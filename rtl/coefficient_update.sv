@@ -129,4 +129,7 @@ module coefficient_update
 
   assign busy = |stage_valid || shadow_write;
 
+  // CHECKS
+  clock_gate_covers_load: assert property (@(posedge clk) rst || accept || stage_valid != '0 || shadow_write |-> u_clock_gate.enable);
+
 endmodule

@@ -41,4 +41,8 @@ module fifo_ram (
     .rdata_out (read_data)
   );
 
+  // CHECKS
+  write_gate_covers_access: assert property (@(posedge write_clk) write_enable |-> u_write_gate.enable);
+  read_gate_covers_access: assert property (@(posedge read_clk) read_enable |-> u_read_gate.enable);
+
 endmodule

@@ -195,4 +195,12 @@ module precorrection_filter #(
     end
   end
 
+  // CHECKS
+  // Release 1.3 loads the west and east registers on every edge, so the checks
+  // take every cycle in which one of them would change.
+  west_lo_gate_covers_load: assert property (@(posedge clk) rst || play_in_lo_valid || west_lo_valid || west_lo_data != '0 |-> u_west_lo_gate.enable);
+  west_hi_gate_covers_load: assert property (@(posedge clk) rst || play_in_hi_valid || west_hi_valid || west_hi_data != '0 |-> u_west_hi_gate.enable);
+  east_lo_gate_covers_load: assert property (@(posedge clk) rst || valid_lo[LATENCY-1] || play_out_lo_valid || play_out_lo_data != '0 |-> u_east_lo_gate.enable);
+  east_hi_gate_covers_load: assert property (@(posedge clk) rst || valid_hi[LATENCY-1] || play_out_hi_valid || play_out_hi_data != '0 |-> u_east_hi_gate.enable);
+
 endmodule

@@ -257,4 +257,7 @@ module record_capture (
   assert property (@(posedge clk) disable iff (rst) capturing |-> !(train_read && train_bank == bank));
   assert property (@(posedge clk) disable iff (rst) capturing |-> !(window_read && window_bank == bank));
 
+  // Clock gate enable
+  clock_gate_covers_load: assert property (@(posedge clk) rst || start || cancel || band_active || band_write || adc_active || adc_write || capturing || done |-> u_clock_gate.enable);
+
 endmodule

@@ -29,4 +29,7 @@ module record_ram (
     .rd_out  (read_data)
   );
 
+  // CHECKS
+  clock_gate_covers_access: assert property (@(posedge clk) enable |-> u_clock_gate.enable);
+
 endmodule

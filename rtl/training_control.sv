@@ -727,4 +727,10 @@ module training_control
   assert property (@(posedge clk) disable iff (rst) !(software_write && update_write && updating));
   assert property (@(posedge clk) disable iff (rst) command_valid |-> !window_read && !record_return);
 
+  // Clock gate enables
+  start_gate_covers_load: assert property (@(posedge clk) rst || capture_begin |-> u_start_gate.enable);
+  record_end_gate_covers_load: assert property (@(posedge clk) rst || transform_begin || record_end || record_rejected || training_end |-> u_record_end_gate.enable);
+  training_gate_covers_load: assert property (@(posedge clk) rst || transform_begin || update_begin || issuing || (!idle && state != CAPTURE) |-> u_training_gate.enable);
+  response_gate_covers_load: assert property (@(posedge clk) rst || record_return || command_valid && !(record_data_read && !record_refused) || command_valid && command_write && command_word == WORD_TRIGGER_IGNORED || trigger_write && !accept && ignored_count != '1 |-> u_response_gate.enable);
+
 endmodule

@@ -176,4 +176,7 @@ module transform_engine (
     .out_im  (out_im)
   );
 
+  // CHECKS
+  clock_gate_covers_load: assert property (@(posedge clk) rst || in_valid |-> u_clock_gate.enable);
+
 endmodule
