@@ -5,3 +5,8 @@ SIM_NETLIST_CMD  = $(SIM_TOOL) sim -nospecify --seed 1 -f $(1) --top $(2)
 
 # Timing, netlist and other layout queries, in OpenROAD's commands
 TIMER_CMD        = $(PNR_TOOL) -exit -no_splash
+
+# The design's bench in the simulator, with the time unit that the sign-off
+# build gives it, and the text in front of a failed assertion's scope
+SIM_BENCH_CMD    = $(SIM_TOOL) sim --seed 1 --timescale 1ns/1ps -f $(1) --top $(2)
+SIM_ASSERTION_SCOPE := Scope:
