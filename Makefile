@@ -156,6 +156,9 @@ ci:
 # OWN CHECKS AND SIGN-OFF
 include scripts/checks.mk
 
+# CLOCK GATE ENABLE FAULTS
+include scripts/faults.mk
+
 # HAND-OFF PACKAGE
 include scripts/handoff.mk
 
