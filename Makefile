@@ -148,6 +148,7 @@ clean:
 
 # EQUIVALENCE AND CI
 include tools/equivalence.mk
+include tools/proof.mk
 
 .PHONY: ci
 ci:
