@@ -45,9 +45,9 @@ The 25 checks cover all 40 gates. Verilator lint of the RTL stays clean with the
 Runs on the RTL
 ---------------
 
-* ``signoff run signoff/guanabana_dpd.toml --only design,bench --out build/p7_signoff`` at commit 75811cf: design 14 of 14 (no system task, no tool switch), bench 18 of 18, all twelve runs BENCH PASS, train cycles 3,981, latency 10.
+* ``signoff run signoff/guanabana_dpd.toml --only design,bench --out build/p7_signoff`` at commit 11f51f6: design 14 of 14 (no system task, no tool switch), bench 18 of 18, all twelve runs BENCH PASS, train cycles 3,981, latency 10.
 * ``signoff run ... --only coverage,mutants --out build/p7_covmut`` on the same RTL: coverage 3 of 3 (lines 989 of 999, branches 462 of 473), mutants 2 of 2 (29 of 30 caught, control 18 of 20).
-* The twelve runs in the simulator (``poppy sim --timescale 1ns/1ps``, the command of ``tools/checks.mk``) pass with no failed assertion, and so do the twelve runs of ``guanabana_dpd_gate_tb`` in the simulator and in Verilator with the sign-off build's options, with no gate ``never checked idle``.
+* The twelve runs in the simulator (the command of ``tools/checks.mk``, with the sign-off build's time unit) pass with no failed assertion, and so do the twelve runs of ``guanabana_dpd_gate_tb`` in the simulator and in Verilator with the sign-off build's options, with no gate ``never checked idle``.
 * A failed check stops a sign-off bench run. On copies of the project with one of the two patches below, ``signoff run ... --only bench`` failed 10 of the 12 runs for the stream gate (``filter`` and ``swap`` never start the FIFO) and 9 for the training gate (``filter``, ``swap`` and ``reset_cfg`` passed), each with lines such as
 
 .. code-block:: text
@@ -77,7 +77,7 @@ The target fails on a copy that passes and on a patch that does not apply, which
 Proof
 -----
 
-``make enable-proof`` proves the checks of ten units with SBY and Yosys' read_slang, by PDR with no bound (``tools/proof.mk``). The kit's clock gate is modelled as a latch and an AND, the memories are cut points, and each reset is held up to the first edge of its clock and free after it.
+``make enable-proof`` proves the checks of ten units by PDR with no bound (``tools/proof.mk``, which names the formal tools). The kit's clock gate is modelled as a latch and an AND, the memories are cut points, and each reset is held up to the first edge of its clock and free after it.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The proof and the bench show that each gate is open wherever release 1.3 loads i
 Netlist
 -------
 
-We synthesized the RTL of commit 89e0a28 (from ``git archive``) and of commit 75811cf with ``make synth THREADS=4``, into ``build/p7_before`` and ``build/p7_after``.
+We synthesized the RTL of commit 89e0a28 (from ``git archive``) and of commit 11f51f6 with ``make synth THREADS=4``, into ``build/p7_before`` and ``build/p7_after``.
 
 .. list-table::
    :header-rows: 1

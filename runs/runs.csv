@@ -49,4 +49,4 @@ release_1x_rebuild,6c26a8f,signoff PASS,12,,,,12.8,0,9.9,0,0,make release-1x: ma
 release20_signoff_release,3e99fb5,signoff --release PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,30 checks; nothing open; record 18 of 18; layout of 250e48e
 make_signoff_clean_clone_20,55b16d0,signoff PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,make signoff from a clean clone with an empty build; 30 checks; lock frozen and record passing; own checks 46 of 46; about 29 minutes in all
 ci_local_20,e1616f0,ci PASS,12,80590,11589,64.0,,,,0,0,.ci/run in a fresh clone with an empty HOME; 27 of 27 steps; 927 s beside the clean clone's make signoff
-enable_assertions_synth,75811cf,synthesis,12,70229,14755,,,,,,,gate checks for 40 clock gates; synth.v byte for byte that of 89e0a28 (make synth THREADS=4 into build/p7_before and build/p7_after); runs/enable_assertions.rst
+enable_assertions_synth,11f51f6,synthesis,12,70229,14755,,,,,,,gate checks for 40 clock gates; synth.v byte for byte that of 89e0a28 (make synth THREADS=4 into build/p7_before and build/p7_after); runs/enable_assertions.rst
