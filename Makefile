@@ -187,6 +187,7 @@ clean:
 
 # EQUIVALENCE AND CI
 include tools/equivalence.mk
+include tools/proof.mk
 
 .PHONY: ci
 ci:

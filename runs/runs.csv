@@ -50,3 +50,4 @@ release20_signoff_release,3e99fb5,signoff --release PASS,12,80590,11589,64.0,14.
 make_signoff_clean_clone_20,55b16d0,signoff PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,make signoff from a clean clone with an empty build; 30 checks; lock frozen and record passing; own checks 46 of 46; about 29 minutes in all
 ci_local_20,e1616f0,ci PASS,12,80590,11589,64.0,,,,0,0,.ci/run in a fresh clone with an empty HOME; 27 of 27 steps; 927 s beside the clean clone's make signoff
 spare_reach_625,854143a,spare delay and query on release 2.0's final layout,12,,,64.0,,,,,,make spare-delay SPEED_GRADE=1600: NAND2x1 28.7 ps + 2.73 ps/um and INVx1 18.3 ps + 2.84 ps/um at SS; one reach of 25 um for cover and query (five NAND2x1 in series fit 465 ps up to 25.3 um); make spare-query 19 of 19 within 14.6 um; check-floorplan 25 of 25
+enable_assertions_synth,11f51f6,synthesis,12,70229,14755,,,,,,,gate checks for 40 clock gates; synth.v byte for byte that of 89e0a28 (make synth THREADS=4 into build/p7_before and build/p7_after); runs/enable_assertions.rst
