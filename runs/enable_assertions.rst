@@ -72,7 +72,7 @@ Fault copies
    * - ``workload``
      - start gate, whose continuous term acts only in continuous training
 
-The target fails on a copy that passes and on a patch that does not apply, which we saw with a copy of the correlator gate without ``active`` (``missed, all 12 runs passed``) and with a patch of wrong context. That copy is not in the set: ``run`` already holds ``correlator_busy``, and the engine runs through every frame that feeds the gradient pipeline, so ``active`` never opens the gate alone in the bench. Its patch drops ``run`` instead. ``signoff/enable_faults.toml`` gives the 25 patches as ``[[fault]]`` entries with ``fails = "bench"``. A configuration in ``build/`` that includes it with ``signoff/guanabana_dpd.toml`` passed ``--only faults``, 25 of 25 in 1,020 s at two cores.
+The target fails on a copy that passes and on a patch that does not apply, which we saw with a copy of the correlator gate without ``active`` (``missed, all 12 runs passed``) and with a patch of wrong context. That copy is not in the set: ``run`` already holds ``correlator_busy``, and the engine runs through every frame that feeds the gradient pipeline, so ``active`` never opens the gate alone in the bench. Its patch drops ``run`` instead. A configuration in ``build/`` that gave all 25 patches as ``[[fault]]`` entries with ``fails = "bench"`` passed ``--only faults``, 25 of 25 in 1,020 s at two cores. Because that takes 17 minutes, each sign-off configuration plants only the two copies that passed release 2.0's bench, the stream gate and the training gate, and ``make enable-faults`` runs all 25 in the simulator.
 
 Proof
 -----
