@@ -276,7 +276,7 @@ clock_tree_summary cts_before_repair
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement

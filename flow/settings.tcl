@@ -125,13 +125,6 @@ set split_gates {u_filter.u_coefficients.u_active_gate.u_cell}
 set setup_margin 5
 set hold_margin  10
 
-# At 1.6 GHz setup misses on the datapath cones that also need hold cells,
-# and the repair after the clock trees would take its hold cells back to
-# spare setup. A hold miss fails at every frequency, so there hold is
-# repaired even at setup's cost. On global routes it is not, because the
-# padding of the register port's inputs then cost up to 126 ps of setup.
-set hold_repair_options [dict get {1410 {} 1600 {-allow_setup_violations}} $::env(SPEED_GRADE)]
-
 # ROUTE
 # Detailed routing starts only from global routes that nearly meet timing.
 # The 1.6 GHz grade stays open about 20 ps short of setup on this RTL
