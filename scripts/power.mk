@@ -24,6 +24,9 @@ GATING_ARGS    := --clocks core_clk cfg_clk cap_clk --units scan_lockup_=scan_lo
 #   workload  record 3 of continuous training, from its capture to the next capture
 #   playback  the first pass of the filter vectors with set A, trainer idle
 #   quiet     between the two passes: no playback, trainer idle, register traffic only
+# Each grade's activity is simulated at its own core period, from its description.
+GRADE_DESIGN   := $(if $(filter 1410,$(SPEED_GRADE)),design.json,designs/$(GRADE_NAME).json)
+POWER_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('$(GRADE_DESIGN)'))['clocks'][0]['period_ns'])")
 POWER_WINDOWS  := workload:workload:14019:18528 playback:filter:2001:3140 quiet:filter:3201:4350
 POWER_SCOPE    := activity_tb/bench/dut
 POWER_COVERAGE := 0.99
@@ -61,7 +64,7 @@ power-activity: power-models
 	  set -- $$(echo $$window | tr : ' '); name=$$1; run=$$2; first=$$3; last=$$4; \
 	  log=$(POWER)/windows/$$name.log; \
 	  $(POWER_TIMEOUT) $(call SIM_NETLIST_CMD,$(POWER)/windows/files.f,activity_tb) \
-	    +test=$$run +first_edge=$$first +last_edge=$$last +dump=$(POWER)/windows/$$name.vcd > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    +test=$$run +first_edge=$$first +last_edge=$$last +dump=$(POWER)/windows/$$name.vcd +period_ns=$(POWER_PERIOD_NS) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep "^WINDOW" $$log || { tail -20 $$log; echo "$$name: the window did not close"; exit 1; }; \
 	  $(POWER_ENV) POWER_VCD=$(POWER)/windows/$$name.vcd POWER_REPORT=$(POWER)/windows/$$name.power \
 	    $(POWER_TIMEOUT) $(TIMER_CMD) scripts/power_activity.tcl > $(POWER)/windows/$$name.power.log 2>&1 \
