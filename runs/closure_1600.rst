@@ -66,6 +66,40 @@ Retiming the datapath stages in synthesis was tried beside attempt 3, with the f
 Conclusion
 ----------
 
-On this RTL each build of the 1.6 GHz grade meets two of utilization, setup and the SLVT share, never all three: attempt 1 misses utilization, attempts 2 and 3a and 3b miss setup, and attempts 2a and 3c miss the SLVT share. Closing it needs datapath stages that are fast at the area of the 1.41 GHz grade's (carry-save sums and Booth products in the filter's and engine's multipliers, a register after the correlator's accumulator read), with the engine's and filter's launch and capture registers on shared clock branches, as review finding V-1 proposes. That is RTL work that was not done in release 3.0. The grade is built with the 1.41 GHz grade's settings, as attempt 1, and stays open with the figures of its routed layout (README, signoff/pending).
+On this RTL each build of the 1.6 GHz grade meets two of utilization, setup and the SLVT share, never all three: attempt 1 misses utilization, attempts 2 and 3a and 3b miss setup, and attempts 2a and 3c miss the SLVT share. Closing it needs datapath stages that are fast at the area of the 1.41 GHz grade's (carry-save sums and Booth products in the filter's and engine's multipliers, a register after the correlator's accumulator read), with the engine's and filter's launch and capture registers on shared clock branches, as review finding V-1 proposes. That is RTL work that was not done in release 3.0. The grade is built with the 1.41 GHz grade's settings, as attempt 1, and stays open with the figures of its routed layout (README, ``signoff/pending``).
+
+Best routed layout
+------------------
+
+Release 3.0's RTL (INFO version 5), with the spare plan of 75 islands, built by ``make finish views SPEED_GRADE=1600`` at commit 42ff1f6 with the 1.41 GHz grade's settings (only the route gate differs, -30 ps in place of -10 ps, so that the best layout is routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow
+     - sign-off ``--record``
+   * - setup at SS
+     - -7.25 ps
+     - -4.0 ps on 15 of 21,656 endpoints (``u_accumulator_hi`` read to ``u_correlator.gradient_im[9]``), 33.4 ps in all
+   * - hold (worst of SS, TT, FF, both modes)
+     - +8.57 ps
+     - +8.9 ps
+   * - router violations
+     - 0
+     - DRC, LVS and routing pass
+   * - utilization, SLVT share, hold cells (own checks)
+     - 68.5%, 32.2%, 3.42%
+     -
+   * - power_mw
+     -
+     - 105.1 mW (goal 125 mW)
+
+.. code-block:: text
+
+    OPEN  slack        41 of 42 items passed, 230 s
+    SIGNOFF OPEN guanabana_dpd_1600 (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, levels, record
+
+Two builds of this layout on the way show how narrowly it sits. With hold repair after the clock trees allowed to take setup slack, and 63 islands, the repair met hold and the layout routed at -14.7 ps in sign-off. With 75 islands the same repair padded the register port's inputs by about 400 ps and left -131 ps after the clock trees, so that setting was dropped. With the plain repair at 63 islands, the repair took its hold cells back and left the capture inputs 163.5 ps short of hold.
 
 What was not run: none of these builds was routed in detail or signed off, and the retiming build was only taken through the clock trees.

@@ -51,3 +51,9 @@ make_signoff_clean_clone_20,55b16d0,signoff PASS,12,80590,11589,64.0,14.1,0,7.9,
 ci_local_20,e1616f0,ci PASS,12,80590,11589,64.0,,,,0,0,.ci/run in a fresh clone with an empty HOME; 27 of 27 steps; 927 s beside the clean clone's make signoff
 spare_reach_625,854143a,spare delay and query on release 2.0's final layout,12,,,64.0,,,,,,make spare-delay SPEED_GRADE=1600: NAND2x1 28.7 ps + 2.73 ps/um and INVx1 18.3 ps + 2.84 ps/um at SS; one reach of 25 um for cover and query (five NAND2x1 in series fit 465 ps up to 25.3 um); make spare-query 19 of 19 within 14.6 um; check-floorplan 25 of 25
 enable_assertions_synth,11f51f6,synthesis,12,70229,14755,,,,,,,gate checks for 40 clock gates; synth.v byte for byte that of 89e0a28 (make synth THREADS=4 into build/p7_before and build/p7_after); runs/enable_assertions.rst
+trial_1600,030650a,cts,12,74824,15187,66.3,-4.43,-25.56,0.67,,,release 2.0's RTL at 625 ps with release 2.0's flow; runs/trial_1600.rst
+closure_1600_high_effort,030650a,global route,12,69383,14758,65.1,-33.52,,10.4,,,synthesis at high effort; route gate stopped it; runs/closure_1600.rst
+closure_1600_hold_first,030650a,cts,12,69383,14758,64.6,-1.86,,,,,hold repair before setup repair; SLVT 37.4%; runs/closure_1600.rst
+release30_1410_record,fe8a4f7,signoff --record PASS,12,79698,11503,63.5,13.8,0,4.5,0,0,30 checks; own checks 46 of 46; power 90.46 mW; layout of c3cec5c's flow
+release30_1600_record,42ff1f6,signoff --record OPEN,12,89300,12409,68.5,-4.0,-33.4,8.9,0,0,1.6 GHz best layout; slack open; utilization 68.5% and SLVT 32.2% open; power 105.1 mW
+release20_rebuilt,55b16d0,signoff PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,make release-20 in a clone; 29 checks; record 18 of 18; own checks 46 of 46; 1598 s

@@ -1,64 +1,69 @@
 # guanabana-dpd
 
-guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection filter of one output channel of a bandwidth-interleaved arbitrary waveform generator. Every cycle of the 1.41 GHz core clock it takes a sample pair of the low band and of the high band on the west edge, adds to each band a 12-tap cross-band FIR of the other band, and sends both bands east to the DACs, 10 cycles later. Beside that path a trainer records both bands and the loopback ADC, measures the cross-band error in 64 frequency bins with a shared FFT, and updates the FIR coefficients, which swap in on one edge. The block is one flat level in ASAP7 with about 70,000 synthesized cells and 16 SRAM macros, 41 clock gates and 60 islands of spare cells.
+guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection filter of one output channel of a bandwidth-interleaved arbitrary waveform generator. Every cycle of the core clock it takes a sample pair of the low band and of the high band on the west edge, adds to each band a 12-tap cross-band FIR of the other band, and sends both bands east to the DACs, 10 cycles later. Beside that path a trainer records both bands and the loopback ADC, measures the cross-band error in 64 frequency bins with a shared FFT, and updates the FIR coefficients, which swap in on one edge. The block is one flat level in ASAP7 with about 70,000 synthesized cells, 16 SRAM macros, 41 clock gates and 75 islands of spare cells. One RTL is built in two speed grades, 1.41 GHz and 1.6 GHz, in the same outline and pins.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of release 2.0, 198.7 x 124.2 um (1.6:1): the 16 macros along the south edge, the filter above them, the register port along the north edge. The 60 spare cell islands are in [doc/spares.png](doc/spares.png). Both pictures come from the build of commit 250e48e (`make finish`, `make spare-picture`; `flow/picture.tcl`, `scripts/spare_picture.py`).*
+*Routed layout of release 3.0 at 1.41 GHz, 198.7 x 124.2 um (1.6:1): the 16 macros along the south edge, the filter above them, the register port along the north edge. The spare islands are in [doc/spares.png](doc/spares.png). Both pictures come from the build of commit @PICTURE_COMMIT@ (`make finish`, `make spare-picture`; `flow/picture.tcl`, `scripts/spare_picture.py`).*
 
 ## Status
 
-Release 2.0 is the current release: release 1.3's function on new base layers, with clock gates on every memory clock pin and on 13 register groups, which take `power_mw` from 137.6 to 91.5 mW against the goal of 110 mW ([runs/release_2_0.rst](runs/release_2_0.rst)). It keeps release 1.3's outline, ports, pins, pin order, clocks, modes and memories. The base flow now places the spare islands by query before routing, so that every register lies within 25 um of an island ([runs/spares_base.rst](runs/spares_base.rst)). INFO reads version 4 and METAL_REVISION 0. Releases 1.0 to 1.3 are rebuilt from their commit by `make release-1x`, and their records are in [runs/releases.rst](runs/releases.rst) and the runs that each names.
+Release 3.0 adds a 1.6 GHz speed grade to release 2.0 (specification, 1.6 GHz speed grade). Both grades keep release 2.0's outline, ports, pins, pin order, clocks, modes, memories and function, and INFO reads version 5 with METAL_REVISION 0 in both. The periods and the crossing and reset bound of each grade come from `constraints/speed_grades.sdc`, and `make SPEED_GRADE=1600` builds the faster grade with the same scripts in its own folder.
 
-- RTL freeze: release 2.0's RTL is frozen at commit 14171b1, after its first full pass (flow through routing, own checks and the sign-off command's power, slack and clock checks on that layout). Nothing in `rtl/` changed after it. The later commits fixed the pins to release 1.3's places, placed the spares in the base flow and gave the gated-clock testbench top its rules.
-- `signoff run signoff/guanabana_dpd.toml --record` gave SIGNOFF PASS with 29 checks on the layout built in the working tree of commit 250e48e (the figures recorded by 3e99fb5), and `--release` on the same layout gave SIGNOFF PASS with 30 checks and nothing open (lock, record 18 of 18 and frozen included).
-- `make signoff` from a clean clone of commit 55b16d0 (beside the working checkout, so that the locked limits lay in its parent folder, with an empty `build/`) rebuilt the layout and gave SIGNOFF PASS with 30 checks, the lock, frozen and record checks passing (record 18 of 18, so every figure came out the same as in the working tree), and the own checks 46 of 46, in about 29 minutes, 1,421 s of them the sign-off run. The commits after 55b16d0 change the README, run table, CI script and remove an unused release 1.3 script, not the build.
-- `make release-1x` cloned commit 6c26a8f under `build/release_1x/` and ran its `make signoff`, which rebuilt releases 1.0 to 1.3 and gave SIGNOFF PASS on all four (28, 29, 29 and 29 checks, with the lock check not applicable in a clone without the locked limits beside it, where the recorded runs had 29, 30, 30 and 30 with it), the record check 18 of 18 on each, so every recorded figure came out the same, the own checks 21 of 21 on each layout and the floorplan check 24 of 24 and 25 of 25 (run as `make release-1x SIGNOFF_LANES=2`, 4,961 s beside other work). `make release-1x-handoff` then built and read back the hand-off views of releases 1.3, 1.2, 1.1 and 1.0 with no failure.
-- CI: `.ci/run` passed 27 of 27 steps in 927 s in a fresh clone of e1616f0 with an empty HOME, beside the clean clone's `make signoff`: the flow through detailed routing, the flow gate, equivalence and its fault run, early sign-off, the frozen pins, the floorplan and spare checks with their bad-input tests, clock gating, hand-off and the function lane (sign-off function checks with coverage and mutants, model tests). CI's own machine has been slower, so whether it keeps to its 30-minute aim shows at the landing. `make handoff` built and read back every view of release 2.0.
+**The 1.41 GHz grade is signed off. The 1.6 GHz grade is not signed off**: on this RTL each of its builds meets two of setup, utilization and the SLVT share, never all three ([runs/closure_1600.rst](runs/closure_1600.rst)). Its best routed layout, built with the 1.41 GHz grade's settings, misses setup by 4.0 ps at SS, utilization (68.5% against 62 +/- 3%) and the SLVT share (32.2% against 32%), and these stand in `signoff/pending`. Closing it needs datapath stages that are fast at release 2.0's area, which release 3.0 does not make.
+
+- Review finding P-7 is closed in part: each of the 40 clock gates has a check in its unit that release 1.3's load condition implies the gate's enable, each check fails the bench on a copy with its enable narrowed (25 copies, the two that passed release 2.0's bench among them), a proof covers the checks of 37 gates, and the netlist is byte for byte unchanged by them ([runs/enable_assertions.rst](runs/enable_assertions.rst)). The checks of the engine's, the correlator's and the capture unit's gates are not proven.
+- The trial of release 2.0's RTL at 625 ps ([runs/trial_1600.rst](runs/trial_1600.rst)), the plan in the specification and its review (findings V-1 to V-7 in [doc/design_review.rst](doc/design_review.rst)) came before the RTL change. The RTL change of release 3.0 is INFO's version and the gate checks. The RTL is frozen at commit 6025a19, after both grades' first full pass. The filter's outputs equal release 2.0's at every cycle of all 12 bench tests, and TRAIN_CYCLES is 3,981 in both ([runs/port_traces_3_0.rst](runs/port_traces_3_0.rst)).
+- 1.41 GHz: `signoff run signoff/guanabana_dpd.toml --record` gave SIGNOFF PASS with 30 checks on the layout of commit c3cec5c's flow (the figures recorded by fe8a4f7), and the own checks passed 46 of 46 on it. @RELEASE_1410@
+- 1.6 GHz: `signoff run signoff/guanabana_dpd_1600.toml --record` gave SIGNOFF OPEN with 29 checks passing and only slack open (setup -4.0 ps at SS on 15 of 21,656 endpoints, the correlator's accumulator read to its gradient register, 33.4 ps in all) on its best layout, with setup open as listed. Its own checks miss utilization and the SLVT share, as listed, and pass the rest.
+- @CLEAN_CLONE@
+- @CI@
+- `make release-20` cloned release 2.0's commit 55b16d0 under `build/release_20/`, rebuilt it and gave SIGNOFF PASS with 29 checks (the lock check is not applicable in a clone without the locked limits beside it), the record check 18 of 18, so every recorded figure came out the same, and the own checks 46 of 46, in 1,598 s. `make release-1x` was not run again, since its code did not change.
+- `make handoff` built and read back every view of both grades.
 
 ## Targets
 
-Release 2.0 at commit 250e48e's layout, from the sign-off command (S) in the `--record` run above and the own checks (C) on the same layout; release 1.3's figures are from its recorded runs ([runs/releases.rst](runs/releases.rst), [runs/eco_holdoff.rst](runs/eco_holdoff.rst)).
+Release 3.0 from the sign-off command (S) in the `--record` runs above and the own checks (C) on the same layouts; release 2.0's figures are from its recorded run ([runs/release_2_0.rst](runs/release_2_0.rst)).
 
-| target | limit | release 2.0 | release 1.3 | source |
-|---|---|---|---|---|
-| power at SS, workload | <= 110 mW | 91.5 mW | 137.6 mW | S |
-| setup at 1.41 GHz | slack >= 0 | +14.1 ps (func, SS) | +12.8 ps | S |
-| hold, func, SS / TT / FF | slack >= 0 | +28.5 / +16.6 / +8.9 ps | +32.4 / +18.7 / +9.9 ps | S |
-| hold, shift, SS / TT / FF | slack >= 0 | +28.5 / +14.2 / +7.9 ps | +32.4 / +18.7 / +9.9 ps | S |
-| TT hold, func / shift (own check) | | +17.5 / +15.4 ps | +19.5 / +19.5 ps | C |
-| cells added for hold | < 7% of cell area | 3.01% (4,433 cells) | 2.64% | C |
-| playback latency | <= 10 cycles, constant | 10, spread 0 | 10, spread 0 | S |
-| training | <= 7,000 cycles | 3,981 | 3,981 | S |
-| skew core / cfg / cap | <= 60 ps | 18.2 / 6.0 / 7.0 ps | 21.1 / 19.3 / 10.0 ps | C |
-| insertion core / cfg | <= 380 ps | 311.0 / 300.5 ps | 289.8 / 293.0 ps | C |
-| utilization | 62% | 64.0% with spares | 63.0% | C |
-| SLVT share | <= 32% | 17.0% | 16.7% | C |
-| static drop VDD / VSS | <= 3% | 1.33 / 1.85% | 1.66 / 2.06% | S |
-| die | 1.6:1, <= 24,682 um2 | 198.72 x 124.2 um, 24,681 um2 | the same | S |
-| pins, pin order, outline | release 1.3's | frozen 4 of 4 | | S |
-| flip-flops behind a clock gate | | 58.4%, and 20 of 20 memory clock pins | 52.4%, 6 of 20 | C |
-| scan shift, eight chains | every bit | 8 of 8 chains, 697 of 697 bits each | the same | C |
+| target | limit | 3.0 at 1.41 GHz | 3.0 at 1.6 GHz | release 2.0 | source |
+|---|---|---|---|---|---|
+| period core_clk / cfg_clk | | 709.2 / 1,418.4 ps | 625 / 1,250 ps | 709.2 / 1,418.4 ps | |
+| power at SS, workload | <= 110 / 125 mW | 90.5 mW | 105.1 mW | 91.5 mW | S |
+| setup at SS | slack >= 0 | +13.8 ps | **-4.0 ps (open)** | +14.1 ps | S |
+| hold, func, SS / TT / FF | slack >= 0 | +25.3 / +15.7 / +9.1 ps | +29.4 / +16.9 / +8.9 ps | +28.5 / +16.6 / +8.9 ps | S |
+| hold, shift, SS / TT / FF | slack >= 0 | +25.3 / +11.9 / +4.5 ps | +29.4 / +16.9 / +8.9 ps | +28.5 / +14.2 / +7.9 ps | S |
+| TT hold, func / shift (own check) | | +15.8 / +8.8 ps | +17.7 / +17.7 ps | +17.5 / +15.4 ps | C |
+| cells added for hold | < 7% of cell area | 2.65% (3,899 cells) | 3.42% (5,375 cells) | 3.01% | C |
+| playback latency | <= 10 cycles, constant | 10, spread 0 | 10, spread 0 | 10, spread 0 | S |
+| training | <= 7,000 cycles | 3,981 | 3,981 | 3,981 | S |
+| skew core / cfg / cap | <= 60 ps | 9.6 / 7.5 / 18.4 ps | 18.2 / 9.7 / 8.8 ps | 18.2 / 6.0 / 7.0 ps | C |
+| insertion core / cfg | <= 380 ps | 292.8 / 294.1 ps | 330.7 / 336.3 ps | 311.0 / 300.5 ps | C |
+| utilization | 62% (+/- 3) | 63.5% with spares | **68.5% (open)** | 64.0% | C |
+| SLVT share | <= 32% | 18.3% | **32.2% (open)** | 17.0% | C |
+| static drop VDD / VSS | <= 3% | 1.38 / 1.84% | 1.48 / 2.05% | 1.33 / 1.85% | S |
+| die | 1.6:1, <= 24,682 um2 | 198.72 x 124.2 um | the same | the same | S |
+| pins, pin order, outline | release 2.0's | frozen 4 of 4 | frozen 4 of 4 | frozen 4 of 4 | S |
+| scan shift, eight chains | every bit | 8 of 8 chains, 697 of 697 bits | 8 of 8 chains | the same | C |
+| synthesized cells | | 70,301 | 75,369 | 70,213 | S |
 
-## Release 2.0
+## Release 3.0
 
-- Clock gating: each of the 12 record memories, the correlator's six register file ports and the FIFO's two ports has a gate enabled by its own access, and 13 register groups of 16 or more flip-flops that hold a value have gates on their load conditions (specification, Release 2.0 clock gating plan). The plan came before the RTL, from the run record [runs/power_release13.rst](runs/power_release13.rst), and its estimate (about 90 mW) matched the sign-off figure. The memory clock pins fell from 72.0 to 24.5 mW of the sign-off figure. The clock gating check (`make clock-gating`) now requires 41 gates, every memory clock pin gated and each unit's share, and fails on release 1.3's netlist.
-- Clock trees: a memory clock pin behind its own gate keeps its net, and the gate is placed beside the pin, so that the tree builder reaches it as a sink ([flow/cts.tcl](flow/cts.tcl)). The gated memory pins arrive among the registers, within the skew above.
-- Pins: the floorplan places every signal pin from [flow/pins.def](flow/pins.def), which [scripts/pin_list.py](scripts/pin_list.py) generated from release 1.3's final DEF, and the sign-off configuration freezes ports, pins, pin order and outline against it. A first full pass had placed the pins again and moved 192 of them, and that layout fails the frozen check.
-- Spares: the island query runs in the placement step after global placement, with release 1.2's mix, and a cover step adds islands on the macro channels' centre lines until every register lies within 25 um of one, the cap_clk registers included ([runs/spares_base.rst](runs/spares_base.rst)). `make spare-query` plans a fix of release 1.3's size from the final layout by query, `make spare-inventory` counts what is left, `scripts/mask_diff.py` compares masks, and `make check-floorplan` holds the spares to their rules. The cover, the check and the query share one reach, 25 um in `flow/spares.tcl`, the largest at which five spare gates in series still fit a 625 ps stage and the shortest that adds no island ([runs/spare_reach.rst](runs/spare_reach.rst)). On release 2.0's final layout the query's example fix takes its spares within 14.6 um, and CI runs it on each grade's final layout.
-- Equivalence: the project's own job (`make equivalence`) proved release 2.0's final netlist equal to its RTL, and `make equivalence-fault` sees it find a one-cell fault ([tools/README.rst](tools/README.rst)).
-- Review: findings P-1 to P-10 in [doc/design_review.rst](doc/design_review.rst), worked on the plan, the RTL and the first layouts before the release.
+- Speed grades: each grade has its own sign-off configuration (`signoff/guanabana_dpd.toml`, `signoff/guanabana_dpd_1600.toml`), description (`design.json`, and `designs/guanabana_dpd_1600.json`, generated from it) and build folder, and both share `signoff/guanabana_dpd_common.toml`. The constraints are by mode and by clock and interface, and take the grade's periods and its bound on crossings and reset inputs (700 ps at 1.41 GHz, 625 ps at 1.6 GHz) from `SPEED_GRADE`, which the flow exports and each configuration sets for its modes.
+- Stage budget at 625 ps: about 455 ps of logic against 550 ps at 709.2 ps. The trial of release 2.0's RTL nearly met 625 ps after the clock trees (-4.43 ps on 14 endpoints) at 66.3% utilization. At the area that the outline allows, the filter's multiplier and sum stages, the engine's multipliers and the correlator's accumulator read miss by 12 to 34 ps, and repair wins them back only with SLVT over 32% ([runs/closure_1600.rst](runs/closure_1600.rst)). No stage was added, so the RTL has no grade parameter.
+- Spares: one reach, 25 um, serves the island cover, the floorplan check and the spare query in both grades; at 625 ps five spare gates in series fit a stage up to 24.5 um, and a shorter reach needs more islands than the area leaves ([runs/spare_reach.rst](runs/spare_reach.rst)). The cover now also places an island only where its cells fit, and adds islands in each macro channel whose registers find fewer spares within the reach than a change of release 1.1's size takes, which gives 75 islands in each grade. `make spare-query` plans the example fix of release 1.3's size on each grade's final layout, and CI runs it.
+- Gate checks: `make enable-faults` runs all 25 narrowed copies in the simulator, each sign-off run plants the two that passed release 2.0's bench, and `make enable-proof` proves the checks of ten units ([tools/README.rst](tools/README.rst)).
+- Port traces: `make port-traces` compares every output port of release 3.0's RTL with release 2.0's on the 12 bench tests.
+- Equivalence: the project's own job (`make equivalence`) and its fault run (`make equivalence-fault`) run on each grade's final netlist in CI.
+- Review: findings V-1 to V-7 and the answers to SG-1 to SG-4 in [doc/design_review.rst](doc/design_review.rst).
 
-Open or estimated in release 2.0:
+Open or estimated in release 3.0:
 
-- Review finding P-7 (high): a gate enable narrowed against its register group's load condition can pass the bench. Two of five such faults tried did, one of which drops the first ADC word at every FIFO start. Neither the assertions that the finding proposes nor a proof of release 2.0's RTL against release 1.3's was made. One run of the equivalence job against release 1.3's RTL ended NOT-EQUIVALENT at the memory clock pins, which that job compares as box pins. The bench and the sign-off command's checks pass, and the port traces of all 12 bench tests equal release 1.3's RTL cycle for cycle.
-- P-9: after scan shift without a core reset, the gated west and east registers of a band without valid words keep shifted data. The specification now requires a core reset after test, and no check holds a system to it.
-- The idle rules of the gated-clock testbench top find an enable stuck open or too wide, not one too narrow, and the trainer-dependent gates are unchecked while a record runs ([tb/README.rst](tb/README.rst)).
-- The comment in `flow/cts.tcl` on the memory gates describes the tree less exactly than finding P-1 does, and is left until that stage next changes.
-- The 16 memories are fake macros with typical-only views, so paths through them, their power and the drop are estimates. A compiled memory gates its own clock, so on its real view the memory gates would save much less.
-- The FIFO's register file is read and written on nearly every cycle while the ADC stream runs, and the filter's lanes load on every cycle, so together they keep about 29 mW of the workload figure.
-- A spare gate at the full 25 um reach adds about 97 ps at SS, so a fix joins an existing path there only where the path keeps that slack at 625 ps. Five registers have a spare kind between 25.0 and 25.5 um, and a third fix at the example's places finds no free flip-flop within 25 um of the FIFO.
-- The DRC deck checks 52 of the die's 260 windows a draw, and release 2.0's `--record` and `--release` runs drew the default windows and passed. No seeded draws were run for release 2.0.
+- The 1.6 GHz grade is not signed off: setup -4.0 ps at SS in sign-off (-7.3 ps at the flow's end), utilization 68.5% and SLVT share 32.2% on its best layout (`signoff/pending`, [runs/closure_1600.rst](runs/closure_1600.rst)). Its layout, views and hand-off are built from that layout.
+- Review finding P-7: the checks of the engine's, the correlator's and the capture unit's gates are not proven (the bench stands in), and release 3.0's RTL was not proven equal to release 1.3's. The seven gates of release 1.3 are checked against their unit's own work, not against release 1.3.
+- Review findings V-5 (INFO cannot tell the grades apart, since the locked bench wants INFO[31:24] zero) and V-6 (the low band's west gate enable had 6.6 ps after the trial's clock trees) are not changed.
+- P-9: a core reset after scan shift is in the specification, with no check.
+- @DRC@
+- The 16 memories are fake macros with typical-only views, so paths through them, their power and the drop are estimates.
 - Surviving mutants are listed in [tb/README.rst](tb/README.rst) and [runs/mutants.rst](runs/mutants.rst).
 
 ## Building
@@ -67,18 +72,22 @@ The project needs the installed sign-off command `signoff`, the synthesis, place
 
 | command | what it does |
 |---|---|
-| `make` | synthesis, floorplan with release 1.3's pins, power grid, scan, placement and the spare islands |
+| `make` | synthesis, floorplan with release 1.3's pins, power grid, scan, placement and the spare islands; `SPEED_GRADE=1600` builds the 1.6 GHz grade in its own folder |
 | `make finish views` | clock trees, routing, fill, GDS and the hand-off views (about 7 minutes for the whole flow at 8 threads) |
 | `make checks` | the project's own checks on the routed layout, the floorplan and spare check included |
-| `make islands` | the island query on the global placement, to compare with `flow/spare_islands.txt` |
+| `make islands` | the island query on the global placement, written to the grade's `flow/spare_islands_<grade>.txt` |
 | `make clock-gating power-activity`, `make power-breakdown` | clock gating shares and power from the testbench's activity, and the sign-off power by unit and group |
 | `make equivalence`, `make equivalence-fault` | the final netlist against the RTL, and the same job on a netlist with one fault |
 | `make spare-query`, `make spare-inventory`, `make spare-picture` | spares by query for a metal-only fix, the spare inventory and the picture of the islands |
 | `make spare-delay` | the setup delay that a spare gate adds by its distance, on a routed database (`SPARE_DELAY_DB`) |
-| `make handoff` | the hand-off views, read back, with a manifest |
-| `make signoff` | the whole flow from a clean build, the sign-off command and the own checks |
+| `make handoff` | the hand-off views of each grade, read back, with a manifest |
+| `make signoff` | for each grade in turn, the whole flow from a clean build, the sign-off command and the own checks |
+| `make release-20` | release 2.0 rebuilt and signed off from commit 55b16d0 in a clone under `build/release_20/` |
+| `make path-groups` | setup slack at SS by unit and register group on a placed or clock-tree database |
+| `make port-traces`, `make enable-faults`, `make enable-proof` | release 3.0's ports against release 2.0's RTL, the narrowed gate enables in the bench, the proof of the gate checks |
+| `make check-grade-designs` | each grade's description against the constraints' periods |
 | `make release-1x`, `make release-1x-handoff` | releases 1.0 to 1.3 rebuilt and signed off from commit 6c26a8f in a clone under `build/release_1x/`, and their hand-off views |
-| `make ci` | the test command: function sign-off with coverage and mutants, model tests, the flow at full size, the flow gate, equivalence and its fault run, clock gating, hand-off, early sign-off, the frozen pins, the floorplan and spare checks and their bad-input tests, the spare query's example fix on each grade's final layout |
+| `make ci` | the test command: function sign-off with coverage and mutants for the 1.41 GHz grade and the lock, design and bench checks for the 1.6 GHz grade, model tests, and for each grade side by side the flow at full size, the flow gate, equivalence and its fault run, clock gating, early sign-off, the frozen pins, the floorplan, layout and spare checks and the spare query's example fix; hand-off and the bad-input tests once |
 
 `build/` holds every result and is not committed. A whole sign-off run at 8 threads takes about 20 minutes and up to about 20 GB of memory. `make release-1x` runs four at most three side by side, because four at once ran this 47 GB machine out of memory ([runs/eco_spares.rst](runs/eco_spares.rst)).
 
