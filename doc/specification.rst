@@ -4,7 +4,7 @@ guanabana-dpd specification
 
 guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection filter of one output channel of a bandwidth-interleaved arbitrary waveform generator. The generator splits its output into a low band and a high band, each with its own DAC on a shared sample clock, and an analog crossover sums them. Every cycle of core_clk the block takes one sample pair of each band on the west edge, adds to each band a cross-band FIR of the other band, and sends both bands east to the DAC interface. Beside that path a trainer records both input bands and the loopback ADC, measures the cross-band error in 64 frequency bins and updates the FIR coefficients, which swap in on one edge.
 
-The block is built flat, as one level named ``guanabana_dpd``, in the ASAP7 PDK at 1.41 GHz. Ports, registers and the outcome of colliding requests are given in the interface description (``doc/interface.rst``). The design review table is ``doc/design_review.rst``.
+The block is built flat, as one level named ``guanabana_dpd``, in the ASAP7 PDK at 1.41 GHz, and from release 3.0 also at 1.6 GHz. Ports, registers and the outcome of colliding requests are given in the interface description (``doc/interface.rst``). The design review table is ``doc/design_review.rst``.
 
 RTL freeze
 ==========
@@ -16,6 +16,8 @@ The outline first fixed at the freeze had a 1.6:1 core in a die of 198.72 x 125.
 Release 1.1 added the output mute (OUTPUT_MUTE) as an ECO on the routed database of release 1.0, with the two mute registers, their decode and read-back, a gate ahead of the east data gates of each band and a gate pair in the trainer's enable. Release 1.2 prepared the block for a full-mask tape-out. A second ECO on the routed database of release 1.1 added islands of spare cells in the base layers, so that a later fix needs new metal and via masks only, and a metal revision field in INFO that such a fix raises. Release 1.3 added the trainer's hold-off after an unmute in metal and via layers alone, built from release 1.2's spares. The RTL, testbench and document changes of the three releases stood as patches that the build applied to a copy of the frozen sources.
 
 Release 2.0 is the next base-layer revision. It folds the three patches into the sources, adds clock gates to the macro clocks and to the register groups that hold a value (Release 2.0 clock gating plan), and places the spare islands in the base flow (Spare cells). Ports, pins, pin order, outline, clocks, modes, function and memories are those of release 1.3. The sections that describe how a 1.x release was built are kept as the record of those releases.
+
+Release 3.0 builds the same function in two speed grades, 1.41 GHz and 1.6 GHz, from one RTL (1.6 GHz speed grade). Its RTL differs from release 2.0's by INFO's version, 5, and by the checks of the clock gate enables of review finding P-7, and it was frozen at commit 6025a19, after both grades' first full pass.
 
 Sizing parameter
 ================
