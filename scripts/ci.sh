@@ -114,6 +114,7 @@ grade_lane() {
     # layout, and a base-layer change must show in the mask comparison.
     if [ "$grade" = 1410 ]; then
         layout_step floorplan_rejects_bad_spares 300 make floorplan-selftest
+        layout_step clock_gating_rejects_bad_inputs 600 make power-selftest
         layout_step spare_query_rejects_bad_requests 300 make spare-query-selftest
         check_bad_masks() {
             python3 scripts/mask_diff.py --before "$results/3_place.def" --after "$results/5_route.def" >"$out/masks_bad.txt"
@@ -183,7 +184,6 @@ check_bad_gate_clone() {
 export -f check_bad_gate_clone
 step gate_clone_merge_rejects_other_enable 120 check_bad_gate_clone
 
-step clock_gating_rejects_bad_inputs 600 make power-selftest
 
 # A grade description must fail when its periods disagree with the constraints.
 check_bad_grade_design() {
