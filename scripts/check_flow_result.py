@@ -162,7 +162,9 @@ class Report:
 
     def item(self, key, ok, detail):
         name = f"flow.{key}"
-        if name in self.pending:
+        # A grade other than 1.41 GHz lists its open items with the grade after the key.
+        grade = os.environ.get("SPEED_GRADE", "1410")
+        if (name if grade == "1410" else f"{name}_{grade}") in self.pending:
             if ok:
                 self.failed += 1
                 print(f"FAIL {name}: passes but stands in signoff/pending ({detail})")
