@@ -147,7 +147,8 @@ spare-delay:
 # The floorplan check must fail on the base layout with one spare of the wrong
 # type, one spare input cut from its tie, one spare output joined to a tie net
 # and revision bit 1's TIELO cut off, on an island list without the cover
-# islands, whose registers then stand out of reach, and on the bad floorplan.
+# and capacity islands, whose registers then stand out of reach, and on the
+# bad floorplan.
 .PHONY: floorplan-selftest
 floorplan-selftest: $(CHECK_DEF)
 	@mkdir -p $(SELFTEST)
@@ -156,7 +157,7 @@ floorplan-selftest: $(CHECK_DEF)
 	  s/( \( spare_02_tie_0 L \))/$$1 ( spare_02_invx1_0 Y )/ or die "no spare_02_tie_0 L\n"; \
 	  s/ \( u_registers\.g_metal_revision\\\[1\\\]\.u_bit\.u_low L \)// or die "no revision bit 1 TIELO\n"' \
 	  $(CHECK_DEF) > $(SELFTEST)/floorplan_spoiled.def
-	grep -v " cover$$" flow/spare_islands_$(SPEED_GRADE).txt > $(SELFTEST)/islands_without_cover.txt
+	grep -v -E " (cover|capacity)$$" flow/spare_islands_$(SPEED_GRADE).txt > $(SELFTEST)/islands_without_cover.txt
 	@$(call expect_failure,floorplan_spares,$(FLOORPLAN_CHECK) --def $(SELFTEST)/floorplan_spoiled.def --islands flow/spare_islands_$(SPEED_GRADE).txt --pending /dev/null,\
 	  floorplan.spare_islands: floorplan.spare_inputs_tied: floorplan.spare_outputs_open: floorplan.metal_revision:,floorplan.spare_cover: floorplan.scan_chains:)
 	@$(call expect_failure,floorplan_cover,$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --islands $(SELFTEST)/islands_without_cover.txt --pending /dev/null,\

@@ -99,7 +99,9 @@ grade_lane() {
     layout_step "signoff_frozen_$grade" 600 signoff run "$config" --only frozen --out "$out/signoff_frozen_$grade" -j 4
 
     # FLOORPLAN, SCAN AND SPARE TARGETS
-    layout_step "floorplan_placed_$grade" 300 python3 scripts/check_floorplan.py --def "$placed" --settings flow/settings.tcl
+    # The open items of signoff/pending are those of the final layout, and the
+    # placed layout is held to the targets with none of them.
+    layout_step "floorplan_placed_$grade" 300 python3 scripts/check_floorplan.py --def "$placed" --settings flow/settings.tcl --pending /dev/null
     layout_step "floorplan_routed_$grade" 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
     layout_step "floorplan_final_$grade" 300 make check-floorplan
     layout_step "spare_inventory_$grade" 300 make spare-inventory
