@@ -57,3 +57,6 @@ closure_1600_hold_first,030650a,cts,12,69383,14758,64.6,-1.86,,,,,hold repair be
 release30_1410_record,fe8a4f7,signoff --record PASS,12,79698,11503,63.5,13.8,0,4.5,0,0,30 checks; own checks 46 of 46; power 90.46 mW; layout of c3cec5c's flow
 release30_1600_record,42ff1f6,signoff --record OPEN,12,89300,12409,68.5,-4.0,-33.4,8.9,0,0,1.6 GHz best layout; slack open; utilization 68.5% and SLVT 32.2% open; power 105.1 mW
 release20_rebuilt,55b16d0,signoff PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,make release-20 in a clone; 29 checks; record 18 of 18; own checks 46 of 46; 1598 s
+make_signoff_clean_clone_30,45394f0,signoff PASS (1.41 GHz) and slack open (1.6 GHz),12,79698,11503,63.5,13.8,0,4.5,0,0,make signoff from a clean clone; 1.41 GHz 31 checks with lock frozen and record 18 of 18 and own checks 46 of 46; 1.6 GHz 29 checks with slack open and record missing at that commit
+ci_local_30,038f259,ci PASS,12,,,,,,,0,0,.ci/run in a fresh clone with an empty HOME; 46 of 46 steps; 1356 s beside sign-off runs
+drc_draws_30,7eef715,signoff --only drc,12,,,,,,,,0,seeds 2 to 4 at 1.41 GHz and 2 to 3 at 1.6 GHz beside the default draws; 142 and 123 of 260 windows; runs/drc_draws_3_0.rst

@@ -4,7 +4,7 @@ guanabana-dpd is the band-crossover predistortion trainer and 2x2 precorrection 
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of release 3.0 at 1.41 GHz, 198.7 x 124.2 um (1.6:1): the 16 macros along the south edge, the filter above them, the register port along the north edge. The spare islands are in [doc/spares.png](doc/spares.png). Both pictures come from the build of commit @PICTURE_COMMIT@ (`make finish`, `make spare-picture`; `flow/picture.tcl`, `scripts/spare_picture.py`).*
+*Routed layout of release 3.0 at 1.41 GHz, 198.7 x 124.2 um (1.6:1): the 16 macros along the south edge, the filter above them, the register port along the north edge. The spare islands are in [doc/spares.png](doc/spares.png). Both pictures come from the build of commit c3cec5c (`make finish`, `make spare-picture`; `flow/picture.tcl`, `scripts/spare_picture.py`).*
 
 ## Status
 
@@ -16,8 +16,8 @@ Release 3.0 adds a 1.6 GHz speed grade to release 2.0 (specification, 1.6 GHz sp
 - The trial of release 2.0's RTL at 625 ps ([runs/trial_1600.rst](runs/trial_1600.rst)), the plan in the specification and its review (findings V-1 to V-7 in [doc/design_review.rst](doc/design_review.rst)) came before the RTL change. The RTL change of release 3.0 is INFO's version and the gate checks. The RTL is frozen at commit 6025a19, after both grades' first full pass. The filter's outputs equal release 2.0's at every cycle of all 12 bench tests, and TRAIN_CYCLES is 3,981 in both ([runs/port_traces_3_0.rst](runs/port_traces_3_0.rst)).
 - 1.41 GHz: `signoff run signoff/guanabana_dpd.toml --record` gave SIGNOFF PASS with 30 checks on the layout of commit c3cec5c's flow (the figures recorded by fe8a4f7), and the own checks passed 46 of 46 on it. @RELEASE_1410@
 - 1.6 GHz: `signoff run signoff/guanabana_dpd_1600.toml --record` gave SIGNOFF OPEN with 29 checks passing and only slack open (setup -4.0 ps at SS on 15 of 21,656 endpoints, the correlator's accumulator read to its gradient register, 33.4 ps in all) on its best layout, with setup open as listed. Its own checks miss utilization and the SLVT share, as listed, and pass the rest.
-- @CLEAN_CLONE@
-- @CI@
+- `make signoff` from a clean clone of commit 45394f0 (beside the working checkout, so that the locked limits lay in its parent folder, with an empty `build/`) rebuilt both grades and signed each off in turn. The 1.41 GHz grade gave SIGNOFF PASS with 31 checks (lock, frozen and record 18 of 18 passing, so every figure came out as recorded) and its own checks 46 of 46, the sign-off run taking 1,702 s. The 1.6 GHz grade gave 29 checks passing with slack open as listed and the record check failing, because the grade's recorded figures were committed after 45394f0 (in 7eef715), and its own checks 46 of 46 with utilization and the SLVT share open as listed; its sign-off run took 1,510 s. The commits after 45394f0 change the documents, the run table, CI, the self-tests and the open-item keys, not the layouts.
+- CI: `.ci/run` passed 46 of 46 steps in 1,356 s in a fresh clone of commit 038f259 with an empty HOME, beside the last sign-off runs: both grades' flows through detailed routing side by side, the flow gate, equivalence and its fault run, clock gating, early sign-off, the frozen pins, the floorplan, layout and spare checks, the spare query's example fix on each grade, hand-off, the bad-input tests and the function lane. A first run failed four of its 46 steps (self-tests that read a layout before it was built, an island list without the new capacity islands, and the 1.6 GHz grade's open items under keys the gates did not read), which commits after it fixed.
 - `make release-20` cloned release 2.0's commit 55b16d0 under `build/release_20/`, rebuilt it and gave SIGNOFF PASS with 29 checks (the lock check is not applicable in a clone without the locked limits beside it), the record check 18 of 18, so every recorded figure came out the same, and the own checks 46 of 46, in 1,598 s. `make release-1x` was not run again, since its code did not change.
 - `make handoff` built and read back every view of both grades.
 
@@ -62,7 +62,7 @@ Open or estimated in release 3.0:
 - Review finding P-7: the checks of the engine's, the correlator's and the capture unit's gates are not proven (the bench stands in), and release 3.0's RTL was not proven equal to release 1.3's. The seven gates of release 1.3 are checked against their unit's own work, not against release 1.3.
 - Review findings V-5 (INFO cannot tell the grades apart, since the locked bench wants INFO[31:24] zero) and V-6 (the low band's west gate enable had 6.6 ps after the trial's clock trees) are not changed.
 - P-9: a core reset after scan shift is in the specification, with no check.
-- @DRC@
+- The DRC deck checks 52 of the die's 260 windows a draw. Four draws at 1.41 GHz checked 142 windows and three at 1.6 GHz checked 123, all passing; the windows left are mapped in [runs/drc_draws_3_0.rst](runs/drc_draws_3_0.rst).
 - The 16 memories are fake macros with typical-only views, so paths through them, their power and the drop are estimates.
 - Surviving mutants are listed in [tb/README.rst](tb/README.rst) and [runs/mutants.rst](runs/mutants.rst).
 
