@@ -60,3 +60,4 @@ release20_rebuilt,55b16d0,signoff PASS,12,80590,11589,64.0,14.1,0,7.9,0,0,make r
 make_signoff_clean_clone_30,45394f0,signoff PASS (1.41 GHz) and slack open (1.6 GHz),12,79698,11503,63.5,13.8,0,4.5,0,0,make signoff from a clean clone; 1.41 GHz 31 checks with lock frozen and record 18 of 18 and own checks 46 of 46; 1.6 GHz 29 checks with slack open and record missing at that commit
 ci_local_30,038f259,ci PASS,12,,,,,,,0,0,.ci/run in a fresh clone with an empty HOME; 46 of 46 steps; 1356 s beside sign-off runs
 drc_draws_30,7eef715,signoff --only drc,12,,,,,,,,0,seeds 2 to 4 at 1.41 GHz and 2 to 3 at 1.6 GHz beside the default draws; 142 and 123 of 260 windows; runs/drc_draws_3_0.rst
+release30_1410_release,fe8a4f7,signoff --release PASS,12,79698,11503,63.5,13.8,0,4.5,0,0,31 checks; nothing open; record 18 of 18; layout of c3cec5c's flow

@@ -14,7 +14,7 @@ Release 3.0 adds a 1.6 GHz speed grade to release 2.0 (specification, 1.6 GHz sp
 
 - Review finding P-7 is closed in part: each of the 40 clock gates has a check in its unit that release 1.3's load condition implies the gate's enable, each check fails the bench on a copy with its enable narrowed (25 copies, the two that passed release 2.0's bench among them), a proof covers the checks of 37 gates, and the netlist is byte for byte unchanged by them ([runs/enable_assertions.rst](runs/enable_assertions.rst)). The checks of the engine's, the correlator's and the capture unit's gates are not proven.
 - The trial of release 2.0's RTL at 625 ps ([runs/trial_1600.rst](runs/trial_1600.rst)), the plan in the specification and its review (findings V-1 to V-7 in [doc/design_review.rst](doc/design_review.rst)) came before the RTL change. The RTL change of release 3.0 is INFO's version and the gate checks. The RTL is frozen at commit 6025a19, after both grades' first full pass. The filter's outputs equal release 2.0's at every cycle of all 12 bench tests, and TRAIN_CYCLES is 3,981 in both ([runs/port_traces_3_0.rst](runs/port_traces_3_0.rst)).
-- 1.41 GHz: `signoff run signoff/guanabana_dpd.toml --record` gave SIGNOFF PASS with 30 checks on the layout of commit c3cec5c's flow (the figures recorded by fe8a4f7), and the own checks passed 46 of 46 on it. @RELEASE_1410@
+- 1.41 GHz: `signoff run signoff/guanabana_dpd.toml --record` gave SIGNOFF PASS with 30 checks on the layout of commit c3cec5c's flow (the figures recorded by fe8a4f7), and the own checks passed 46 of 46 on it. `--release` on the same layout then gave SIGNOFF PASS with 31 checks and nothing open (lock, record 18 of 18 and frozen included). No `--release` run was made on the 1.6 GHz grade, whose open items fail it by definition.
 - 1.6 GHz: `signoff run signoff/guanabana_dpd_1600.toml --record` gave SIGNOFF OPEN with 29 checks passing and only slack open (setup -4.0 ps at SS on 15 of 21,656 endpoints, the correlator's accumulator read to its gradient register, 33.4 ps in all) on its best layout, with setup open as listed. Its own checks miss utilization and the SLVT share, as listed, and pass the rest.
 - `make signoff` from a clean clone of commit 45394f0 (beside the working checkout, so that the locked limits lay in its parent folder, with an empty `build/`) rebuilt both grades and signed each off in turn. The 1.41 GHz grade gave SIGNOFF PASS with 31 checks (lock, frozen and record 18 of 18 passing, so every figure came out as recorded) and its own checks 46 of 46, the sign-off run taking 1,702 s. The 1.6 GHz grade gave 29 checks passing with slack open as listed and the record check failing, because the grade's recorded figures were committed after 45394f0 (in 7eef715), and its own checks 46 of 46 with utilization and the SLVT share open as listed; its sign-off run took 1,510 s. The commits after 45394f0 change the documents, the run table, CI, the self-tests and the open-item keys, not the layouts.
 - CI: `.ci/run` passed 46 of 46 steps in 1,356 s in a fresh clone of commit 038f259 with an empty HOME, beside the last sign-off runs: both grades' flows through detailed routing side by side, the flow gate, equivalence and its fault run, clock gating, early sign-off, the frozen pins, the floorplan, layout and spare checks, the spare query's example fix on each grade, hand-off, the bad-input tests and the function lane. A first run failed four of its 46 steps (self-tests that read a layout before it was built, an island list without the new capacity islands, and the 1.6 GHz grade's open items under keys the gates did not read), which commits after it fixed.
