@@ -93,20 +93,101 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Every signal pin keeps the shape, layer and place that release 1.3 gave it,
-# from the committed pin DEF, so that the chip's routes to the block stand.
-set pin_def [open $flow_dir/pins.def]
+# Every signal pin takes the shape, layer and order that release 1.3 gave it
+# in flow/pins.def. In release 2.0's outline each pin keeps its place, so that
+# the chip's routes to the block stand. In a larger outline each place is
+# scaled within its edge region and set on the nearest track: playback on the
+# upper part of the west and east edges, capture on the south edge in the
+# FIFO's channel, the rest along the north edge.
+set pin_def [open $flow_dir/$pin_file]
 set pin_text [read $pin_def]
 close $pin_def
-set placed_pins 0
+if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $pin_text -> reference_die_x reference_die_y]} {
+  error "flow/$pin_file has no DIEAREA"
+}
+set pin_records {}
 foreach statement [split [regsub -all {\n} $pin_text " "] ";"] {
-  if {![regexp {^\s*- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ FIXED \( (-?\d+) (-?\d+) \) N\s*$} \
+  if {[regexp {^\s*- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ FIXED \( (-?\d+) (-?\d+) \) N\s*$} \
         $statement -> name layer x1 y1 x2 y2 x y]} {
-    continue
+    lappend pin_records [list $name $layer $x1 $y1 $x2 $y2 $x $y]
   }
+}
+set die_x [expr {round($die_ux * $dbu)}]
+set die_y [expr {round($die_uy * $dbu)}]
+
+proc fifo_channel {core_width} {
+  global pairs core_margin macro_width macro_halo dbu
+  set channel [expr {floor(($core_width - $macro_width) / [llength $pairs] / 0.054) * 0.054}]
+  set x $core_margin
+  foreach pair [lrange $pairs 0 end-2] {
+    foreach inst $pair {
+      set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+    set x [expr {$x + $channel}]
+  }
+  set fifo_east [expr {$x + double([[[lindex $pairs end-1 0] getMaster] getWidth]) / $dbu}]
+  return [list [expr {round(($fifo_east + $macro_halo) * $dbu)}] [expr {round(($fifo_east + $channel - $macro_halo) * $dbu)}]]
+}
+
+proc edge_regions {die_x die_y channel} {
+  set corner [expr {round(2.0 * $::dbu)}]
+  return [dict create \
+    west  [list [expr {0.55 * $die_y}] [expr {0.95 * $die_y}]] \
+    east  [list [expr {0.55 * $die_y}] [expr {0.95 * $die_y}]] \
+    south $channel \
+    north [list $corner [expr {$die_x - $corner}]]]
+}
+
+proc pin_edge {x y die_x die_y} {
+  if {$x < 1000} { return west }
+  if {$x > $die_x - 1000} { return east }
+  if {$y < 1000} { return south }
+  return north
+}
+
+proc nearest_track {tracks value} {
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $value) < abs($best - $value)} {
+      set best $track
+    }
+  }
+  return $best
+}
+
+if {$pin_placement eq "scaled"} {
+  set reference_core_width [expr {double($reference_die_x) / $dbu - 2 * $core_margin}]
+  set reference_regions [edge_regions $reference_die_x $reference_die_y [fifo_channel $reference_core_width]]
+  set regions [edge_regions $die_x $die_y [fifo_channel $core_width]]
+  puts "pins: regions $regions, from $reference_regions"
+}
+
+set placed_pins 0
+set taken {}
+foreach pin $pin_records {
+  lassign $pin name layer x1 y1 x2 y2 x y
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
-    error "pin $name of flow/pins.def is no port of the netlist"
+    error "pin $name of flow/$pin_file is no port of the netlist"
+  }
+  if {$pin_placement eq "scaled"} {
+    set edge [pin_edge $x $y $reference_die_x $reference_die_y]
+    lassign [dict get $reference_regions $edge] from to
+    lassign [dict get $regions $edge] new_from new_to
+    set along [expr {$edge in {west east} ? $y : $x}]
+    set scaled [expr {$new_from + ($along - $from) * double($new_to - $new_from) / ($to - $from)}]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set along [nearest_track [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}] $scaled]
+    switch $edge {
+      west  { set y $along }
+      east  { set y $along; set x [expr {$die_x - ($reference_die_x - $x)}] }
+      south { set x $along }
+      north { set x $along; set y [expr {$die_y - ($reference_die_y - $y)}] }
+    }
+    if {[dict exists $taken $layer,$x,$y]} {
+      error "pins $name and [dict get $taken $layer,$x,$y] scale onto one track"
+    }
+    dict set taken $layer,$x,$y $name
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
@@ -115,10 +196,36 @@ foreach statement [split [regsub -all {\n} $pin_text " "] ";"] {
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
-    error "port [$bterm getName] has no pin in flow/pins.def"
+    error "port [$bterm getName] has no pin in flow/$pin_file"
   }
 }
-puts "pins: $placed_pins placed from flow/pins.def"
+puts "pins: $placed_pins placed from flow/$pin_file ($pin_placement)"
+
+# Scaling keeps the order along each edge, and this holds it.
+if {$pin_placement eq "scaled"} {
+  foreach edge {west east south north} {
+    set before {}
+    set after {}
+    foreach pin $pin_records {
+      lassign $pin name layer x1 y1 x2 y2 x y
+      if {[pin_edge $x $y $reference_die_x $reference_die_y] ne $edge} {
+        continue
+      }
+      set box [lindex [[$block findBTerm $name] getBPins] 0]
+      set box [lindex [$box getBoxes] 0]
+      if {$edge in {west east}} {
+        lappend before [list $name $y]
+        lappend after [list $name [$box yMin]]
+      } else {
+        lappend before [list $name $x]
+        lappend after [list $name [$box xMin]]
+      }
+    }
+    if {[lmap pin [lsort -integer -index 1 $before] {lindex $pin 0}] ne [lmap pin [lsort -integer -index 1 $after] {lindex $pin 0}]} {
+      error "pins on the $edge edge left release 2.0's order"
+    }
+  }
+}
 
 source $flow_dir/scan_swap.tcl
 source $flow_dir/power_grid.tcl

@@ -50,13 +50,7 @@ set threads     $::env(THREADS)
 set sync_first_stage *first_stage*
 
 # FLOORPLAN
-# The die is the 1.6:1 outline of the specification: 198.72 x 124.2 um. With
-# one 2.16 um margin all round, which is on both the row and the M4 grid, the
-# core is 194.4 x 119.88 um (444 rows), and cells and taps take about 62% of
-# the core less the macros. Sizes are multiples of the row (0.27 um) and the
-# site (0.054 um).
-set core_width   194.4
-set core_height  119.88
+# Each grade's outline and pins stand in its own settings, flow/grades.
 set core_margin  2.16
 set macro_halo   1.08
 set tap_distance 25
@@ -126,10 +120,6 @@ set setup_margin 5
 set hold_margin  10
 
 # ROUTE
-# Detailed routing starts only from global routes that nearly meet timing.
-# The 1.6 GHz grade stays open about 20 ps short of setup on this RTL
-# (runs/closure_1600.rst), and its best layout is routed all the same.
-set route_setup_gate   [dict get {1410 -10 1600 -30} $::env(SPEED_GRADE)]
 set route_hold_gate    -5
 set routed_hold_margin 5
 
@@ -202,3 +192,6 @@ proc cell_summary {} {
   puts [format "hold_cells %d, %.1f um2 (%.2f%% of cell area)" $hold_cells \
     [expr {$hold_area / $dbu / $dbu}] [expr {100.0 * $hold_area / $cell_area}]]
 }
+
+# GRADE
+source [file join $flow_dir grades $::env(SPEED_GRADE).tcl]

@@ -165,15 +165,16 @@ def read_def(path):
 
 
 # FLOW SETTINGS
-def read_settings(path):
-    try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        raise InputError(f"cannot read flow settings {path}: {error}")
+def read_settings(paths):
     settings = {}
-    for match in re.finditer(r"^\s*set\s+(\w+)\s+(.+?)\s*$", text, re.M):
-        settings[match.group(1)] = match.group(2).strip("{}\"")
+    for path in paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            raise InputError(f"cannot read flow settings {path}: {error}")
+        for match in re.finditer(r"^\s*set\s+(\w+)\s+(.+?)\s*$", text, re.M):
+            settings[match.group(1)] = match.group(2).strip("{}\"")
     return settings
 
 
@@ -1006,7 +1007,7 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
-    parser.add_argument("--settings", required=True, help="the flow's Tcl settings")
+    parser.add_argument("--settings", required=True, action="append", help="the flow's Tcl settings, the grade's last")
     parser.add_argument("--lef", nargs="*", default=None, help="LEF files (default: the platform's)")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--spares", help="the flow's spare settings, to hold the spare islands to the plan")

@@ -80,7 +80,7 @@ check-reset_synth: check-models
 # The final layout against the floorplan targets and the spare plan, with the
 # committed island list. Only the item lines go to the summary, and a run that
 # fails without a FAIL line fails there too.
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --spares flow/spares.tcl --grade $(SPEED_GRADE)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --settings flow/grades/$(SPEED_GRADE).tcl --spares flow/spares.tcl --grade $(SPEED_GRADE)
 SPARE_TIES     := 4
 
 check-floorplan:
@@ -99,7 +99,7 @@ check-floorplan:
 spare-inventory: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
 	python3 scripts/spare_inventory.py --plan flow/spares.tcl --islands flow/spare_islands_$(SPEED_GRADE).txt --ties $(SPARE_TIES) \
-	  --die 198.72 124.2 --def $(CHECK_DEF) > $(CHECKS)/spare_inventory.rst || { cat $(CHECKS)/spare_inventory.rst; exit 1; }
+	  --die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(CHECK_DEF)) --def $(CHECK_DEF) > $(CHECKS)/spare_inventory.rst || { cat $(CHECKS)/spare_inventory.rst; exit 1; }
 	@cat $(CHECKS)/spare_inventory.rst
 
 spare-picture: $(RESULTS)/spares.png

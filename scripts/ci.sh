@@ -101,8 +101,8 @@ grade_lane() {
     # FLOORPLAN, SCAN AND SPARE TARGETS
     # The open items of signoff/pending are those of the final layout, and the
     # placed layout is held to the targets with none of them.
-    layout_step "floorplan_placed_$grade" 300 python3 scripts/check_floorplan.py --def "$placed" --settings flow/settings.tcl --pending /dev/null
-    layout_step "floorplan_routed_$grade" 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl
+    layout_step "floorplan_placed_$grade" 300 python3 scripts/check_floorplan.py --def "$placed" --settings flow/settings.tcl --settings flow/grades/$grade.tcl --pending /dev/null
+    layout_step "floorplan_routed_$grade" 300 python3 scripts/check_floorplan.py --def "$routed" --settings flow/settings.tcl --settings flow/grades/$grade.tcl
     layout_step "floorplan_final_$grade" 300 make check-floorplan
     layout_step "spare_inventory_$grade" 300 make spare-inventory
     layout_step "layout_targets_$grade" 300 make check-layout
@@ -221,7 +221,7 @@ export -f check_bad_outline
 step floorplan_rejects_wrong_outline 120 check_bad_outline
 
 check_missing_input() {
-    python3 scripts/check_floorplan.py --def "$out/missing.def" --settings flow/settings.tcl
+    python3 scripts/check_floorplan.py --def "$out/missing.def" --settings flow/settings.tcl --settings flow/grades/1410.tcl
     [ $? -eq 1 ]
 }
 export -f check_missing_input
