@@ -20,7 +20,7 @@ SDC_FILE     := constraints/func.sdc
 SDC_FILES    := constraints/func.sdc constraints/common.sdc constraints/speed_grades.sdc
 SHIFT_SDC_FILE := constraints/shift.sdc
 MACROS       := fakeram7_256x32 fakeregfile_64x64 fakeregfile_32x46
-FLOW_COMMON  := flow/settings.tcl
+FLOW_COMMON  := flow/settings.tcl flow/grades/$(SPEED_GRADE).tcl
 
 include tools/tools.mk
 
@@ -74,10 +74,10 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 # fails when they differ. 'make power-sources' rewrites them, to be committed.
 .PHONY: power-sources check-power-sources
 check-power-sources: $(RESULTS)/2_floorplan.odb
-	@python3 scripts/power_sources.py --check --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN)_common.toml
+	@python3 scripts/power_sources.py --check --sources $(RESULTS)/power_sources.txt --toml signoff/$(GRADE_NAME).toml
 
 power-sources: $(RESULTS)/2_floorplan.odb
-	python3 scripts/power_sources.py --sources $(RESULTS)/power_sources.txt --toml signoff/$(DESIGN)_common.toml
+	python3 scripts/power_sources.py --sources $(RESULTS)/power_sources.txt --toml signoff/$(GRADE_NAME).toml
 
 # SPEED GRADE DESCRIPTIONS
 # design.json describes the 1.41 GHz grade, and each other grade's copy
@@ -258,6 +258,31 @@ release-20: release-20-source
 	$(MAKE) -C $(RELEASE_20_SOURCE) signoff > $(RELEASE_20_DIR)/signoff.log 2>&1; status=$$?; \
 	echo "release-20: make signoff of $(RELEASE_20_COMMIT) exit $$status in $$(( $$(date +%s) - start )) s"; \
 	grep -h "^SIGNOFF " $(RELEASE_20_SOURCE)/build/signoff_logs/*.log; \
+	exit $$status
+
+# RELEASE 3.0
+# Its 1.41 GHz grade, rebuilt and signed off from release 3.0's last commit
+# in a clone under build/, as release 2.0 is.
+RELEASE_30_COMMIT := f9bee5b
+RELEASE_30_DIR    := build/release_30
+RELEASE_30_SOURCE := $(RELEASE_30_DIR)/guanabana-dpd
+
+.PHONY: release-30 release-30-source
+
+$(RELEASE_30_SOURCE)/.git:
+	rm -rf $(RELEASE_30_SOURCE)
+	@mkdir -p $(RELEASE_30_DIR)
+	git clone --quiet --no-checkout . $(RELEASE_30_SOURCE)
+	git -C $(RELEASE_30_SOURCE) checkout --quiet --detach $(RELEASE_30_COMMIT)
+	@test "$$(git -C $(RELEASE_30_SOURCE) rev-parse --short=7 HEAD)" = $(RELEASE_30_COMMIT) || { echo "release-30: checkout is not $(RELEASE_30_COMMIT)"; exit 1; }
+
+release-30-source: $(RELEASE_30_SOURCE)/.git
+
+release-30: release-30-source
+	@start=$$(date +%s); \
+	$(MAKE) -C $(RELEASE_30_SOURCE) SPEED_GRADE=1410 signoff-grade > $(RELEASE_30_DIR)/signoff.log 2>&1; status=$$?; \
+	echo "release-30: make signoff-grade of $(RELEASE_30_COMMIT) at 1.41 GHz exit $$status in $$(( $$(date +%s) - start )) s"; \
+	grep -h "^SIGNOFF " $(RELEASE_30_SOURCE)/build/signoff_logs/*.log; \
 	exit $$status
 
 # RELEASES 1.0 TO 1.3
