@@ -117,6 +117,47 @@ foreach gate_name $split_gates {
   }
   puts "clock gates: $gate_name split, [llength $sinks] registers, [expr {[llength $sinks] - $half}] on the clone"
 }
+# UNIT GATE CLONES
+# Each group named in gate_clones gets its own clone of its unit's gate, at
+# the centre of its registers, so that paths inside the group branch off
+# below the clone and not below the unit gate.
+foreach {gate_name groups} $gate_clones {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $gate_name to clone"
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set index 0
+  foreach group $groups {
+    set part [lmap iterm [$gated_net getITerms] {
+      if {![$iterm isInputSignal] || [string first "$group." [string map {\\ {}} [[$iterm getInst] getName]]] != 0} continue
+      set iterm
+    }]
+    if {![llength $part]} {
+      error "no register of $group on $gate_name"
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_clone_$index]
+    set clone_net [odb::dbNet_create $block ${gate_name}_clone_${index}_gclk]
+    $clone_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $clone_net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $clone setPlacementStatus PLACED
+    puts "clock gates: $group on ${gate_name}_clone_$index, [llength $part] registers"
+    incr index
+  }
+}
 detailed_placement
 
 # TREE

@@ -114,6 +114,7 @@ set clock_wire_layer  M5
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step   10
 set split_gates {u_filter.u_coefficients.u_active_gate.u_cell}
+set gate_clones {}
 
 # REPAIR
 set setup_margin 5

@@ -14,3 +14,10 @@ set pin_file     pins.def
 
 # Detailed routing starts from global routes within 10 ps of setup.
 set route_setup_gate -10
+
+# The engine's multiplier stages failed at 625 ps where launch and capture
+# hung on different branches below the engine's gate (runs/trial_3_1.rst).
+# Each stage's multiplier gets a clone of that gate, which took the trial
+# from -13.3 to -5.3 ps after the trees and from -28.9 to -2.2 ps on global
+# routes.
+set gate_clones {u_engine.u_clock_gate.u_cell {u_engine.g_stage[1].u_multiplier u_engine.g_stage[2].u_multiplier u_engine.g_stage[3].u_multiplier u_engine.g_stage[4].u_multiplier}}
