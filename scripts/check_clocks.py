@@ -7,11 +7,14 @@ SKEW_PS = 60.0
 BALANCED = ("core_clk", "cfg_clk")     # the 2:1 transfers see the skew between these two trees
 CLOCKS = ("core_clk", "cfg_clk", "cap_clk")
 HOLD_SCENES = {"func_tt": "tt_hold_func", "shift_tt": "tt_hold_shift"}
+WEST_GATE_BUFFERS = 1                  # buffers from a west gate's output to its registers
+BANDS = ("lo", "hi")
 
 
 def read_figures(path):
     arrivals = {clock: {} for clock in CLOCKS}
     holds = {}
+    west = {}
     unclocked = []
     ended = False
     lines = read_lines(path)
@@ -28,6 +31,8 @@ def read_figures(path):
                 arrivals[words[1]][words[3]] = (words[2], float(words[4]))
             elif words[0] == "hold" and len(words) == 4 and words[1] in HOLD_SCENES:
                 holds[words[1]] = (float(words[2]), words[3])
+            elif words[0] == "west_gate" and len(words) == 4 and words[1] in BANDS:
+                west[words[1]] = (int(words[2]), float(words[3]))
             elif words[0] == "unclocked" and len(words) == 3:
                 unclocked.append(words[2])
             elif words == ["end"]:
@@ -38,7 +43,7 @@ def read_figures(path):
             raise InputError(f"{path} line {number}: unparsed: {line}")
     if not ended:
         raise InputError(f"{path} has no end line, so the timing run stopped early")
-    return arrivals, holds, unclocked
+    return arrivals, holds, west, unclocked
 
 
 def main():
@@ -46,7 +51,7 @@ def main():
                         ("--figures", "the timing run's figures"))
     report = Report(options.pending, options.out)
     try:
-        arrivals, holds, unclocked = read_figures(options.figures)
+        arrivals, holds, west, unclocked = read_figures(options.figures)
     except InputError as error:
         report.cannot_run("clock_figures", str(error))
         return report.finish()
@@ -80,6 +85,16 @@ def main():
 
     if unclocked:
         report.cannot_run("clock_sinks", f"{len(unclocked)} clock pins without a functional clock, first {unclocked[0]}")
+
+    # WEST GATES
+    for band in BANDS:
+        if band not in west:
+            report.cannot_run(f"west_gate_{band}", f"no figure for the west {band} gate")
+            continue
+        buffers, slack = west[band]
+        report.item(f"west_gate_{band}", buffers <= WEST_GATE_BUFFERS and slack >= 0.0,
+                    f"{buffers} buffer{'s' if buffers != 1 else ''}, enable slack {slack:.1f} ps",
+                    f"at most {WEST_GATE_BUFFERS} buffer and slack at least 0 ps at SS")
 
     # HOLD AT TT
     for scene, key in HOLD_SCENES.items():

@@ -179,7 +179,7 @@ checks-selftest: check-models
 	@mkdir -p $(SELFTEST)
 	@$(call expect_failure,layout,python3 scripts/check_layout.py --def $(CHECK_CASES)/layout_bad.def --lef $(CHECK_LEFS) --pending /dev/null,utilization slvt_share hold_cell_area)
 	@$(call expect_failure,layout_missing,python3 scripts/check_layout.py --def $(SELFTEST)/missing.def --lef $(CHECK_LEFS) --pending /dev/null,utilization)
-	@$(call expect_failure,clocks,python3 scripts/check_clocks.py --figures $(CHECK_CASES)/clock_figures_bad.txt --pending /dev/null,clock_insertion_core_clk clock_skew_core_clk clock_skew_cfg_core tt_hold_func,clock_skew_cap_clk tt_hold_shift)
+	@$(call expect_failure,clocks,python3 scripts/check_clocks.py --figures $(CHECK_CASES)/clock_figures_bad.txt --pending /dev/null,clock_insertion_core_clk clock_skew_core_clk clock_skew_cfg_core west_gate_lo tt_hold_func,clock_skew_cap_clk west_gate_hi tt_hold_shift)
 	@$(call expect_failure,clocks_truncated,python3 scripts/check_clocks.py --figures $(CHECK_CASES)/clock_figures_truncated.txt --pending /dev/null,clock_figures)
 	@printf '%s\n' $(CHECK_CASES)/scan_bad.v $(CELL_MODELS)/*.v > $(SELFTEST)/scan.f
 	@{ $(CHECK_TIMEOUT) $(call SIM_NETLIST_CMD,$(SELFTEST)/scan.f,scan_shift_tb) scripts/scan_shift_tb.sv +cycles=100; \

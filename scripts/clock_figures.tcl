@@ -37,6 +37,38 @@ foreach scene {func_tt shift_tt} {
   puts $report [format "hold %s %.3f %s" $scene [get_property $worst slack] [get_full_name [$worst pin]]]
 }
 
+# WEST GATES
+# Each band's west gate times play_in's valid against its own clock pin, so
+# that pin should stand at most one buffer ahead of the west registers.
+foreach band {lo hi} {
+  set gate [[ord::get_db_block] findInst u_filter.u_west_${band}_gate.u_cell]
+  if {$gate eq "NULL"} {
+    error "no west $band gate"
+  }
+  set deepest -1
+  set front [list [list [[$gate findITerm GCLK] getNet] 0]]
+  while {[llength $front]} {
+    lassign [lindex $front 0] net depth
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend front [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      } elseif {[string match "u_filter.west_${band}_*" [$inst getName]] && $depth > $deepest} {
+        set deepest $depth
+      }
+    }
+  }
+  set path [lindex [find_timing_paths -path_delay max -scenes func_ss -to [get_pins u_filter.u_west_${band}_gate.u_cell/ENA]] 0]
+  if {$deepest < 0 || $path eq ""} {
+    error "west $band gate: no register below it or no enable path"
+  }
+  puts $report [format "west_gate %s %d %.3f" $band $deepest [get_property $path slack]]
+}
+
 # CLOCK ARRIVALS AT SS
 # Arrivals are late and without the OCV derates, which would count as skew.
 set_mode func
