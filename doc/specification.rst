@@ -615,7 +615,7 @@ The gates move timing in these ways, which the layout must meet:
 1.6 GHz speed grade
 ===================
 
-Release 3.0 builds the same RTL in two speed grades, each hardened and signed off on its own. Both keep release 2.0's outline, ports, pins, pin order, layers, modes, clock names, memories and function, so either drops into the chip floorplan of release 2.0, and every target of the statement of work holds in both with the same figures. Only the periods and the bound on the crossings and reset inputs differ, and ``constraints/speed_grades.sdc`` holds them for every reader of the constraints.
+The block is hardened in two speed grades from one RTL. The 1.41 GHz grade keeps release 2.0's outline, pins, pin order, layers and macro positions, so it drops into the chip floorplan of releases 1.3 and 2.0. From release 3.1 the 1.6 GHz grade is a derivative for a new chip floorplan, with an outline of its own that is 1.6:1 like the first and larger by the area that its faster logic takes. Both grades keep the ports, modes, clock names, the 16 memories, TAPS of 12 and the function at the ports, and every target of the statement of work holds in both with the same figures. The periods and the bound on the crossings and reset inputs stand in ``constraints/speed_grades.sdc``, and each grade's outline, pin placement and flow settings in ``flow/grades``.
 
 .. list-table::
    :header-rows: 1
@@ -624,6 +624,7 @@ Release 3.0 builds the same RTL in two speed grades, each hardened and signed of
      - core_clk, cap_clk
      - cfg_clk
      - crossing and reset bound
+     - die
      - sign-off configuration
      - build folder
      - power goal
@@ -631,6 +632,7 @@ Release 3.0 builds the same RTL in two speed grades, each hardened and signed of
      - 709.2 ps
      - 1,418.4 ps
      - 700 ps
+     - 198.72 x 124.2 um
      - ``signoff/guanabana_dpd.toml``
      - ``build/guanabana_dpd``
      - 110 mW
@@ -638,23 +640,78 @@ Release 3.0 builds the same RTL in two speed grades, each hardened and signed of
      - 625 ps
      - 1,250 ps
      - 625 ps
+     - 206.496 x 129.06 um
      - ``signoff/guanabana_dpd_1600.toml``
      - ``build/guanabana_dpd_1600``
      - 125 mW
 
-``make SPEED_GRADE=1600`` builds the faster grade with the same scripts and settings. The 1.6 GHz power goal keeps the 1.41 GHz grade's energy per core cycle.
+``make SPEED_GRADE=1600`` builds the faster grade with the same scripts. The 1.6 GHz power goal keeps the 1.41 GHz grade's energy per core cycle.
+
+Grade setting
+-------------
+
+Each grade's design description defines ``GDPD_SPEED_GRADE`` (1410 or 1600), and ``scripts/grade_design.py`` writes it together with the periods, so that synthesis, equivalence, the simulator and the sign-off build all read the same grade. The package turns it into a constant, and a build without the define stops in elaboration. The constant selects anything that only one grade needs. Today that is only the metal revision: each grade has its own METAL_REVISION, 0 in both, so that a metal-only fix of one grade raises its own revision alone. INFO[31:24] stays zero in both grades, as the locked testbench reads it, so software tells the grade from the chip's part number.
+
+Outline
+-------
+
+The outline is sized so that the routed layout stands at 62% of the core less the macros. The area of each item comes from release 3.0's routed 1.6 GHz layout, which was built from the same synthesis settings and flow in release 2.0's outline (``runs/trial_3_1/area_release_30.txt``, written by ``scripts/area_table.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - placed
+     - after the trees
+     - routed
+   * - registers (10,438 from the RTL, with the clock gates)
+     - 3,824.4 um2
+     - 3,831.7 um2
+     - 3,831.7 um2
+   * - logic
+     - 7,183.2 um2
+     - 7,260.1 um2
+     - 7,231.1 um2
+   * - repair and port buffers
+     - 405.0 um2
+     - 571.8 um2
+     - 556.3 um2
+   * - clock tree
+     - 0
+     - 151.6 um2
+     - 151.6 um2
+   * - hold cells (3.42% of cell area when routed)
+     - 0
+     - 152.1 um2
+     - 424.7 um2
+   * - spare islands (75)
+     - 213.2 um2
+     - 213.2 um2
+     - 213.2 um2
+   * - taps and end caps
+     - 118.1 um2
+     - 118.1 um2
+     - 118.1 um2
+   * - all
+     - 11,744.0 um2
+     - 12,298.7 um2
+     - 12,526.8 um2
+
+Placement to route adds 782.8 um2 (6.7%), most of it hold cells. For 62% the core less the macros must be 20,205 um2, so with the macros' 5,017.8 um2 the core is 25,223 um2. At 1.6:1 with the 2.16 um margin of the first grade that is a die of about 206.6 x 129.1 um. On the row (0.27 um) and site (0.054 um) grid we take a core of 202.176 x 124.74 um (462 rows) and a die of 206.496 x 129.06 um, 26,650 um2, under the 27,000 um2 ceiling. The taps grow with the core to 125.4 um2. The correlator read register adds 32 flip-flops, about 12 um2, and the spare query gives 78 islands, 8.6 um2 more than 75.
+
+The macro row stays along the south edge in release 2.0's order and pairs, placed by the same query, and the channel inside each of the eight pairs widens from 7.83 to 8.80 um. The pins stay on release 2.0's edges, layers, groups and order: playback in the upper 55 to 95% of the west and east edges, capture on the south edge in the FIFO's channel, the register port and the test pins along the north edge. Each pin's place along its edge region in ``flow/pins.def`` is scaled onto the same region of the larger outline and set on the nearest track, and the floorplan stops if the order along any edge changes. The grade's pins are frozen against ``flow/pins_1600.def``, written from its layout at release 3.1's RTL freeze.
 
 Stage budget at 625 ps
 ----------------------
 
-The trial of release 2.0's RTL at 625 ps (``runs/trial_1600.rst``) gives the overheads of a core stage at SS. A scan flip-flop's clock-to-output is 84 ps late and its setup 16 to 25 ps. The uncertainty takes 20 ps. The late and early derates apply to the clock branches below the last common buffer, about 130 ps deep below a unit gate, which costs about 13 ps, and the registers of one group lie up to 10 ps apart. The 5% late derate on about 500 ps of logic and wire costs another 25 ps. That leaves about 455 ps of logic in a 625 ps stage, against about 550 ps at 709.2 ps, so every stage that release 2.0 filled must shed about 95 ps.
+A scan flip-flop's clock-to-output is 84 ps late and its setup 16 to 25 ps. The uncertainty takes 20 ps. The late and early derates apply to the clock branches below the last common buffer, about 130 ps deep below a unit gate, which costs about 13 ps, and the registers of one group lie up to 10 ps apart. The 5% late derate on about 500 ps of logic and wire costs another 25 ps. That leaves about 455 ps of logic in a 625 ps stage, against about 550 ps at 709.2 ps.
 
 A memory read stage has the register file's clock-to-output of 239.8 ps with its 10% derate, plus the clock of a gated memory pin arriving up to 50 ps after the registers it feeds, so about 300 ps remain for logic after the read.
 
 Port budgets
 ------------
 
-The port budgets stay in picoseconds, because the chip's routes and the neighbours' registers stand. Inside the block each port has what the period leaves, measured from the mean clock arrival, and the capture inputs from the cap_clk pin.
+The port budgets stay in picoseconds. Inside the block each port has what the period leaves, measured from the mean clock arrival, and the capture inputs from the cap_clk pin. The trial column is the slack after global routing of release 3.0's RTL in the grade's outline (``runs/trial_3_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -663,96 +720,79 @@ The port budgets stay in picoseconds, because the chip's routes and the neighbou
      - outside
      - inside at 709.2 / 1,418.4 ps
      - inside at 625 / 1,250 ps
-     - trial slack at 625 ps
+     - trial slack
    * - play_in (west)
      - 285 ps
      - 424.2 ps
      - 340 ps
-     - +6.6 ps (west gate enable), +33.3 ps (data)
+     - +80.3 and +27.2 ps (low and high gate enables), +9.5 ps (data)
    * - cap_in (against the cap_clk pin)
      - 355 ps
      - 354.2 ps
      - 270 ps
-     - +52.6 ps
+     - +0.2 ps
    * - play_out (east)
      - 320 ps
      - 389.2 ps
      - 305 ps
-     - +40.4 ps
+     - +34.7 ps
    * - s_axil in and out
      - 780 ps
      - 638.4 ps
      - 470 ps
-     - +83.5 ps in, +241.7 ps out
+     - -8.8 ps in, +244.1 ps out
 
-Every port register stays at its edge.
+Every port register stays at its edge. The west gates' clock pins stand one buffer ahead of the west registers, and the own clock check holds that on each routed layout, with the enables' slack at SS.
 
-Trial and planned fixes
------------------------
+Trial in the outline and fixes
+------------------------------
 
-After the clock trees and hold repair the trial missed setup by at most 4.43 ps, on 14 endpoints, and every port met. The failing groups and their planned fixes:
+Release 3.0's RTL at 625 ps in this outline placed at 58.0%, stood at 61.3% after the clock trees and 61.8% after repair on global routes, with 24.8% SLVT cells and 2.03% hold cells. Setup repair reached +12.1 ps after the trees, and hold repair took it to -13.3 ps. On global routes the worst setup slack was -29.6 ps. Each failing group after global routing and its fix:
 
 .. list-table::
    :header-rows: 1
 
-   * - group (stage)
+   * - group
      - worst, endpoints
-     - planned fix
-   * - ``u_correlator.gradient_re`` and ``gradient_im``, after the accumulator register file's read
-     - -4.43 ps, 9
-     - Repair on global routes first. A register on the read data costs 64 flip-flops (about 19 um2) and one cycle per block, so it comes in only if the routed layout still fails there.
-   * - ``u_engine`` twiddle multiplier, second stage
-     - -0.77 ps, 1
-     - Repair (sizing and SLVT on the cone).
-   * - ``u_correlator`` product stage
-     - -0.59 ps, 3
+     - cause
+     - fix
+   * - ``u_correlator.gradient_re`` and ``gradient_im``
+     - -29.6 ps, 31
+     - The accumulator register file's read, whose clock pin stands behind its own gate, feeds the band select and the scaling in one stage.
+     - The read word is registered after the band select, and the scaling moves into the next cycle, ahead of the trainer's engine input register. No cycle is added.
+   * - ``u_filter`` first multiplier stage (``partial_low``, ``partial_high``)
+     - -16.4 ps, 163
+     - Twelve-bit operand times a coefficient byte in one stage, about 500 ps of logic launched from the coefficient registers behind their own gate.
+     - Radix-4 Booth recoding of the coefficient bytes, with bit-equal 20-bit outputs.
+   * - ``u_engine`` multipliers
+     - -10.0 ps, 37
+     - Launch and capture registers of one multiplier branch off just below the engine's gate, about 100 ps above each register, and the derates on that clock cost about 10 ps.
+     - The engine's gate gets a clone for each stage's multiplier, in the grade's settings.
+   * - ``u_registers.access_address``
+     - -8.8 ps, 5
+     - Hold cells on s_axil_awvalid, shared by registers whose clocks arrive up to 50 ps apart.
+     - None of its own. With the engine's clones the tree changes and the group meets with +21.6 ps.
+   * - ``u_control.engine_in_re``
+     - -6.1 ps, 2
+     - The training error (ADC less both bands) as one 14-bit subtraction of three operands.
      - Repair.
-   * - ``u_filter`` first multiplier stage (``partial_low``)
-     - -0.07 ps, 1
-     - Repair.
 
-No group misses by more than 1% of the period in the trial, but the trial does not fit the outline. Built in the area that the outline allows, the same RTL misses by 12 to 34 ps in the filter's multiplier and sum stages, the engine's multipliers and the correlator's read (``runs/closure_1600.rst``). Those stages would need carry-save sums and Booth products that are fast at release 2.0's area, and a register after the correlator's read, which release 3.0 does not make (Risk).
+With the engine's gate clones alone, release 3.0's RTL reached -5.3 ps after the trees and -2.2 ps on global routes, where the filter's sums (-5.9 ps), the correlator's read (-2.0 ps), the engine (-1.1 ps) and the trainer (-1.0 ps) were left.
 
-Filter and trainer stages
--------------------------
+Correlator read register
+------------------------
 
-The filter keeps release 2.0's stage map inside its 10 cycles: the west register, the product stage, the two stages of the 13-input sum, and the odd sample's newest operand leaving 7 stages after the west register. Its outputs stay bit-equal to release 2.0's at every cycle. The trainer keeps its stages too, so a record trains in the same number of core cycles in both grades (3,952 in the bench's ``train_cases`` run, 3,981 in the sign-off figure), which at 625 ps is 2.47 us against 2.80 us at 709.2 ps.
+The gradient read issues the address in one cycle, and the register file answers in the next. Release 3.0 selected the band's word, scaled it and registered the 16-bit results at the end of that cycle. Release 3.1 registers the selected 64-bit word at that edge instead, and scales it in the following cycle, in front of the trainer's engine input register, which took the scaled result in that cycle before. The 32 result flip-flops give way to 64 word flip-flops, and the number of cycles from a gradient read to the engine input, GRADIENT_LATENCY, stays 2, so a record trains in the same number of cycles. The register is common to both grades, since it moves the 1.41 GHz grade's area by about 12 um2.
 
-With no stage that only one grade needs, the RTL has no grade parameter. A stage needed only at 1.6 GHz would sit behind a top-level parameter set per grade, as TAPS is, so that the 1.41 GHz grade keeps its area and power.
+Spare islands
+-------------
+
+The same query and the one 25 um reach serve the larger outline. The query gives 78 islands on the grade's placement, and ``make spare-query`` plans the example fix on both grades' final layouts.
 
 Clock trees
 -----------
 
-Both grades use the trees of release 2.0, with the memory gates beside their pins and cfg_clk balanced to core_clk. In the trial the mean arrivals at SS were 295.5 ps on core_clk and 306.3 ps on cfg_clk, within the 380 ps insertion target, and the 2:1 transfers see that difference as skew.
-
-Area budget
------------
-
-The outline is fixed and the utilization check allows 62 +/- 3% of the core less the macros (18,286.8 um2), so cells and taps may take 11,886 um2. The taps take 118.1 um2, which leaves 11,768 um2 of cells.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - 1.41 GHz (release 2.0, clock trees)
-     - 1.6 GHz trial (clock trees)
-   * - logic
-     - 7,247 um2
-     - 7,868 um2
-   * - registers, macros' wrappers aside
-     - 3,842 um2
-     - 3,852 um2
-   * - spare islands
-     - 170.6 um2
-     - 167.7 um2
-   * - hold cells
-     - 242.8 um2
-     - 123.1 um2
-   * - all cells, utilization
-     - 11,502.5 um2, 63.5%
-     - 12,010.9 um2, 66.3%
-
-Routing took release 2.0 to 11,589.1 um2 (64.0%). Release 2.0 leaves 179 um2 below the limit. At 625 ps synthesis and repair build the same logic with larger and more SLVT cells, 621 um2 more in the trial, and routing added 87 um2 to release 2.0 after its clock trees. Hold cells must be counted at release 2.0's 3% after routing (about 350 um2), not at the trial's 123 um2, which its repair left short of the 10 ps margin in packed rows. The faster grade therefore needs about 450 um2 of area recovered, with no new register, before its timing fixes. Synthesis at higher effort builds the logic in less area and with fewer cells. The spares give no area: the query gives 61 to 63 islands at every reach from 25 to 30 um, and a shorter reach needs more. A register added to a stage costs at least 0.36 um2 a bit (an SDFHx1 is 0.3645 um2), so the correlator's 64-bit read register takes at least 23.3 um2.
+Both grades use the trees of release 2.0, with the memory gates beside their pins and cfg_clk balanced to core_clk. The 1.6 GHz grade adds the engine's gate clones. In the trial with the clones the mean arrivals at SS were 315.7 ps on core_clk and 326.7 ps on cfg_clk, within the 380 ps insertion target.
 
 Estimates
 ---------
@@ -763,23 +803,34 @@ Estimates
    * - figure
      - 1.41 GHz
      - 1.6 GHz
-   * - hold cells
-     - 3.0% of cell area (release 2.0)
-     - about 3%, as release 2.0
-   * - utilization
-     - 64.0%
-     - 65% or less only with the area recovered above
+   * - utilization, routed
+     - 63.5% (release 3.0)
+     - about 62%
    * - SLVT share
-     - 17.0%
-     - about 31% after routing, against the 32% limit
+     - 18.3% (release 3.0)
+     - about 25%
+   * - hold cells
+     - 2.65% of cell area (release 3.0)
+     - about 3%
    * - power at SS on the workload
-     - 91.5 mW
-     - about 101 mW: 69.5 mW of instance power scaled by 1600/1410, plus 22 mW of fixed macro power, plus the leakage of the added SLVT cells
+     - 90.5 mW (release 3.0)
+     - about 105 mW (release 3.0's layout in the smaller outline: 105.1 mW), against the 125 mW goal
+   * - static drop, worst rail
+     - 1.84% (release 3.0)
+     - about 2%, against 3% (release 3.0's layout: 2.05%)
+
+The larger outline keeps the grid's pitches, so the feed points are 21.6 um apart along every M7 strap, as in the first grade, and the drop per rail stays near release 3.0's.
+
+Chip floorplan of the 1.6 GHz product
+-------------------------------------
+
+The chip that takes the 1.6 GHz grade must give it a site of 206.496 x 129.06 um, with the macro row along its south edge, and route to its pins at the places of ``flow/pins_1600.def``, which keep release 2.0's edges, layers and order but not its coordinates. Its own straps must cross the block's M7 straps at the feed points of ``signoff/guanabana_dpd_1600.toml``. The clock arrivals, the training cycles and the software view are those of the integration notes.
 
 Risk
 ----
 
-On this RTL each build of the 1.6 GHz grade meets two of utilization, setup and the SLVT share, never all three. If it still misses a target after three different attempts, each with its run record, it stays open with its best figure and cause, and the 1.41 GHz grade is signed off from the same RTL regardless. The attempts and their figures are in ``runs/closure_1600.rst``.
+If the 1.6 GHz grade still misses a target after three different attempts in its outline, each with its run record, it stays open with its best figure and cause, and the 1.41 GHz grade is signed off regardless.
+
 
 Units
 =====
