@@ -140,7 +140,7 @@ bin_correlator
    * - gradient_valid, gradient_re, gradient_im
      - out
      - 1, 16, 16
-     - the engine input for that bin, exactly ``GRADIENT_LATENCY`` (2) cycles after the read
+     - the engine input for that bin, exactly ``GRADIENT_LATENCY`` (2) cycles after the read; gradient_re and gradient_im are scaled without a register from the registered accumulator word
    * - busy
      - out
      - 1

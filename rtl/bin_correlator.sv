@@ -245,9 +245,13 @@ module bin_correlator
   logic        gradient_pending;
   logic        gradient_high;
   logic [63:0] gradient_word;
+  logic [63:0] gradient_data;
 
   assign gradient_word = gradient_high ? accumulator_hi_data : accumulator_lo_data;
 
+  // The register file's clock pin sits behind its own gate and its read data arrives late, so the selected word is
+  // registered before the scaling. The word register loads on the edge that loaded the scaled gradient before, so
+  // gradient_valid and the trainer's engine input keep their cycles.
   always_ff @(posedge correlator_clk) begin
     if (rst) begin
       gradient_pending <= 1'b0;
@@ -258,9 +262,11 @@ module bin_correlator
     end
     gradient_high <= gradient_band;
     shift <= (grad_shift > 5'd16) ? 5'd16 : grad_shift;
-    gradient_re <= scale(gradient_word[31:0], shift, 1'b0);
-    gradient_im <= scale(gradient_word[63:32], shift, 1'b1);
+    gradient_data <= gradient_word;
   end
+
+  assign gradient_re = scale(gradient_data[31:0], shift, 1'b0);
+  assign gradient_im = scale(gradient_data[63:32], shift, 1'b1);
 
   assign active = reference_write | busy | gradient_pending | gradient_valid;
 
