@@ -31,26 +31,43 @@ equiv_list   = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(foreach ite
 # script has found both with one enable and one clock and test-enable root.
 # The search pairs registers by name, so for a metal-only fix the copy gives
 # the spare flip-flops that EQUIV_USED lists the names of their RTL registers.
-equivalence: $(RESULTS)/synth.v $(RESULTS)/views/$(DESIGN)_SS.lib
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/inputs
-	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(if $(TAPS),-G TAPS=$(TAPS)) \
+EQUIV_MERGE_CLONES := 1
+
+define EQUIV_JOB
+rm -rf $(EQUIV_DIR)
+mkdir -p $(EQUIV_DIR)/inputs
+$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(if $(TAPS),-G TAPS=$(TAPS)) $(addprefix -D ,$(RTL_DEFINES)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/inputs/reference.findings \
 	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	perl -0pe 's/,(\s*)scan_out\)/)/; s/\n\s*scan_out,\n/\n/; s/\boutput (\[\d+:\d+\] )?scan_out;/wire $$1scan_out;/' \
+perl -0pe 's/,(\s*)scan_out\)/)/; s/\n\s*scan_out,\n/\n/; s/\boutput (\[\d+:\d+\] )?scan_out;/wire $$1scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
-	@! grep -q -E '^\s*(output .*)?scan_out[,;)]' $(EQUIV_DIR)/inputs/netlist.v \
+@! grep -q -E '^\s*(output .*)?scan_out[,;)]' $(EQUIV_DIR)/inputs/netlist.v \
 	  || { echo "equivalence: scan_out is still a port of the netlist copy"; exit 1; }
-	python3 scripts/merge_gate_clones.py --netlist $(EQUIV_DIR)/inputs/netlist.v --out $(EQUIV_DIR)/inputs/netlist.v
-	$(if $(EQUIV_USED),python3 scripts/name_spare_registers.py --netlist $(EQUIV_DIR)/inputs/netlist.v \
+$(if $(EQUIV_MERGE_CLONES),python3 scripts/merge_gate_clones.py --netlist $(EQUIV_DIR)/inputs/netlist.v \
+	  --out $(EQUIV_DIR)/inputs/netlist.v)
+$(if $(EQUIV_USED),python3 scripts/name_spare_registers.py --netlist $(EQUIV_DIR)/inputs/netlist.v \
 	  --out $(EQUIV_DIR)/inputs/netlist.v --used $(EQUIV_USED) --to rtl)
-	cp -r $(RESULTS)/synth_stages $(EQUIV_DIR)/inputs/stages
-	sed -e "s|@DESIGN@|$(DESIGN)|" -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|" \
+cp -r $(RESULTS)/synth_stages $(EQUIV_DIR)/inputs/stages
+sed -e "s|@DESIGN@|$(DESIGN)|" -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|" \
 	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equivalence.yaml.in > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -20 $(EQUIV_DIR)/eqcheck.log; echo "equivalence: $(EQUIV_TOOL) exit $$status"; exit $$status
+endef
+
+equivalence: $(RESULTS)/synth.v $(RESULTS)/views/$(DESIGN)_SS.lib
+	$(EQUIV_JOB)
+
+# SYNTHESIZED NETLIST
+# The same job on the netlist of synthesis, which has no scan chains and no
+# gate clone yet, so that the RTL is checked without a layout.
+.PHONY: equivalence-synth
+equivalence-synth: EQUIV_NETLIST = $(RESULTS)/synth.v
+equivalence-synth: EQUIV_DIR = $(shell realpath -m $(RESULTS))/equivalence_synth
+equivalence-synth: EQUIV_MERGE_CLONES :=
+equivalence-synth: $(RESULTS)/synth.v
+	$(EQUIV_JOB)
 
 # ONE FAULT
 # The copy of the final netlist has its first XOR2 cell outside the spares

@@ -32,6 +32,9 @@ set_thread_count $env(THREADS)
 
 # SOURCES
 read_rtl -top $design {*}$env(RTL_FILES)
+foreach define $env(RTL_DEFINES) {
+  read_rtl -define $define
+}
 if {[info exists env(TAPS)] && $env(TAPS) ne ""} {
   read_rtl -parameter TAPS=$env(TAPS)
 }

@@ -31,4 +31,6 @@ fi
 # gate checks in their boolean form, other checks left out
 sed -i -e '/_covers_/!{/\<assert\>/d}' -e '/_covers_/s/ |-> / -> /' "$dir"/rtl/*.sv
 grep -q "_covers_.* -> " "$dir"/rtl/*.sv
-{ echo cells.sv; echo reset_start.sv; printf '%s\n' "$@"; } > "$dir/files.f"
+# the grade's RTL defines, which the Makefile exports
+: "${RTL_DEFINES:?no RTL defines}"
+{ printf -- '-D%s\n' $RTL_DEFINES; echo cells.sv; echo reset_start.sv; printf '%s\n' "$@"; } > "$dir/files.f"
