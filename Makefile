@@ -8,7 +8,17 @@ CLOCK_GATING ?= 1
 # Each grade builds in its own folder under the name of its sign-off
 # configuration. Its periods and bounds stand in constraints/speed_grades.sdc.
 SPEED_GRADE  ?= 1410
+GRADES       := 1410 1600
 GRADE_NAME   := $(if $(filter 1410,$(SPEED_GRADE)),$(DESIGN),$(DESIGN)_$(SPEED_GRADE))
+GRADE_DESIGN := $(if $(filter 1410,$(SPEED_GRADE)),design.json,designs/$(GRADE_NAME).json)
+ifneq ($(words $(filter $(SPEED_GRADE),$(GRADES))),1)
+$(error SPEED_GRADE=$(SPEED_GRADE) is not one of the grades $(GRADES))
+endif
+
+# The RTL reads its grade from a define. Synthesis, equivalence, every
+# simulation and the grades' design descriptions take it from here.
+grade_defines = SPEED_GRADE=$(1)
+RTL_DEFINES  := $(call grade_defines,$(SPEED_GRADE))
 
 RESULTS      := build/$(GRADE_NAME)
 STAMPS       := $(RESULTS)/stamps
@@ -24,7 +34,7 @@ FLOW_COMMON  := flow/settings.tcl
 
 include tools/tools.mk
 
-export DESIGN PLATFORM_DIR THREADS TAPS CLOCK_GATING SPEED_GRADE SDC_FILE SHIFT_SDC_FILE MACROS
+export DESIGN PLATFORM_DIR THREADS TAPS CLOCK_GATING SPEED_GRADE RTL_DEFINES SDC_FILE SHIFT_SDC_FILE MACROS
 export RTL_FILES := $(RTL_FILES)
 export RESULTS_DIR := $(RESULTS)
 
@@ -81,16 +91,31 @@ power-sources: $(RESULTS)/2_floorplan.odb
 
 # SPEED GRADE DESCRIPTIONS
 # design.json describes the 1.41 GHz grade, and each other grade's copy
-# differs in its clock periods alone, which come from the constraints.
-GRADES := 1410 1600
+# differs in its clock periods, which come from the constraints, and in its
+# RTL defines.
+GRADE_DESIGN_CMD = python3 scripts/grade_design.py --grade $(1) --defines $(call grade_defines,$(1))
 
-.PHONY: grade-designs check-grade-designs
+.PHONY: grade-designs check-grade-designs grade-designs-selftest
 grade-designs:
-	python3 scripts/grade_design.py --grade 1600 --out designs/$(DESIGN)_1600.json
+	$(call GRADE_DESIGN_CMD,1600) --out designs/$(DESIGN)_1600.json
 
 check-grade-designs:
-	@python3 scripts/grade_design.py --grade 1410 --out design.json --check
-	@python3 scripts/grade_design.py --grade 1600 --out designs/$(DESIGN)_1600.json --check
+	@$(call GRADE_DESIGN_CMD,1410) --out design.json --check
+	@$(call GRADE_DESIGN_CMD,1600) --out designs/$(DESIGN)_1600.json --check
+
+# The check must fail on a description with another grade's define, on one
+# with another grade's periods, and on a missing description.
+grade-designs-selftest: SELFTEST := build/grade_designs_selftest
+grade-designs-selftest:
+	@rm -rf $(SELFTEST)
+	@mkdir -p $(SELFTEST)
+	@sed 's/"SPEED_GRADE=1410"/"SPEED_GRADE=1600"/' design.json > $(SELFTEST)/define_1600.json
+	@sed 's/"SPEED_GRADE=1600"/"SPEED_GRADE=1410"/' designs/$(DESIGN)_1600.json > $(SELFTEST)/define_1410.json
+	@$(call expect_failure,grade_design_define_1410,$(call GRADE_DESIGN_CMD,1410) --design $(SELFTEST)/define_1600.json \
+	  --out $(SELFTEST)/define_1600.json --check,grade_design.defines:)
+	@$(call expect_failure,grade_design_define_1600,$(call GRADE_DESIGN_CMD,1600) --out $(SELFTEST)/define_1410.json --check,grade_design.defines:)
+	@$(call expect_failure,grade_design_periods,$(call GRADE_DESIGN_CMD,1600) --out design.json --check,grade_design.clocks: grade_design.defines:)
+	@$(call expect_failure,grade_design_missing,$(call GRADE_DESIGN_CMD,1600) --out $(SELFTEST)/missing.json --check,grade_design:)
 
 # PATH GROUPS
 # Setup slack at SS of every endpoint of a placed or clock-tree database,

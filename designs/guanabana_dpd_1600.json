@@ -27,6 +27,9 @@
     "rtl/twiddle_multiplier.sv"
   ],
   "inc": [],
+  "defines": [
+    "SPEED_GRADE=1600"
+  ],
   "clocks": [
     {
       "port": "core_clk",

@@ -43,8 +43,7 @@ module axil_registers #(
   output logic [1:0]  output_mute
 );
 
-  localparam logic [7:0] VERSION        = 8'd5;
-  localparam logic [7:0] METAL_REVISION = 8'd0;   // raised by every metal-only change
+  localparam logic [7:0] VERSION        = 8'd6;
   localparam logic [1:0] OKAY    = 2'b00;
   localparam logic [1:0] SLVERR  = 2'b10;
 
@@ -308,7 +307,7 @@ module axil_registers #(
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_metal_revision
     metal_revision_bit #(
-      .VALUE (METAL_REVISION[bit_index])
+      .VALUE (guanabana_pkg::METAL_REVISION[bit_index])
     ) u_bit (
       .value (metal_revision[bit_index])
     );
@@ -361,5 +360,8 @@ module axil_registers #(
   // CHECKS
   access_gate_covers_load: assert property (@(posedge clk) rst || state == IDLE && (s_axil_awvalid && s_axil_wvalid || s_axil_arvalid) || state == ACCEPT && !is_core(access_address[11:5]) || state == WAIT_CORE && reply |-> u_access_gate.enable);
   register_gate_covers_load: assert property (@(posedge clk) rst || register_write |-> u_register_gate.enable);
+
+  // Any other grade would read the 1.41 GHz grade's revision.
+  known_speed_grade: assert property (@(posedge clk) guanabana_pkg::SPEED_GRADE == 1410 || guanabana_pkg::SPEED_GRADE == 1600);
 
 endmodule

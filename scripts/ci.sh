@@ -187,13 +187,8 @@ export -f check_bad_gate_clone
 step gate_clone_merge_rejects_other_enable 120 check_bad_gate_clone
 
 
-# A grade description must fail when its periods disagree with the constraints.
-check_bad_grade_design() {
-    python3 scripts/grade_design.py --grade 1600 --out design.json --check
-    [ $? -eq 1 ]
-}
-export -f check_bad_grade_design
-step grade_design_rejects_other_periods 120 check_bad_grade_design
+# A grade description must fail when its periods or its RTL define disagree with its grade.
+step grade_design_rejects_other_grade 120 make grade-designs-selftest
 
 # The floorplan check must reject a layout with a rotated macro, a west pin on the north edge and M1 routing.
 check_bad_floorplan() {

@@ -25,7 +25,6 @@ GATING_ARGS    := --clocks core_clk cfg_clk cap_clk --units scan_lockup_=scan_lo
 #   playback  the first pass of the filter vectors with set A, trainer idle
 #   quiet     between the two passes: no playback, trainer idle, register traffic only
 # Each grade's activity is simulated at its own core period, from its description.
-GRADE_DESIGN   := $(if $(filter 1410,$(SPEED_GRADE)),design.json,designs/$(GRADE_NAME).json)
 POWER_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('$(GRADE_DESIGN)'))['clocks'][0]['period_ns'])")
 POWER_WINDOWS  := workload:workload:14019:18528 playback:filter:2001:3140 quiet:filter:3201:4350
 POWER_SCOPE    := activity_tb/bench/dut

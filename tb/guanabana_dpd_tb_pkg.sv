@@ -34,7 +34,7 @@ package guanabana_dpd_tb_pkg;
   localparam logic [31:0] STATUS_ABORTED    = 32'h80;
 
   // INFO fields other than TAPS
-  localparam logic [7:0] INFO_VERSION        = 8'd5;
+  localparam logic [7:0] INFO_VERSION        = 8'd6;
   localparam logic [7:0] INFO_METAL_REVISION = 8'd0;
 
   localparam int PHASE_IDLE      = 0;
