@@ -9,7 +9,7 @@ import shutil
 import subprocess
 import sys
 
-COPIED = ["design.json", "rtl", "tb", "models", "tests/cases"]
+COPIED = ["rtl", "tb", "models", "tests/cases"]
 
 
 def arguments():
@@ -21,6 +21,7 @@ def arguments():
     parser.add_argument("--scope", required=True, help="text in front of the scope of a failed check in the log")
     parser.add_argument("--models", nargs="*", default=[], help="macro models, from the project's root")
     parser.add_argument("--cells", nargs="*", default=[], help="cell models the RTL needs")
+    parser.add_argument("--design", default="design.json", help="the grade's design description, for the bench and its period")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one run")
     return parser.parse_args()
@@ -39,7 +40,7 @@ def expected_check(patch):
     return second[len("expected: "):]
 
 
-def make_copy(root, folder, patch, models, cells):
+def make_copy(root, folder, patch, design_path, models, cells):
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     for name in COPIED:
@@ -56,7 +57,7 @@ def make_copy(root, folder, patch, models, cells):
                                      capture_output=True, text=True)
         if applied.returncode != 0:
             raise RuntimeError(f"patch failed: {applied.stdout.strip()} {applied.stderr.strip()}")
-    with open(os.path.join(folder, "design.json")) as text:
+    with open(os.path.join(root, design_path)) as text:
         design = json.load(text)
     bench = design["bench"]
     with open(os.path.join(folder, "files.f"), "w") as files:
@@ -72,7 +73,7 @@ def run_copy(root, folder, patch, options):
     """Returns (verdict, detail); verdict is caught, missed, passed, failed or error."""
     try:
         expected = expected_check(patch) if patch else None
-        top, runs = make_copy(root, folder, patch, options.models, options.cells)
+        top, runs = make_copy(root, folder, patch, options.design, options.models, options.cells)
     except (OSError, ValueError, RuntimeError, KeyError) as error:
         return "error", str(error)
     pattern = re.compile(re.escape(options.scope) + r"\s*\S*?" + (expected or r"\S+") + r"\s*$")

@@ -29,6 +29,7 @@ def arguments():
                         help="PORT:MASK[:ADDRESS], a difference that is expected")
     parser.add_argument("--reference-failure", default=None,
                         help="pattern of the one bench failure the reference RTL may give")
+    parser.add_argument("--design", default="design.json", help="the grade's design description, for the bench and its period")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one run")
     return parser.parse_args()
@@ -89,7 +90,7 @@ def run_bench(options, release, files, plusarg, period):
 def run_test(options, plusarg, lists, period):
     test = plusarg.split("=", 1)[1]
     runs = {release: run_bench(options, release, files, plusarg, period) for release, files in lists.items()}
-    reference, new = runs["release_20"], runs["release_30"]
+    reference, new = runs["release_20"], runs["release_31"]
     try:
         result = compare(reference["trace"], new["trace"], options.allow)
         lines = report(result, test, options.allow)
@@ -115,14 +116,14 @@ def bench_problems(options, runs):
             if not expected:
                 problems.append(f"{release} {run['verdict']}")
     for name in FIGURES:
-        if runs["release_20"]["figures"].get(name) != runs["release_30"]["figures"].get(name):
+        if runs["release_20"]["figures"].get(name) != runs["release_31"]["figures"].get(name):
             problems.append(f"{name} differs")
     return problems
 
 
 def row(test, runs, result, problems):
     def figure(name):
-        values = [runs[release]["figures"].get(name) for release in ("release_20", "release_30")]
+        values = [runs[release]["figures"].get(name) for release in ("release_20", "release_31")]
         return " / ".join("-" if value is None else str(value) for value in values)
 
     def verdict(release):
@@ -132,7 +133,7 @@ def row(test, runs, result, problems):
         return f"fail ({len(run['failures'])})" if run["failures"] else "none"
 
     if result is None:
-        return [test, "no", "-", "cannot compare", verdict("release_20"), verdict("release_30"),
+        return [test, "no", "-", "cannot compare", verdict("release_20"), verdict("release_31"),
                 figure("latency_cycles"), figure("train_cycles")]
     east = [port for name, port in result.ports.items() if name.startswith("play_out_")]
     equal = len(east) == 4 and all(port.different == 0 for port in east) and result.order is None \
@@ -146,17 +147,17 @@ def row(test, runs, result, problems):
             else:
                 others.append(f"{name} {port.different} ({port.different - port.allowed} unexplained)")
     return [test, "yes" if equal else "no", cycles, ", ".join(others) or "none", verdict("release_20"),
-            verdict("release_30"), figure("latency_cycles"), figure("train_cycles")]
+            verdict("release_31"), figure("latency_cycles"), figure("train_cycles")]
 
 
 def main():
     options = arguments()
-    with open("design.json") as text:
+    with open(options.design) as text:
         design = json.load(text)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     lists = {}
-    for release in ("release_20", "release_30"):
+    for release in ("release_20", "release_31"):
         os.makedirs(os.path.join(options.out, release), exist_ok=True)
         lists[release] = os.path.join(options.out, release, "files.f")
     try:
@@ -164,13 +165,13 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL port_traces reference RTL: {error}")
         return 1
-    file_list(lists["release_30"], design["files"], bench["files"], options)
+    file_list(lists["release_31"], design["files"], bench["files"], options)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         outcomes = list(pool.map(lambda plusarg: run_test(options, plusarg, lists, period), bench["plusargs"]))
 
     header = ["test", "play_out equal", "cycles compared", "other ports that differ (samples)",
-              "bench 2.0", "bench 3.0", "latency 2.0 / 3.0", "train_cycles 2.0 / 3.0"]
+              "bench 2.0", "bench 3.1", "latency 2.0 / 3.1", "train_cycles 2.0 / 3.1"]
     table = [header]
     verdicts = []
     for test, runs, result, lines in outcomes:
