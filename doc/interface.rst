@@ -151,7 +151,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - INFO
      - RO
      - cfg
-     - [7:0] TAPS, [15:8] version 4, [23:16] METAL_REVISION
+     - [7:0] TAPS, [15:8] version 6, [23:16] METAL_REVISION
    * - 0x004
      - CTRL
      - RW
@@ -248,7 +248,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - core
      - the same for the high band
 
-INFO identifies the block. Its version is 5 in release 3.0, in both speed grades, with METAL_REVISION 0. Release 2.0, the previous base-layer revision, reads version 4. Every later change made in metal and via layers alone raises METAL_REVISION, so software can tell such revisions apart. Releases 1.2 and 1.3 read version 3 with METAL_REVISION 0 and 1. INFO is read like any cfg register, also in the first cfg_clk cycle after a cfg reset.
+INFO identifies the block. Its version is 6 in release 3.1, in both speed grades, with METAL_REVISION 0. Release 3.0 reads version 5 and release 2.0 version 4. Every later change made in metal and via layers alone raises the METAL_REVISION of the grade that it is made on, so software can tell such revisions of one grade apart. Releases 1.2 and 1.3 read version 3 with METAL_REVISION 0 and 1. INFO is read like any cfg register, also in the first cfg_clk cycle after a cfg reset.
 
 Coefficient i is lag ``i - P`` with ``P = TAPS - 1 - floor(TAPS / 2)``. Indices i of TAPS and above read as zero and ignore writes. The readable bank is the bank of the last record that was swapped or rejected. It is busy while a new record is captured or trained in it, which never happens while another record is trained, because records alternate banks.
 

@@ -154,6 +154,8 @@ After the last block, each accumulator is inverse transformed, the low band's fi
     in.re = sat(rnd(acc.re, GRAD_SHIFT), 16)
     in.im = sat(-sat(rnd(acc.im, GRAD_SHIFT), 16), 16)
 
+The trainer requests one bin a cycle. The register file reads the word on the next edge, and the band's word is registered whole (64 bits) on the edge after that, with gradient_valid. The rounding, clipping and negation act between that register and the trainer's engine input register, which takes the bin on the third edge after the request. The register file's clock pin sits behind its own gate, so its read data arrives late, and in release 3.0 the scaling after it failed setup at 625 ps. Release 3.1 registers the word in place of the scaled pair on the same edge, so the read keeps its latency of two cycles to gradient_valid (GRADIENT_LATENCY) and a record trains in the same number of cycles.
+
 The real part of engine output at position t is the correlation at index ``n = bitrev(t)``. Coefficient i of band b (lag j = i - P) takes the output at index ``n = (P - i) mod 64``, because the gradient of h_b[j] is the sum of ``e[m] x_o[m + j]``, which is correlation index -j (design review finding DR-1)::
 
     delta   = (STEP * grad + 2^15) >>> 16     STEP unsigned 16-bit, grad signed 16-bit
@@ -497,7 +499,33 @@ Every spare lies within 8 um of its place, well inside the 25 um reach. The regi
 Metal revision
 --------------
 
-INFO[23:16] is METAL_REVISION. It read 0 in release 1.2 and 1 in release 1.3, with version 3 in INFO[15:8]. Release 2.0 changes the base layers, so the version reads 4 and METAL_REVISION restarts at 0. Every later metal-only change raises it. Each revision bit comes from its own ``metal_revision_bit`` wrapper, which holds a TIEHIx1 and a TIELOx1 and drives the bit from the one that its VALUE parameter names. Synthesis keeps both cells, like the other wrappers, so a metal-only change flips a bit by moving its net from one tie output to the other. Its RTL change sets the METAL_REVISION constant of the register port to match, and the spare plan's ``metal_revision`` with it, which the floorplan check reads.
+INFO[23:16] is METAL_REVISION. It read 0 in release 1.2 and 1 in release 1.3, with version 3 in INFO[15:8]. Release 2.0 changes the base layers, so the version reads 4 and METAL_REVISION restarts at 0. Release 3.0 reads version 5, and release 3.1, which changes the base layers of both grades again, reads version 6. Every later metal-only change raises METAL_REVISION. Each revision bit comes from its own ``metal_revision_bit`` wrapper, which holds a TIEHIx1 and a TIELOx1 and drives the bit from the one that its VALUE parameter names. Synthesis keeps both cells, like the other wrappers, so a metal-only change flips a bit by moving its net from one tie output to the other. Its RTL change sets the grade's METAL_REVISION constant in ``guanabana_pkg`` to match, and the spare plan's ``metal_revision`` with it, which the floorplan check reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - INFO bits
+     - field
+     - 1.41 GHz
+     - 1.6 GHz
+   * - 7:0
+     - TAPS
+     - 12
+     - 12
+   * - 15:8
+     - version
+     - 6
+     - 6
+   * - 23:16
+     - METAL_REVISION
+     - 0 (``METAL_REVISION_1410``)
+     - 0 (``METAL_REVISION_1600``)
+   * - 31:24
+     - zero
+     - 0
+     - 0
+
+Each grade has masks of its own, so from release 3.1 each has its own METAL_REVISION, and a metal-only fix on one grade raises only that grade's constant. The grade comes from the define ``SPEED_GRADE`` (1410 or 1600), which ``guanabana_pkg`` reads into its constant SPEED_GRADE, and that constant selects the grade's revision. A build without the define stops at the package with an undefined macro, so no build falls back to a grade, and an assertion of the register port stops every simulation of any other value. The Makefile derives the define from its ``SPEED_GRADE`` and gives it to synthesis, the equivalence reference, every simulation and the proof of the clock gate checks, and each grade's design description carries it for sign-off (``designs/README.rst``). INFO[31:24] stays zero, so software tells the grades apart by the part it runs on, not by INFO.
 
 The placer puts the open tie cell of a bit wherever there is room, and in the first run of the base flow with spares it stood 40 to 50 um from the loaded one (run record Release 2.0: spare islands in the base flow). The placement step therefore moves it beside the loaded one and sets dont_touch on both, and the 16 tie cells stand next to the register port's read data registers. An equivalence check sees only the value, so the floorplan check holds each bit's structure: the tie cell of the bit's value reaches its read data register through at most 6 gates (the synthesized read mux takes one or two, and hold buffers count as wire), and the other tie cell stands open beside it.
 
