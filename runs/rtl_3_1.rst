@@ -35,13 +35,11 @@ GRADIENT_LATENCY stays 2 and the training count is unchanged. The word register 
 Speed grade define
 ------------------
 
-``rtl/guanabana_pkg.sv`` reads the define ``SPEED_GRADE`` (1410 or 1600) into the constant SPEED_GRADE, which selects ``METAL_REVISION_1410`` or ``METAL_REVISION_1600`` (both 0). A build without the define stops at the package:
+``rtl/guanabana_pkg.sv`` reads the define ``SPEED_GRADE`` (1410 or 1600) into the constant SPEED_GRADE, which selects ``METAL_REVISION_1410`` or ``METAL_REVISION_1600`` (both 0). A build without the define stops at the package. We saw sign-off's design check, synthesis and the simulator each stop with an error at ``rtl/guanabana_pkg.sv`` line 7 (``tools/README.rst`` has their lines), and sign-off gave:
 
 .. code-block:: text
 
-    signoff:  error ports: the RTL does not elaborate: %Error: rtl/guanabana_pkg.sv:7:32: Define or directive not defined: '`SPEED_GRADE'
-    synthesis:  ERROR: [SV-001] rtl/guanabana_pkg.sv:7: macro SPEED_GRADE is not defined
-    simulator:  rtl/guanabana_pkg.sv:7: error: syntax error: expected an expression, found ;
+    error ports: the RTL does not elaborate: %Error: rtl/guanabana_pkg.sv:7:32: Define or directive not defined: '`SPEED_GRADE'
 
 Another value compiles, and the assertion ``known_speed_grade`` of the register port then stops every simulation (``-DSPEED_GRADE=1500`` failed ``filter`` at 500 ps in the simulator). The Makefile refuses any ``SPEED_GRADE`` outside ``GRADES``.
 
@@ -84,8 +82,8 @@ All runs are on the RTL of commit 251cd22, at 3 to 4 threads a run.
      - 26 of 26 in 27 s
      - 26 of 26 in 27 s
    * - ``make equivalence-synth SPEED_GRADE=...``
-     - EQUIVALENT (exit 0)
-     - EQUIVALENT (exit 0)
+     - equal (exit 0)
+     - equal (exit 0)
    * - ``signoff run ... --only lock,design,bench,coverage,mutants --out build/so_function_...``
      - 5 of 5 groups pass in 739 s
      - 5 of 5 groups pass in 736 s
@@ -106,7 +104,7 @@ The port traces compare release 2.0's RTL with release 3.1's in every bench run,
 
 Every patch of ``tests/faults`` applies unchanged. The correlator's patch narrows the gate enable, which this change leaves alone, and the copy fails at ``u_correlator.clock_gate_covers_load`` in ``train_open`` at both grades. The unchanged copy passes all twelve runs, which is the bench in the simulator at each grade's define.
 
-``make equivalence-synth`` proves each grade's ``synth.v`` against the RTL with its own define, in about 20 s of eqcheck. The same job on a copy of the 1.41 GHz ``synth.v`` with one XOR2 made XNOR2 ended with ``Verdict: NOT-EQUIVALENT (exit 1)``. ``make enable-proof`` at the 1.41 GHz define proves the ten units as before.
+``make equivalence-synth`` proves each grade's ``synth.v`` against the RTL with its own define, in about 20 s for the proof. The same job on a copy of the 1.41 GHz ``synth.v`` with one XOR2 made XNOR2 ended with a difference (exit 1). ``make enable-proof`` at the 1.41 GHz define proves the ten units as before.
 
 The mutants are the default draw, and their two survivors are release 3.0's. ``u_correlator.gradient_valid`` stuck at 0 closes the correlator's gate one edge earlier, after the engine input has taken the last gradient, and ``train_count`` counting in idle and capture is reloaded at every transform start. Neither reaches a port, as the testbench notes explain, so no test was added.
 
@@ -138,7 +136,7 @@ Synthesis
      - 14,808.9
      - 15,256.1
      - 14,955.3
-   * - estimated miss (FLOW-040)
+   * - miss estimated by synthesis
      - 17 ps
      - 19 ps
      - 38 ps

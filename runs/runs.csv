@@ -61,5 +61,5 @@ make_signoff_clean_clone_30,45394f0,signoff PASS (1.41 GHz) and slack open (1.6 
 ci_local_30,038f259,ci PASS,12,,,,,,,0,0,.ci/run in a fresh clone with an empty HOME; 46 of 46 steps; 1356 s beside sign-off runs
 drc_draws_30,7eef715,signoff --only drc,12,,,,,,,,0,seeds 2 to 4 at 1.41 GHz and 2 to 3 at 1.6 GHz beside the default draws; 142 and 123 of 260 windows; runs/drc_draws_3_0.rst
 release30_1410_release,fe8a4f7,signoff --release PASS,12,79698,11503,63.5,13.8,0,4.5,0,0,31 checks; nothing open; record 18 of 18; layout of c3cec5c's flow
-rtl31_synth_1410,251cd22,synthesis,12,70502,14809,,,,,,,release 3.1 RTL (correlator read register and SPEED_GRADE define) at 709.2 ps; 10470 registers (32 more than 3.0); equivalence-synth EQUIVALENT; runs/rtl_3_1.rst
-rtl31_synth_1600,251cd22,synthesis,12,72168,14955,,,,,,,release 3.1 RTL at 625 ps; 10470 registers; 301 um2 and 3217 cells less than release 3.0's RTL at 625 ps; equivalence-synth EQUIVALENT; runs/rtl_3_1.rst
+rtl31_synth_1410,251cd22,synthesis,12,70502,14809,,,,,,,release 3.1 RTL (correlator read register and SPEED_GRADE define) at 709.2 ps; 10470 registers (32 more than 3.0); equivalence-synth equal; runs/rtl_3_1.rst
+rtl31_synth_1600,251cd22,synthesis,12,72168,14955,,,,,,,release 3.1 RTL at 625 ps; 10470 registers; 301 um2 and 3217 cells less than release 3.0's RTL at 625 ps; equivalence-synth equal; runs/rtl_3_1.rst
