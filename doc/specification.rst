@@ -678,7 +678,7 @@ The block is hardened in two speed grades from one RTL. The 1.41 GHz grade keeps
 Grade setting
 -------------
 
-Each grade's design description defines ``GDPD_SPEED_GRADE`` (1410 or 1600), and ``scripts/grade_design.py`` writes it together with the periods, so that synthesis, equivalence, the simulator and the sign-off build all read the same grade. The package turns it into a constant, and a build without the define stops in elaboration. The constant selects anything that only one grade needs. Today that is only the metal revision: each grade has its own METAL_REVISION, 0 in both, so that a metal-only fix of one grade raises its own revision alone. INFO[31:24] stays zero in both grades, as the locked testbench reads it, so software tells the grade from the chip's part number.
+Each grade's design description defines ``SPEED_GRADE`` (1410 or 1600), and ``scripts/grade_design.py`` writes it together with the periods, so that synthesis, equivalence, the simulator and the sign-off build all read the same grade. The package turns it into a constant, and a build without the define stops in elaboration. The constant selects anything that only one grade needs. Today that is only the metal revision: each grade has its own METAL_REVISION, 0 in both, so that a metal-only fix of one grade raises its own revision alone. INFO[31:24] stays zero in both grades, as the locked testbench reads it, so software tells the grade from the chip's part number.
 
 Outline
 -------

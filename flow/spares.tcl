@@ -55,9 +55,10 @@ if {[info exists ::env(SPARE_ISLAND_LIST)]} {
 }
 
 # METAL REVISION
-# INFO[23:16] as the tie cells give it. A metal-only change raises it here and
-# in the RTL.
-set metal_revision 0
+# INFO[23:16] as the tie cells give it, one for each grade. A metal-only
+# change raises its grade's here and in the RTL package.
+set metal_revisions {1410 0 1600 0}
+set metal_revision [dict get $metal_revisions $::env(SPEED_GRADE)]
 
 # REACH
 # Every register stands within spare_reach of an island point, and a fix takes

@@ -538,7 +538,7 @@ def read_spare_plan(path):
             "islands": dict(zip(values["spare_island_counts"][0::2], map(int, values["spare_island_counts"][1::2]))),
             "reach": float(values["spare_reach"][0]),
             "cover_slack": float(values["spare_cover_slack"][0]),
-            "revision": int(values["metal_revision"][0]),
+            "revisions": dict(zip(values["metal_revisions"][0::2], map(int, values["metal_revisions"][1::2]))),
         }
     except (KeyError, IndexError, ValueError) as error:
         raise InputError(f"{path}: the spare plan lacks or misstates {error}")
@@ -1057,7 +1057,7 @@ def main():
             check_used(report, layout, masters, used)
         check_spare_reach(report, layout, masters, plan, spares)
         check_spare_cover(report, layout, masters, plan, islands, arguments.cover)
-        check_revision(report, layout, masters, plan["revision"])
+        check_revision(report, layout, masters, plan["revisions"].get(arguments.grade, -1))
     else:
         # Without the plan the spare flip-flops are known by their names alone.
         spares = frozenset(component["name"] for component in layout["components"]
