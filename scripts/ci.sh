@@ -84,7 +84,7 @@ grade_lane() {
 
     # SIGN-OFF FEED POINTS
     # The committed configuration must hold the grid's feed points.
-    layout_step "power_sources_$grade" 120 python3 scripts/power_sources.py --check --sources "$results/power_sources.txt" --toml signoff/guanabana_dpd_common.toml
+    layout_step "power_sources_$grade" 120 python3 scripts/power_sources.py --check --sources "$results/power_sources.txt" --toml "$config"
 
     # EQUIVALENCE OF THE FINAL NETLIST, AND ONE FAULT
     # The same job on a copy of the final netlist with one cell changed must end with a difference.
@@ -167,7 +167,7 @@ step flow_result_rejects_missing_reports 120 check_missing_reports
 
 # The comparison of feed points must fail on one moved point.
 check_bad_power_sources() {
-    python3 scripts/power_sources.py --check --sources tests/cases/power_sources_bad.txt --toml signoff/guanabana_dpd_common.toml >"$out/power_sources_bad.txt"
+    python3 scripts/power_sources.py --check --sources tests/cases/power_sources_bad.txt --toml signoff/guanabana_dpd.toml >"$out/power_sources_bad.txt"
     local status=$?
     cat "$out/power_sources_bad.txt"
     [ "$status" -eq 1 ] && grep -q "^FAIL power_sources/VDD" "$out/power_sources_bad.txt" &&

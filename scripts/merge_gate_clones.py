@@ -43,7 +43,7 @@ def root(net, drivers, instances, limit=64):
 def main():
     parser = argparse.ArgumentParser(description="Merge each clock gate clone of the layout into its original, for the equivalence proof.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--suffix", default="_upper")
+    parser.add_argument("--suffix", default=r"_(upper|clone_\d+)", help="pattern that ends a clone's name")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -56,14 +56,15 @@ def main():
             for pin, net in cell["pins"].items():
                 if pin in ("Y", "GCLK", "QN", "Q", "CON", "SN"):
                     drivers[net] = name
+        ending = re.compile(arguments.suffix + "$")
         clones = [name for name, cell in instances.items()
-                  if cell["master"].startswith("ICG") and name.endswith(arguments.suffix)]
+                  if cell["master"].startswith("ICG") and ending.search(name)]
         if not clones:
             raise InputError("no clock gate clone in the netlist")
         removals = []
         renames = {}
         for clone in clones:
-            original = clone[:-len(arguments.suffix)]
+            original = ending.sub("", clone)
             if original not in instances:
                 raise InputError(f"clone {clone} has no original {original}")
             first, second = instances[original], instances[clone]
