@@ -563,3 +563,95 @@ Outcomes, as made in release 3.0:
 The plan's review findings SG-1 to SG-4 stand as follows. SG-1 (spare reach) is met in part. Since commit c17359b one reach of 25 um, derived at 625 ps in the Spare cells section, serves the cover and the query, and the query's example fix passes on release 2.0's final layout. V-3 carries the rest: the check still allows 2.7 um more than the query, the derivation rests on 465 ps, and the 1.6 GHz section still counts the spares as area. SG-2 (area in the fixed outline) is V-1 and V-2. The plan keeps an area budget, but the trial under it fails utilization and undercounts the hold cells. SG-3 (the 1.41 GHz grade in the shared RTL) holds for stages, since the plan adds none, and the rebuild of release 2.0's layout with the graded constraints at commit 030650a kept its slack (+14.1 ps setup, +7.9 ps hold). Both grades' flows run in CI since commit f586ab2. V-4 adds the utilization, SLVT and hold-cell checks to those lanes, and V-5 is the one place where the grades need a parameter. SG-4 (reset input bound) is met in the constraints. ``constraints/speed_grades.sdc`` sets the crossing and reset bound to 625 ps at 1.6 GHz and 700 ps at 1.41 GHz, against the locked 0.625 and 0.709 ns, and in the trial every reset input and Gray pointer path meets it by at least 430 ps. The sdc check of the CI step ``signoff_early_1600`` covers it. That step runs only after the grade's flow passes, and no run of it is recorded yet.
 
 Checked and found sound: the port budgets at 625 and 1,250 ps (340, 270, 305 and 470 ps, with +33.3 ps on the west data registers, +52.6, +40.4, +83.5 and +241.7 ps in the trial), the cfg-to-core transfers at one core period (``u_bridge`` +144.6 ps), the memory read stage of about 300 ps (625 - 239.8 - 50 - 20 - 16 ps), the port-register skew limit of 5% of the period (31.25 ps, against 8.2 ps in release 2.0), skew and insertion in the trial (at most 47.9 ps and 320.4 ps at SS without derates), the training cycles (3,952 in ``train_cases`` and 3,981 in the sign-off figure, the same in both grades), the latency of 10 cycles, and power of about 101 mW against 125 mW. The added SLVT cells leak about 0.6 mW more at SS (about 12,000 cells at about 52 nW each over LVT, from the kit's NAND2x1 tables), and the static drop scales from release 2.0's 1.85% on VSS to about 2.1%.
+
+
+Review of the 1.6 GHz grade's own outline
+=========================================
+
+Release 3.1 gives the 1.6 GHz grade a 1.6:1 outline of its own, sized for 62% when routed, and fixes its setup at the failing groups (specification, 1.6 GHz speed grade). The plan for it, its review rows ST-1 to ST-4 and the specification at commit e09dc84, with the Timing budgets, Spare cells, Clock trees and Power grid sections for context, went to a reviewer who had no part in them, together with the statement of work, the trial record (``runs/trial_3_1.rst`` and its path lists and area tables), the logs and databases of the trial (``build/guanabana_dpd_1600``), of attempts A and B (``build/x1600A``, ``build/x1600B``) and of release 3.0's layouts of both grades, the grade settings, the floorplan and clock tree steps, and the grade's sign-off configuration and locked limits. The correlator read register and the grade define were read in the RTL as they landed afterwards, at commit 8437a02, with their run record (``runs/rtl_3_1.rst``). Timing was queried on copies of the trial's and attempt A's databases after global routing, timed as ``make path-groups`` times them (global routes, SS, functional mode), for the clock arrival of each register group and the worst paths of the groups named below. A one-lane synthesis of ``cross_band_fir`` (TAPS 12, registered inputs) at 625 ps with the synthesis script's libraries and cell restrictions was made twice, with the products as written and with a radix-4 form written in the RTL, which the simulator found equal to the written products for every operand and byte value. No flow stage, sign-off run or own check was run, and no layout was routed in detail. The findings are V-8 to V-16, and the fix column proposes a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 4 30 30 28
+
+   * - name
+     - sev
+     - failing case
+     - fix
+     - test or run
+   * - V-8 Booth in the first multiplier stage
+     - high
+     - Synthesis already builds these products from radix-4 digits, so the planned recoding adds nothing that synthesis does not do. In the one-lane synthesis at 625 ps, 36 of the 40 largest operators that synthesis lists are the lane's 12 x 8 partial products, each built from radix-4 digits, and the lane meets 625 ps by the synthesis layout estimate with 1.5 ps to spare in 2,474.7 um2. With the recoding written in the RTL the lane takes 3,059.4 um2 (23.6% more) and misses by 20.5 ps, because synthesis builds written rows as plain logic. Two lanes would add about 1,170 um2, 5.8 points of the new core less macros (20,201.6 um2) if that carried into the layout. The trial's synthesis of the whole block also reports the engine's 16 x 9 products in radix-4 digits. In the lane the recoded coefficient reaches the digit selects at 187 ps and an operand register with 24 loads at 183 ps, so this stage gains only where both arrivals are shortened.
+     - No recoding in the RTL. The stage keeps its written products, and the plan's table gives it the fix that the path lists support once V-9 is settled, or none.
+     - One-lane synthesis at 625 ps recorded in ``runs/`` with the form that synthesis reports for the products. The coefficient path group (``coefficient_launch.rpt``) on the first build with the RTL changes.
+   * - V-9 the filter's first sum stage and the groups without a fix
+     - high
+     - With the engine's clones (attempt A, path list after global routing) the worst group of the block is the filter's first sum stage, ``u_filter.u_lane_hi.g_sample.first_group`` at -5.87 ps, from ``product[3][19]`` to ``first_group[29]`` with 510 ps of logic for six products summed in one stage. The plan fixes only the filter's multiplier stage, and release 3.0's attempt 2 already failed the filter's sum by 12.6 ps (run record Closure attempts at 1.6 GHz). The trial's list also has ``first_group`` at -7.08 ps and ``product`` at -9.36 ps, which the specification's table of failing groups leaves out. Attempt A further fails in the correlator's multipliers (``u_product_lo.product_im`` -1.52 ps, ``u_product_hi.im_im_low`` -0.74 ps, ``u_product_hi.product_im`` -0.23 ps), in ``u_engine.u_fifth.delay_re`` (-0.71 ps, V-10) and in the filter's ``second_group`` (-0.42 ps), which no fix of the plan reaches. The stages beside the sum keep +6.73 ps (``product``) and +12.53 ps (``accumulator``). So no fix is sized with the routing loss as margin, as ST-3 asks, and the filter's largest failure has none.
+     - A row for every group that fails after the clones, each with a fix sized from the global-route figures with margin for the loss to detailed routing, or with the plain statement that repair must close it. For the filter, a new split of the work between the product, first sum and accumulator stages within the 7 stages, tried first in a one-lane synthesis, or the risk rule with the sum stage as its cause.
+     - Path lists after global routing and after detailed routing on the first build with the RTL changes, each group against its row.
+   * - V-10 paths into and out of the engine's gate clones
+     - medium
+     - The clones give the paths inside each multiplier a clock branch of their own, but every path between a multiplier and the stages on either side of it now parts from its capture clock above the engine's gate, at ``clkbuf_2_0__f__017735_`` (162.7 ps), where the plan asks for branches shared below the unit gate. The mean clock arrivals of the engine's groups still lie within 3.3 ps of each other at SS (345.0 to 348.3 ps), so what moved is the point where paths part, not the clocks. Against the trial, attempt A took ``u_engine.u_fifth.delay_re`` from +38.22 to -0.71 ps, ``u_fifth.delay_im`` from +38.53 to +6.49 ps, and the butterflies' ``delay_im`` and ``delay_re`` from +34.77 and +21.60 to +1.11 and +4.38 ps. The worst of these, stage 3's ``out_im[0]`` to stage 4's ``delay_im[0][13]``, gets 25.0 ps of clock reconvergence credit against 43.6 ps for a path below the gate in the trial, and carries two hold buffers (66.4 ps) on its setup path. About 184 ps of launch and 154 ps of capture clock are unshared there, about 17 ps of derate against the 13 ps of the stage budget. Engine endpoints under +10 ps are 248 in attempt A and 250 in the trial (under 0 ps, 2 and 37), so the clones moved the margin rather than adding it. Insertion, skew and hold stay in range (mean arrival 315.7 ps on core_clk, tree skew 12.5 ps, hold +10.2 ps on global routes).
+     - Count the paths into and out of the multipliers in the stage budget with the derate of their unshared clock and their hold cells, and list them as groups of their own beside the multipliers. Otherwise give each multiplier a buffer of its own below the engine's gate, so that these paths keep the gate in common.
+     - Path lists after global and detailed routing with the butterfly, fifth-stage and multiplier groups side by side, and hold at FF in both modes.
+   * - V-11 capture and register port inputs
+     - medium
+     - The setup margin of these inputs is set by the hold delay that their 0 ps minimum input delay needs at FF, and it moves by tens of picoseconds between builds of one placement. In the trial ``cap_in_data[1]`` reaches ``u_fifo.input_data[1]`` through nine hold buffers (372.5 ps at SS) with +0.2 ps, and in attempt A the worst data bit has eight (317.8 ps) and +44.7 ps, with ``input_valid`` at +30.0 ps. The register port's address went from -8.8 ps in the trial (six hold buffers on ``s_axil_awvalid``, 228.7 ps) to +21.6 ps in attempt A, which the specification credits to the engine's clones at the other end of the block. The statement that the capture registers sit on a short branch and need little hold delay (specification, Clock trees) does not hold, since cap_clk reaches its registers 92.7 to 119.7 ps after the pin at FF in attempt A. At 1.41 GHz these inputs had 84.2 ps (capture) and 168.4 ps (register port) more inside the block.
+     - Give the capture registers the short cap_clk branch that the Clock trees section describes, and put each input's hold delay into the port table. Agree with the chip the minimum input delays that it can give at the capture and register ports, state them in the chip floorplan section, and time hold with them.
+     - Port lists at SS and hold at FF in both modes after detailed routing, on each attempt.
+   * - V-12 frozen outline and pins
+     - medium
+     - Nothing holds the grade's outline and pins once they are frozen. ``flow/pins_1600.def`` does not exist, ``flow/grades/1600.tcl`` places every pin by scaling ``flow/pins.def`` from the core width and the FIFO channel, which follow the macro widths, and ``signoff/guanabana_dpd_1600.toml`` has no ``[frozen]`` table, where the 1.41 GHz configuration keeps ports, pins, pin order and outline. The locked ceiling of 27,000 um2 lies 349.6 um2 above the die of 26,650.4 um2, while the 1.41 GHz lock holds its die at 24,682 um2, its own area. A later change of the core width by up to 1.3% therefore moves every scaled pin and still passes. The chip floorplan section sends the chip to the places of the missing file.
+     - At RTL freeze, write ``flow/pins_1600.def`` from the layout, switch the grade to fixed pins from it, add a ``[frozen]`` table with ports, pins, pin order and outline to the grade's configuration, and lock the die at its frozen area. Until then the chip floorplan gets the trial's pin places marked as provisional.
+     - Sign-off ``frozen`` check on the 1.6 GHz layout. The floorplan step with the frozen file on a copy of the grade settings with another core width.
+   * - V-13 the chip's share of the drop
+     - medium
+     - The chip floorplan section gives the site, the pins and the feed points (222 on VDD and 228 on VSS in the grade's configuration) but no share of the static drop, and the integration notes let the block's sign-off take the whole 3% per rail, as a budget shared with the chip's grid above. With release 3.0's 1.6 GHz layout at 2.05%, a chip grid that loses 1% up to the feed points gives 3.05% at the cells while both levels pass their own checks. The section also refers to the integration notes for clock arrivals and the software view, which still describe release 3.0 (both grades in release 2.0's chip floorplan, 75 islands each, INFO version 5).
+     - The section states the block's share of the 3% (for example 2.5%) and the chip's rest, and the grade's configuration tightens ``ir_drop_pct`` to that share in its own ``[limits]``. The integration notes describe release 3.1's 1.6 GHz grade.
+     - Sign-off ``ir_drop`` on the routed 1.6 GHz layout with the tightened limit.
+   * - V-14 expected revision in the bench
+     - low
+     - Each grade's METAL_REVISION reaches the RTL package and, since commit 71e40f5, the spare plan, but the bench package keeps one ``INFO_METAL_REVISION`` (0) for both grades, and the locked top checks INFO[23:16] against it. A metal-only fix of the 1.6 GHz grade that sets ``METAL_REVISION_1600`` to 1, as the Metal revision section prescribes, fails that grade's INFO checks in ``registers`` and ``bands``, and raising the bench's constant fails the 1.41 GHz grade's instead.
+     - The bench package takes its expected revision from the same define, which sign-off already passes to the bench build, and the Metal revision section lists it beside the package constant and the spare plan.
+     - Bench runs ``registers`` and ``bands`` at both grades on a scratch copy with ``METAL_REVISION_1600`` at 1.
+   * - V-15 risk rule
+     - low
+     - The specification's Risk section counts three different attempts, each with its run record, where the statement of work asks for three different, well-founded attempts. The trial record already calls two tree-stage runs attempts A and B, and B (a larger area-for-period ratio in repair, 36.0% SLVT, not carried to global routes) repeats what release 3.0's attempts 2a and 3c showed, a setting that buys setup with SLVT over the 32% limit. Read as written, A, B and one build with the RTL changes would leave the grade open.
+     - Keep the statement of work's wording, and define an attempt as a build through detailed routing with a cause and fix of its own, recorded in ``runs/``. The tree-stage runs of the trial count as steps of the trial.
+     - Reading. Each attempt's record in ``runs/``.
+   * - V-16 figures
+     - low
+     - The specification's -2.2 ps on global routes with the clones is the flow's timer, while the groups that the same sentence lists (the filter's sums at -5.9 ps) come from the path list, which routes again, and ``flow/grades/1600.tcl`` repeats the flow's figure. The plan puts the read register at 64 bits, 23 um2 and 0.13 points, the specification at 32 more flip-flops and about 12 um2 (11.7 um2 at 0.3645 um2 each), and the run record of the release 3.1 RTL then gives +51.8 um2 at 1.41 GHz and -300.8 um2 at 1.6 GHz in synthesis, which neither the area table nor the 1.41 GHz estimate carries. ``build/guanabana_dpd_1600`` still holds release 3.0's ``5_route.def`` and ``6_final.def`` of the smaller die (198.72 x 124.2 um) beside the trial's placement, and the grade's configuration names that ``6_final.def``.
+     - Give each figure with its timer and stage. Carry the synthesis change of the 3.1 RTL into the area table. Clear the later stages from a build folder when its outline changes.
+     - Reading. The area table written again from the first build with the RTL changes.
+
+The plan's review findings ST-1 to ST-4 stand as follows.
+
+ST-1 (area of the fixes) is answered by the trial record and holds for the outline. Release 3.0's routed 1.6 GHz layout (12,526.8 um2) needs 20,204.5 um2 of core less macros at 62%, and the core of 202.176 x 124.74 um gives 20,201.6 um2 (462 rows, die 206.496 x 129.06 um, 26,650.4 um2, exactly 1.6:1). With the grown taps (125.4 um2), the read register (11.7 um2) and 78 islands (221.8 um2) that area comes to 12,554.3 um2, 62.1%. The trial stood at 61.3% after the trees (``runs/trial_3_1/area.txt``), about 62.4% if release 3.0's growth from the trees to the routed layout (228.1 um2) follows. A recoding written in the RTL would break it (V-8). No routed layout of the new outline exists, so the own utilization check that ST-1 names has not run.
+
+ST-2 (the filter's first multiplier stage) is answered by V-8 and V-9. The one-lane trial synthesis that ST-2 asks for shows that synthesis already builds the stage's products from radix-4 digits, and after the clones the filter's worst group is its first sum stage, which the plan leaves without a fix.
+
+ST-3 (baseline figures) is answered by the trial record as far as the figures go, since its path lists after global routing agree with the build's own lists group for group. The sizing against those figures with the routing loss as margin is not done (V-9), and one figure mixes two timers (V-16).
+
+ST-4 (grade parameter) is answered by the run record of the release 3.1 RTL (``runs/rtl_3_1.rst``), which landed after the reviewed commit. The define ``SPEED_GRADE`` (``GDPD_SPEED_GRADE`` in the specification at e09dc84) reaches sign-off's design, bench, coverage and mutant builds at both grades (bench 18 of 18 each), synthesis and equivalence (equal at both grades), and the description check fails on another grade's define and on a missing file. The bench's expected revision is left (V-14).
+
+Checked and found sound:
+
+* the outline arithmetic above and the 27,000 um2 ceiling
+* the pins of the trial, 258 on the edges and layers of release 2.0 (west 50 and east 50 on M4, south 27 on M5, north 129 on M5 and 2 on M7), at least one track apart on every layer, with the capture pins at 162.54 to 166.24 um inside the FIFO channel's 162.45 to 169.09 um
+* the macro row in release 2.0's order and pairs, the pairs abutting and the channel inside each pair 8.802 um wide against 7.83 um
+* the correlator read register in the RTL of 8437a02, which loads the selected word on the edge that loaded the scaled pair and scales it between that register and the trainer's engine input register, so GRADIENT_LATENCY stays 2 and training 3,981 cycles, and the new path starts at a flip-flop in place of the register file's 239.8 ps clock-to-output
+* the port budgets, 340, 270, 305 and 470 ps at 625 and 1,250 ps against 424.2, 354.2, 389.2 and 638.4 ps at 709.2 and 1,418.4 ps
+* the stage budget of 448 to 457 ps, whose 13 ps of derate matches the filter's sum path in attempt A (about 13.5 ps on 146 ps of launch and 124 ps of capture clock below their last common buffer)
+* the west gates, whose clock pins stand 58.6 and 65.1 ps ahead of their west registers in the trial with enables at +80.3 and +27.2 ps (the high band's gate is an RVT ICGx8DC with 117.5 ps of clock gating setup)
+* the 78 islands (221.8 um2) under the one 25 um reach
+* the feed points, every 21.6 um along the M7 straps at a 5.4 um pitch over the whole new core
+* the 1.41 GHz grade, whose outline, fixed pins, macro positions and frozen table are unchanged and whose only shared change is the read register (32 more flip-flops)
+
+Not checked:
+
+* routed utilization, hold cells, SLVT share, power, static drop, skew and insertion in the new outline, since no layout of it is routed
+* hold at TT and FF and the shift mode, since the timing queries were at SS in the functional mode on global routes alone
+* the one-lane syntheses beyond the synthesis layout estimate, with ideal clocks and no placement
+* the spare query and the floorplan check in the new outline
+* the runs in the run record of the release 3.1 RTL, which were read and not repeated
