@@ -227,10 +227,12 @@ module bin_correlator
   // GRADIENT READ
   // The accumulator is shifted with one fraction bit kept, so that rnd(x, s) adds the fraction bit to the bits above
   // it, and its negation does the same on their complement. The clipping is decided on the shifted value, before the increment.
-  function automatic logic signed [15:0] scale(input logic signed [31:0] value, input logic [4:0] shift, input logic negate);
-    logic signed [32:0] halves;
-    logic [16:0]        kept;
-    halves = $signed({value, 1'b0}) >>> shift;
+  function automatic logic signed [32:0] shifted(input logic signed [31:0] value, input logic [4:0] shift);
+    return $signed({value, 1'b0}) >>> shift;
+  endfunction
+
+  function automatic logic signed [15:0] rounded(input logic signed [32:0] halves, input logic negate);
+    logic [16:0] kept;
     kept = negate ? ~halves[16:0] : halves[16:0];
     if (negate ? (halves <= -33'sd65536) : (halves >= 33'sd65535)) begin
       return 16'sh7fff;
@@ -241,17 +243,19 @@ module bin_correlator
     return kept[16:1] + 16'(kept[0]);
   endfunction
 
-  logic [4:0]  shift;
-  logic        gradient_pending;
-  logic        gradient_high;
-  logic [63:0] gradient_word;
-  logic [63:0] gradient_data;
+  logic [4:0]         shift;
+  logic               gradient_pending;
+  logic               gradient_high;
+  logic [63:0]        gradient_word;
+  logic signed [32:0] gradient_halves_re;
+  logic signed [32:0] gradient_halves_im;
 
   assign gradient_word = gradient_high ? accumulator_hi_data : accumulator_lo_data;
 
   // The register file's clock pin sits behind its own gate and its read data arrives late, so the selected word is
-  // registered before the scaling. The word register loads on the edge that loaded the scaled gradient before, so
-  // gradient_valid and the trainer's engine input keep their cycles.
+  // shifted and registered, and the clipping and rounding run in the next cycle, ahead of the trainer's engine input
+  // register. The register loads on the edge that loaded the scaled gradient before, so gradient_valid and the
+  // engine input keep their cycles.
   always_ff @(posedge correlator_clk) begin
     if (rst) begin
       gradient_pending <= 1'b0;
@@ -262,11 +266,12 @@ module bin_correlator
     end
     gradient_high <= gradient_band;
     shift <= (grad_shift > 5'd16) ? 5'd16 : grad_shift;
-    gradient_data <= gradient_word;
+    gradient_halves_re <= shifted(gradient_word[31:0], shift);
+    gradient_halves_im <= shifted(gradient_word[63:32], shift);
   end
 
-  assign gradient_re = scale(gradient_data[31:0], shift, 1'b0);
-  assign gradient_im = scale(gradient_data[63:32], shift, 1'b1);
+  assign gradient_re = rounded(gradient_halves_re, 1'b0);
+  assign gradient_im = rounded(gradient_halves_im, 1'b1);
 
   assign active = reference_write | busy | gradient_pending | gradient_valid;
 
