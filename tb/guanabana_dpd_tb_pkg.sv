@@ -35,7 +35,10 @@ package guanabana_dpd_tb_pkg;
 
   // INFO fields other than TAPS
   localparam logic [7:0] INFO_VERSION        = 8'd6;
-  localparam logic [7:0] INFO_METAL_REVISION = 8'd0;
+  // Each grade's metal revision, as its masks give it. The build defines SPEED_GRADE for the bench as for the RTL.
+  localparam logic [7:0] INFO_METAL_REVISION_1410 = 8'd0;
+  localparam logic [7:0] INFO_METAL_REVISION_1600 = 8'd0;
+  localparam logic [7:0] INFO_METAL_REVISION = (`SPEED_GRADE == 1600) ? INFO_METAL_REVISION_1600 : INFO_METAL_REVISION_1410;
 
   localparam int PHASE_IDLE      = 0;
   localparam int PHASE_CAPTURE   = 1;
