@@ -202,6 +202,34 @@ include scripts/faults.mk
 # PORT TRACES AGAINST RELEASE 2.0
 include scripts/port_traces.mk
 
+# FILTER MULTIPLIER STAGE
+# Every operand times every coefficient byte through one lane's first
+# multiplier stage, against the plain product.
+MULTIPLIER_STAGE_DIR := build/multiplier_stage
+MULTIPLIER_STAGE_RTL := rtl/cross_band_fir.sv
+MULTIPLIER_STAGE_TB  := tests/multiplier_stage_tb.sv
+
+.PHONY: multiplier-stage multiplier-stage-selftest
+
+multiplier-stage:
+	@mkdir -p $(MULTIPLIER_STAGE_DIR)
+	@printf '%s\n' $(MULTIPLIER_STAGE_RTL) $(MULTIPLIER_STAGE_TB) > $(MULTIPLIER_STAGE_DIR)/files.f
+	@$(call SIM_CMD,$(MULTIPLIER_STAGE_DIR)/files.f,multiplier_stage_tb) > $(MULTIPLIER_STAGE_DIR)/stage.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL) " $(MULTIPLIER_STAGE_DIR)/stage.log; \
+	  test $$status -eq 0 && grep -q "^PASS partial_low " $(MULTIPLIER_STAGE_DIR)/stage.log \
+	    && grep -q "^PASS partial_high " $(MULTIPLIER_STAGE_DIR)/stage.log \
+	    || { echo "multiplier-stage: exit $$status, see $(MULTIPLIER_STAGE_DIR)/stage.log"; exit 1; }
+
+# The check must fail on a copy of the lane that takes the low byte as signed.
+multiplier-stage-selftest: SELFTEST := $(MULTIPLIER_STAGE_DIR)/selftest
+multiplier-stage-selftest:
+	@rm -rf $(SELFTEST)
+	@mkdir -p $(SELFTEST)
+	perl -0pe 's/\$$signed\(\{1.b0, weight\[7:0\]\}\)/\$$signed(weight[7:0])/ or die "no low byte product\n"' \
+	  rtl/cross_band_fir.sv > $(SELFTEST)/cross_band_fir.sv
+	@printf '%s\n' $(SELFTEST)/cross_band_fir.sv $(MULTIPLIER_STAGE_TB) > $(SELFTEST)/files.f
+	@$(call expect_failure,multiplier_stage,$(call SIM_CMD,$(SELFTEST)/files.f,multiplier_stage_tb),partial_low,partial_high)
+
 # HAND-OFF PACKAGE
 include scripts/handoff.mk
 

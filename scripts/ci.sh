@@ -56,6 +56,8 @@ function_lane() {
         --out "$out/signoff_function_1600" -j 2
     step grade_designs 120 make check-grade-designs
     step model_tests 300 python3 -m pytest -q tests/test_model.py
+    step multiplier_stage 300 make multiplier-stage
+    step multiplier_stage_rejects_wrong_product 300 make multiplier-stage-selftest
     echo "$passed $failed" >"$out/function_lane.counts"
 }
 rm -f "$out/function_lane.counts"
