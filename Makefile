@@ -206,7 +206,7 @@ include scripts/port_traces.mk
 # Every operand times every coefficient byte through one lane's first
 # multiplier stage, against the plain product.
 MULTIPLIER_STAGE_DIR := build/multiplier_stage
-MULTIPLIER_STAGE_RTL := rtl/booth_products.sv rtl/cross_band_fir.sv
+MULTIPLIER_STAGE_RTL := rtl/cross_band_fir.sv
 MULTIPLIER_STAGE_TB  := tests/multiplier_stage_tb.sv
 
 .PHONY: multiplier-stage multiplier-stage-selftest
@@ -220,15 +220,15 @@ multiplier-stage:
 	    && grep -q "^PASS partial_high " $(MULTIPLIER_STAGE_DIR)/stage.log \
 	    || { echo "multiplier-stage: exit $$status, see $(MULTIPLIER_STAGE_DIR)/stage.log"; exit 1; }
 
-# The check must fail on a copy of the products in which the digit -2 selects zero.
+# The check must fail on a copy of the lane that takes the low byte as signed.
 multiplier-stage-selftest: SELFTEST := $(MULTIPLIER_STAGE_DIR)/selftest
 multiplier-stage-selftest:
 	@rm -rf $(SELFTEST)
 	@mkdir -p $(SELFTEST)
-	perl -0pe 's/selects\[3\] = bits\[2\] && !bits\[1\] && !bits\[0\];/selects[3] = 1\x27b0;/ or die "no select of -2\n"' \
-	  rtl/booth_products.sv > $(SELFTEST)/booth_products.sv
-	@printf '%s\n' $(SELFTEST)/booth_products.sv rtl/cross_band_fir.sv $(MULTIPLIER_STAGE_TB) > $(SELFTEST)/files.f
-	@$(call expect_failure,multiplier_stage,$(call SIM_CMD,$(SELFTEST)/files.f,multiplier_stage_tb),partial_low partial_high)
+	perl -0pe 's/\$$signed\(\{1.b0, weight\[7:0\]\}\)/\$$signed(weight[7:0])/ or die "no low byte product\n"' \
+	  rtl/cross_band_fir.sv > $(SELFTEST)/cross_band_fir.sv
+	@printf '%s\n' $(SELFTEST)/cross_band_fir.sv $(MULTIPLIER_STAGE_TB) > $(SELFTEST)/files.f
+	@$(call expect_failure,multiplier_stage,$(call SIM_CMD,$(SELFTEST)/files.f,multiplier_stage_tb),partial_low,partial_high)
 
 # HAND-OFF PACKAGE
 include scripts/handoff.mk

@@ -5,7 +5,6 @@
     "rtl/axil_registers.sv",
     "rtl/bin_correlator.sv",
     "rtl/bin_ram.sv",
-    "rtl/booth_products.sv",
     "rtl/butterfly_stage.sv",
     "rtl/capture_fifo.sv",
     "rtl/cfg_core_bridge.sv",

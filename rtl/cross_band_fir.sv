@@ -31,20 +31,16 @@ module cross_band_fir #(
 
     // MULTIPLY
     for (genvar i = 0; i < TAPS; i++) begin : g_tap
-      logic [19:0] low;
-      logic [19:0] high;
+      logic signed [11:0] operand;
+      logic signed [15:0] weight;
+
+      assign operand = window[12*(i+half) +: 12];
+      assign weight = coefficients[16*i +: 16];
 
       // Split the coefficient into bytes so that each stage holds half of the multiply.
-      booth_products u_products (
-        .operand (window[12*(i+half) +: 12]),
-        .weight  (coefficients[16*i +: 16]),
-        .low     (low),
-        .high    (high)
-      );
-
       always_ff @(posedge clk) begin
-        partial_low[i] <= low;
-        partial_high[i] <= high;
+        partial_low[i] <= operand * $signed({1'b0, weight[7:0]});
+        partial_high[i] <= operand * $signed(weight[15:8]);
       end
 
       always_ff @(posedge clk) begin
