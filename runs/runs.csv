@@ -61,3 +61,5 @@ make_signoff_clean_clone_30,45394f0,signoff PASS (1.41 GHz) and slack open (1.6 
 ci_local_30,038f259,ci PASS,12,,,,,,,0,0,.ci/run in a fresh clone with an empty HOME; 46 of 46 steps; 1356 s beside sign-off runs
 drc_draws_30,7eef715,signoff --only drc,12,,,,,,,,0,seeds 2 to 4 at 1.41 GHz and 2 to 3 at 1.6 GHz beside the default draws; 142 and 123 of 260 windows; runs/drc_draws_3_0.rst
 release30_1410_release,fe8a4f7,signoff --release PASS,12,79698,11503,63.5,13.8,0,4.5,0,0,31 checks; nothing open; record 18 of 18; layout of c3cec5c's flow
+booth_trial_plain_1600,30cc8df,synthesis at 1.6 GHz,12,75385,15256,,,,,,,plain first multiplier stage; SLVT 34.2%; runs/booth_3_1.rst
+booth_trial_form_b_1600,ad0b7db,synthesis at 1.6 GHz,12,78743,15610,,,,,,,Booth digits in the first multiplier stage; SLVT 40.5%; not kept (def6171); runs/booth_3_1.rst
