@@ -63,3 +63,5 @@ drc_draws_30,7eef715,signoff --only drc,12,,,,,,,,0,seeds 2 to 4 at 1.41 GHz and
 release30_1410_release,fe8a4f7,signoff --release PASS,12,79698,11503,63.5,13.8,0,4.5,0,0,31 checks; nothing open; record 18 of 18; layout of c3cec5c's flow
 rtl31_synth_1410,251cd22,synthesis,12,70502,14809,,,,,,,release 3.1 RTL (correlator read register and SPEED_GRADE define) at 709.2 ps; 10470 registers (32 more than 3.0); equivalence-synth equal; runs/rtl_3_1.rst
 rtl31_synth_1600,251cd22,synthesis,12,72168,14955,,,,,,,release 3.1 RTL at 625 ps; 10470 registers; 301 um2 and 3217 cells less than release 3.0's RTL at 625 ps; equivalence-synth equal; runs/rtl_3_1.rst
+booth_trial_plain_1600,30cc8df,synthesis at 1.6 GHz,12,75385,15256,,,,,,,plain first multiplier stage; SLVT 34.2%; runs/booth_3_1.rst
+booth_trial_form_b_1600,ad0b7db,synthesis at 1.6 GHz,12,78743,15610,,,,,,,Booth digits in the first multiplier stage; SLVT 40.5%; not kept (def6171); runs/booth_3_1.rst
