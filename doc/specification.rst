@@ -678,7 +678,7 @@ The block is hardened in two speed grades from one RTL. The 1.41 GHz grade keeps
 Grade setting
 -------------
 
-Each grade's design description defines ``SPEED_GRADE`` (1410 or 1600), and ``scripts/grade_design.py`` writes it together with the periods, so that synthesis, equivalence, the simulator and the sign-off build all read the same grade. The package turns it into a constant, and a build without the define stops in elaboration. The constant selects anything that only one grade needs. Today that is only the metal revision: each grade has its own METAL_REVISION, 0 in both, so that a metal-only fix of one grade raises its own revision alone. INFO[31:24] stays zero in both grades, as the locked testbench reads it, so software tells the grade from the chip's part number.
+Each grade's design description defines ``SPEED_GRADE`` (1410 or 1600), and ``scripts/grade_design.py`` writes it together with the periods, so that synthesis, equivalence, the simulator and the sign-off build all read the same grade. The package turns it into a constant, and a build without the define stops in elaboration. The constant selects anything that only one grade needs: the correlator's read register, which only the 1.6 GHz grade has, and the metal revision. Each grade has its own METAL_REVISION, 0 in both, so that a metal-only fix of one grade raises its own revision alone, and the testbench package expects each grade's own. INFO[31:24] stays zero in both grades, as the locked testbench reads it, so software tells the grade from the chip's part number.
 
 Outline
 -------
@@ -725,7 +725,7 @@ The outline is sized so that the routed layout stands at 62% of the core less th
      - 12,298.7 um2
      - 12,526.8 um2
 
-Placement to route adds 782.8 um2 (6.7%), most of it hold cells. For 62% the core less the macros must be 20,205 um2, so with the macros' 5,017.8 um2 the core is 25,223 um2. At 1.6:1 with the 2.16 um margin of the first grade that is a die of about 206.6 x 129.1 um. On the row (0.27 um) and site (0.054 um) grid we take a core of 202.176 x 124.74 um (462 rows) and a die of 206.496 x 129.06 um, 26,650 um2, under the 27,000 um2 ceiling. The taps grow with the core to 125.4 um2. The correlator read register adds 32 flip-flops, about 12 um2, and the spare query gives 78 islands, 8.6 um2 more than 75.
+Placement to route adds 782.8 um2 (6.7%), most of it hold cells. For 62% the core less the macros must be 20,205 um2, so with the macros' 5,017.8 um2 the core is 25,223 um2. At 1.6:1 with the 2.16 um margin of the first grade that is a die of about 206.6 x 129.1 um. On the row (0.27 um) and site (0.054 um) grid we take a core of 202.176 x 124.74 um (462 rows) and a die of 206.496 x 129.06 um, 26,650 um2, under the 27,000 um2 ceiling. The taps grow with the core to 125.4 um2. The correlator read register replaces 32 result flip-flops by 66, about 12 um2 more, and the spare query gives 75 to 78 islands as the placement moves.
 
 The macro row stays along the south edge in release 2.0's order and pairs, placed by the same query, and the channel inside each of the eight pairs widens from 7.83 to 8.80 um. The pins stay on release 2.0's edges, layers, groups and order: playback in the upper 55 to 95% of the west and east edges, capture on the south edge in the FIFO's channel, the register port and the test pins along the north edge. Each pin's place along its edge region in ``flow/pins.def`` is scaled onto the same region of the larger outline and set on the nearest track, and the floorplan stops if the order along any edge changes. The grade's pins are frozen against ``flow/pins_1600.def``, written from its layout at release 3.1's RTL freeze.
 
@@ -787,7 +787,7 @@ Release 3.0's RTL at 625 ps in this outline placed at 58.0%, stood at 61.3% afte
    * - ``u_correlator.gradient_re`` and ``gradient_im``
      - -29.6 ps, 31
      - The accumulator register file's read, whose clock pin stands behind its own gate, feeds the band select and the scaling in one stage.
-     - The read word is registered after the band select, and the scaling moves into the next cycle, ahead of the trainer's engine input register. No cycle is added.
+     - The selected word is shifted and registered, and the clipping and rounding move into the next cycle, ahead of the trainer's engine input register. No cycle is added.
    * - ``u_filter`` first multiplier stage (``partial_low``, ``partial_high``)
      - -16.4 ps, 163
      - Twelve-bit operand times a coefficient byte in one stage, about 500 ps of logic launched from the coefficient registers behind their own gate.
@@ -810,7 +810,7 @@ With the engine's gate clones alone, release 3.0's RTL reached -5.3 ps after the
 Correlator read register
 ------------------------
 
-The gradient read issues the address in one cycle, and the register file answers in the next. Release 3.0 selected the band's word, scaled it and registered the 16-bit results at the end of that cycle. Release 3.1 registers the selected 64-bit word at that edge instead, and scales it in the following cycle, in front of the trainer's engine input register, which took the scaled result in that cycle before. The 32 result flip-flops give way to 64 word flip-flops, and the number of cycles from a gradient read to the engine input, GRADIENT_LATENCY, stays 2, so a record trains in the same number of cycles. The register is common to both grades, since it moves the 1.41 GHz grade's area by about 12 um2.
+The gradient read issues the address in one cycle, and the register file answers in the next. At 1.41 GHz the band's word is selected, shifted, clipped and rounded, and the 16-bit results are registered at the end of that cycle, as in release 3.0. At 1.6 GHz the selected word is shifted and its two 33-bit halves are registered at that edge, and the clipping and rounding run in the following cycle, in front of the trainer's engine input register, which takes the result in that cycle in both grades. A first form that registered the 64-bit word and shifted it after the register missed 625 ps by 15.7 ps at placement, from the shift amount's fan-out into the scaling, so the shift stays ahead of the register. GRADIENT_LATENCY stays 2 and a record trains in the same number of cycles in both grades. The grade constant selects the form: in the 1.41 GHz grade the register grew the synthesized area by 80 um2 (0.44 points of utilization), more than the 0.2 points that a change common to both grades may take.
 
 Spare islands
 -------------
