@@ -243,19 +243,13 @@ module bin_correlator
     return kept[16:1] + 16'(kept[0]);
   endfunction
 
-  logic [4:0]         shift;
-  logic               gradient_pending;
-  logic               gradient_high;
-  logic [63:0]        gradient_word;
-  logic signed [32:0] gradient_halves_re;
-  logic signed [32:0] gradient_halves_im;
+  logic [4:0]  shift;
+  logic        gradient_pending;
+  logic        gradient_high;
+  logic [63:0] gradient_word;
 
   assign gradient_word = gradient_high ? accumulator_hi_data : accumulator_lo_data;
 
-  // The register file's clock pin sits behind its own gate and its read data arrives late, so the selected word is
-  // shifted and registered, and the clipping and rounding run in the next cycle, ahead of the trainer's engine input
-  // register. The register loads on the edge that loaded the scaled gradient before, so gradient_valid and the
-  // engine input keep their cycles.
   always_ff @(posedge correlator_clk) begin
     if (rst) begin
       gradient_pending <= 1'b0;
@@ -266,12 +260,29 @@ module bin_correlator
     end
     gradient_high <= gradient_band;
     shift <= (grad_shift > 5'd16) ? 5'd16 : grad_shift;
-    gradient_halves_re <= shifted(gradient_word[31:0], shift);
-    gradient_halves_im <= shifted(gradient_word[63:32], shift);
   end
 
-  assign gradient_re = rounded(gradient_halves_re, 1'b0);
-  assign gradient_im = rounded(gradient_halves_im, 1'b1);
+  // At 1.6 GHz the register file's read data, whose clock pin sits behind its own gate, arrives too late for the
+  // whole scaling. The selected word is shifted and registered, and the clipping and rounding run in the next cycle,
+  // ahead of the trainer's engine input register. The register loads on the edge that loads the scaled gradient at
+  // 1.41 GHz, so gradient_valid and the engine input keep their cycles in both grades.
+  if (guanabana_pkg::SPEED_GRADE == 1600) begin : g_read_register
+    logic signed [32:0] halves_re;
+    logic signed [32:0] halves_im;
+
+    always_ff @(posedge correlator_clk) begin
+      halves_re <= shifted(gradient_word[31:0], shift);
+      halves_im <= shifted(gradient_word[63:32], shift);
+    end
+
+    assign gradient_re = rounded(halves_re, 1'b0);
+    assign gradient_im = rounded(halves_im, 1'b1);
+  end else begin : g_read_scaled
+    always_ff @(posedge correlator_clk) begin
+      gradient_re <= rounded(shifted(gradient_word[31:0], shift), 1'b0);
+      gradient_im <= rounded(shifted(gradient_word[63:32], shift), 1'b1);
+    end
+  end
 
   assign active = reference_write | busy | gradient_pending | gradient_valid;
 
