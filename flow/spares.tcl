@@ -40,11 +40,9 @@ set spare_pin_edge_clearance 8.0
 set spare_channel_width 12.0
 set spare_core_clearance 2.16
 
-# The query gave these islands on the global placement of the base flow. The
-# placement stops if it gives others, so that every island keeps its name
-# and point for later changes.
-set spare_island_counts {1410 75 1600 78}
-set spare_island_count [dict get $spare_island_counts $::env(SPEED_GRADE)]
+# The query gave these islands on the global placement of the base flow, and
+# each grade's settings give their number. The placement stops if it gives
+# others, so that every island keeps its name and point for later changes.
 set spare_island_list  $flow_dir/spare_islands_$::env(SPEED_GRADE).txt
 
 # A trial build outside the base flow names its own list here.

@@ -535,7 +535,6 @@ def read_spare_plan(path):
             "mix": {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)},
             "tie": values["spare_tie_cell"][0],
             "fanout": int(values["spare_tie_fanout"][0]),
-            "islands": dict(zip(values["spare_island_counts"][0::2], map(int, values["spare_island_counts"][1::2]))),
             "reach": float(values["spare_reach"][0]),
             "cover_slack": float(values["spare_cover_slack"][0]),
             "revisions": dict(zip(values["metal_revisions"][0::2], map(int, values["metal_revisions"][1::2]))),
@@ -642,10 +641,10 @@ def check_spares(report, layout, masters, plan, islands, zones, grade, used=froz
 
     # ISLANDS AND MIX
     problems = []
-    if grade not in plan["islands"]:
-        problems.append(f"the spare plan has no island count for speed grade {grade}")
-    elif len(islands) != plan["islands"][grade]:
-        problems.append(f"{len(islands)} islands listed, {plan['islands'][grade]} planned")
+    if "islands" not in plan:
+        problems.append(f"the grade settings give no island count for speed grade {grade}")
+    elif len(islands) != plan["islands"]:
+        problems.append(f"{len(islands)} islands listed, {plan['islands']} planned")
     if sorted(groups) != sorted(islands):
         problems.append(f"cells of {len(groups)} islands in the layout for {len(islands)} listed")
     inputs_per_island = sum(count * len(signal_inputs(masters, master)) for master, count in plan["mix"].items())
@@ -1029,6 +1028,8 @@ def main():
         sites = read_sites(lefs)
         core = core_box(layout, sites)
         plan = read_spare_plan(arguments.spares) if arguments.spares else None
+        if plan and "spare_island_count" in settings:
+            plan["islands"] = int(settings["spare_island_count"])
         if plan and not arguments.islands:
             raise InputError("--spares needs --islands")
         islands = read_islands(arguments.islands) if plan else None

@@ -10,3 +10,6 @@ set pin_file     pins.def
 
 # Detailed routing starts from global routes within 10 ps of setup.
 set route_setup_gate -10
+
+# Spare islands that the query gives on this grade's placement.
+set spare_island_count 75

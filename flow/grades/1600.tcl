@@ -21,3 +21,6 @@ set route_setup_gate -10
 # from -13.3 to -5.3 ps after the trees and from -28.9 to -2.2 ps on global
 # routes.
 set gate_clones {u_engine.u_clock_gate.u_cell {u_engine.g_stage[1].u_multiplier u_engine.g_stage[2].u_multiplier u_engine.g_stage[3].u_multiplier u_engine.g_stage[4].u_multiplier}}
+
+# Spare islands that the query gives on this grade's placement.
+set spare_island_count 77
