@@ -206,6 +206,8 @@ class Report:
 
 
 def overlaps(first, second):
+    # Boxes are compared on the DEF's 1 nm grid, so that a cell that abuts a halo does not overlap it by rounding.
+    first, second = [round(value, 3) for value in first], [round(value, 3) for value in second]
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
