@@ -805,7 +805,7 @@ Release 3.0's RTL at 625 ps in this outline placed at 58.0%, stood at 61.3% afte
      - The training error (ADC less both bands) as one 14-bit subtraction of three operands.
      - Repair.
 
-With the engine's gate clones alone, release 3.0's RTL reached -5.3 ps after the trees and -2.2 ps on global routes, where the filter's sums (-5.9 ps), the correlator's read (-2.0 ps), the engine (-1.1 ps) and the trainer (-1.0 ps) were left.
+With the engine's gate clones alone, release 3.0's RTL reached -5.3 ps after the trees and -2.2 ps on global routes in the flow's own timing. The path list, which routes the database again, left the filter's first sum stage at -5.9 ps, the correlator's read at -2.0 ps, the engine at -1.1 ps and the trainer at -1.0 ps.
 
 Correlator read register
 ------------------------
@@ -857,8 +857,7 @@ The chip that takes the 1.6 GHz grade must give it a site of 206.496 x 129.06 um
 Risk
 ----
 
-If the 1.6 GHz grade still misses a target after three different attempts in its outline, each with its run record, it stays open with its best figure and cause, and the 1.41 GHz grade is signed off regardless.
-
+If the 1.6 GHz grade still misses a target after three different, well-founded attempts in its outline, it stays open with its best figure and cause, and the 1.41 GHz grade is signed off regardless. An attempt is a build through detailed routing with a cause and a fix of its own, recorded in ``runs/``. The tree-stage runs of the trial are steps of the trial.
 
 Units
 =====
