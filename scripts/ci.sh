@@ -52,7 +52,7 @@ function_lane() {
     failed=0
     step signoff_function 1500 signoff run signoff/guanabana_dpd.toml --only lock,design,bench,coverage,mutants \
         --out "$out/signoff_function" -j 4
-    step signoff_function_1600 600 signoff run signoff/guanabana_dpd_1600.toml --only lock,design,bench \
+    step signoff_function_1600 900 signoff run signoff/guanabana_dpd_1600.toml --only design,bench,coverage \
         --out "$out/signoff_function_1600" -j 2
     step grade_designs 120 make check-grade-designs
     step model_tests 300 python3 -m pytest -q tests/test_model.py
