@@ -54,17 +54,28 @@ set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
 
-  # A chain never ends on the first stage of a synchronizer.
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match $sync_first_stage [[lindex $members $index 3] getName]]} {
-      break
+  # Neither a chain nor one clock's run within it ends on the first stage of a
+  # synchronizer, which the chain's output or a lockup latch would then follow.
+  set ordered {}
+  set start 0
+  set count [llength $members]
+  for {set index 1} {$index <= $count} {incr index} {
+    if {$index < $count && [lindex $members $index 0] == [lindex $members $start 0]} {
+      continue
     }
+    set run [lrange $members $start [expr {$index - 1}]]
+    for {set pick [expr {[llength $run] - 1}]} {$pick >= 0} {incr pick -1} {
+      if {![string match $sync_first_stage [[lindex $run $pick 3] getName]]} {
+        break
+      }
+    }
+    if {$pick < 0} {
+      error "scan chain $chain: a run of [lindex $domains [lindex $run 0 0]] holds only synchronizer first stages"
+    }
+    lappend ordered {*}[lreplace $run $pick $pick] [lindex $run $pick]
+    set start $index
   }
-  if {$index < 0} {
-    error "scan chain $chain holds only synchronizer first stages"
-  }
-  set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+  set members $ordered
 
   set input_term [$block findBTerm "scan_in\[$chain\]"]
   set previous_net [$input_term getNet]
