@@ -1,20 +1,20 @@
 name,figure,value
 guanabana_dpd,bench_latency_cycles,10
 guanabana_dpd,bench_train_cycles,3981
-guanabana_dpd,cell_area_um2,11502.6
+guanabana_dpd,cell_area_um2,11647.4
 guanabana_dpd,core_area_um2,23304.7
 guanabana_dpd,die_area_um2,24681
 guanabana_dpd,excepted_endpoints,56
 guanabana_dpd,exceptions,13
-guanabana_dpd,hold_slack_ns,0.004501
+guanabana_dpd,hold_slack_ns,0.011704
 guanabana_dpd,latency_spread_cycles,0
 guanabana_dpd,max_delays_ns,0.7
 guanabana_dpd,period_ns,0.7092
-guanabana_dpd,power_mw,90.4566
-guanabana_dpd,setup_slack_ns,0.01378
-guanabana_dpd,synth_cells,70301
+guanabana_dpd,power_mw,90.9659
+guanabana_dpd,setup_slack_ns,0.013654
+guanabana_dpd,synth_cells,70148
 guanabana_dpd,timed_endpoints,43530
-guanabana_dpd,wire_length_um,408593
+guanabana_dpd,wire_length_um,417306
 guanabana_dpd_1600,bench_latency_cycles,10
 guanabana_dpd_1600,bench_train_cycles,3981
 guanabana_dpd_1600,cell_area_um2,12408.6
