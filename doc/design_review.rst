@@ -482,7 +482,7 @@ Hold and skew were first worked from the views alone. The kit's ICG delays with 
      - high
      - The bench passed on two of five copies with one enable narrowed. With ``u_stream_gate`` lacking its ALIGNING term, all 12 runs pass, although the first ADC stream word is lost at every FIFO start (4 starts in ``fifo``, 2 in ``reset_cap``), so a record whose ADC words begin at a start would be rejected. The port trace of those two runs is the same as release 1.3's RTL at every cycle. With ``u_training_gate`` lacking the term for the states past CAPTURE, all 12 runs pass with TRAIN_CYCLES 3,779 in place of 3,952, because the bench only bounds it. The three other copies failed (``u_start_gate`` without its continuous term in ``workload``, ``fifo`` and ``bands``, a west gate without the west valid in every run, the record gates without the RECORD_DATA term in seven runs). The equivalence job compares the netlist with 2.0's RTL, so it cannot see an enable that is too narrow in the RTL. Nothing committed shows that the gated RTL keeps release 1.3's function.
      - In the CHECKS of each gated unit, an assertion that the group's release 1.3 load condition implies its gate enable, for example ``rst || hold || phase == STREAMING || start`` for the stream output. Then 2.0's RTL proven sequentially equal to release 1.3's RTL at the ports, with the gates taken as enables, and both narrowed enables above as its fault runs. Outcome: release 2.0's RTL has 25 such checks, which cover all 40 gates (assertions only, the synthesized netlist byte for byte unchanged). The bench passes with them in Verilator and in the simulator, and each of 25 fault copies, the two above among them, fails with its own check. A proof by PDR holds for the checks of 37 gates in ten units. The checks of the engine, correlator and capture gates are not proven (the first two rest on neighbouring units and were undecided at the top, the third was undecided alone), and the bench stands in for them. That the code under each gate is release 1.3's was read from the diff, not proven. An earlier attempt with the project's equivalence job, release 2.0's final netlist against release 1.3's RTL (INFO set to version 4 and revision 0), ended NOT-EQUIVALENT at the first record memory's clock pin, because the job compares the memories at their pins and release 2.0 gates those clocks. The RTL-against-RTL equivalence was not attempted again.
-     - Run record Clock gate enables against release 1.3: ``make enable-faults`` (26 of 26), a one-off sign-off faults run of all 25 copies (25 of 25) and the two that passed release 2.0's bench planted in every sign-off run, ``make enable-proof`` (10 of 10 units), ``make enable-proof-faults`` (22 of 22) and ``make enable-proof-open`` (4 tasks undecided or failing).
+     - Run record Clock gate enables against release 1.3: ``make enable-faults`` (26 of 26), a one-off sign-off faults run of all 25 copies (25 of 25) and the two that passed release 2.0's bench planted in every sign-off run, ``make enable-proof`` (14 of 14 tasks, all 40 gates, since release 3.1) and ``make enable-proof-faults`` (33 of 33), run record Proof of the clock gate checks, release 3.1 (``runs/enable_proof_3_1.rst``).
    * - P-8 gated-clock top
      - medium
      - The top of 14171b1 knows the 7 gates of release 1.3. On that RTL its ``filter`` run fails at the first falling edge with "has no idle rule" for each of the 33 new gates. The top of commit b73bb8b, read but not run here, gives all 40 gates an idle rule and the scan rule, and its record says that each gate with its enable tied to 1 fails all twelve functional runs. Those rules find an enable that is stuck open or too wide. An enable that is too narrow shows only in function, and two of five such copies passed (P-7).
