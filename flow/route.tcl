@@ -50,6 +50,56 @@ global_connect
 puts "detailed route: [router_violations $results/5_route_drc.rpt] violations"
 puts "detailed route: [check_wiring] wiring faults"
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# THRESHOLD RECOVERY
+# Setup repair leaves SLVT cells on paths that no longer need them. Down to
+# slvt_target, SLVT cells go back to LVT, the one with the most slack first,
+# and each swap stays only if every path through the cell keeps
+# vt_keep_slack. The flavours share footprint and pins, so no wire changes.
+set block [ord::get_db_block]
+set cells 0
+set slvt_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    continue
+  }
+  incr cells
+  if {$flavour eq "SL" && ![$inst isDoNotTouch]} {
+    lappend slvt_cells $inst
+  }
+}
+proc output_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+set ranked [lsort -real -decreasing -index 0 [lmap inst $slvt_cells {list [output_slack $inst] $inst}]]
+set slvt_count [llength $slvt_cells]
+set slvt_limit [expr {int($slvt_target / 100.0 * $cells)}]
+set swapped 0
+foreach entry $ranked {
+  lassign $entry slack inst
+  if {$slvt_count <= $slvt_limit || $slack < $vt_recovery_slack} {
+    break
+  }
+  set master [$inst getMaster]
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+  if {[output_slack $inst] < $vt_keep_slack} {
+    $inst swapMaster $master
+  } else {
+    incr swapped
+    incr slvt_count -1
+  }
+}
+puts [format "threshold recovery: %d SLVT cells to LVT, %d of %d cells SLVT (%.1f%%)" \
+  $swapped $slvt_count $cells [expr {100.0 * $slvt_count / $cells}]]
+
 scene_slack_summary
 cell_summary
 report_design_area

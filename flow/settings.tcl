@@ -121,6 +121,11 @@ set setup_margin 5
 set hold_margin  10
 
 # ROUTE
+# After routing, SLVT cells with vt_recovery_slack in hand go back to LVT
+# until the SLVT share is slvt_target, under the 32% limit.
+set slvt_target       30.0
+set vt_recovery_slack 20
+set vt_keep_slack     10
 set route_hold_gate    -5
 set routed_hold_margin 5
 
