@@ -11,10 +11,12 @@ POWER_LIBERTY  := $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DI
 TB_FILES       := tb/guanabana_dpd_tb_pkg.sv $(filter-out tb/guanabana_dpd_tb_pkg.sv,$(sort $(wildcard tb/*.sv)))
 
 # GATING RULES
-# The 40 gates of the RTL and the clone that splits the active set by band,
-# and the least share of flops behind a gate in each gated unit, set just
-# under the counts of release 2.0's synthesized netlist.
-GATING_ARGS    := --clocks core_clk cfg_clk cap_clk --units scan_lockup_=scan_lockup --gates 41 \
+# The 40 gates of the RTL, the clone that splits the active set by band and,
+# at 1.6 GHz, the engine gate's four clones, and the least share of flops
+# behind a gate in each gated unit, set just under the counts of release
+# 2.0's synthesized netlist.
+CLOCK_GATES    := $(if $(filter 1600,$(SPEED_GRADE)),45,41)
+GATING_ARGS    := --clocks core_clk cfg_clk cap_clk --units scan_lockup_=scan_lockup --gates $(CLOCK_GATES) \
   --gated u_engine=0.98 u_correlator=1 u_update=1 u_capture=0.95 u_filter.u_coefficients=1 u_registers=0.9 \
   u_filter=0.17 u_fifo=0.57 u_control=0.62 u_bridge=0.68 \
   --macros-gated --spares 'spare_*'
