@@ -17,20 +17,20 @@ guanabana_dpd,timed_endpoints,43530
 guanabana_dpd,wire_length_um,417306
 guanabana_dpd_1600,bench_latency_cycles,10
 guanabana_dpd_1600,bench_train_cycles,3981
-guanabana_dpd_1600,cell_area_um2,12408.6
-guanabana_dpd_1600,core_area_um2,23304.7
-guanabana_dpd_1600,die_area_um2,24681
+guanabana_dpd_1600,cell_area_um2,12553.7
+guanabana_dpd_1600,core_area_um2,25219.4
+guanabana_dpd_1600,die_area_um2,26650.4
 guanabana_dpd_1600,excepted_endpoints,56
 guanabana_dpd_1600,exceptions,13
-guanabana_dpd_1600,hold_slack_ns,0.008895
+guanabana_dpd_1600,hold_slack_ns,0.011134
 guanabana_dpd_1600,latency_spread_cycles,0
 guanabana_dpd_1600,max_delays_ns,0.625
 guanabana_dpd_1600,period_ns,0.625
-guanabana_dpd_1600,power_mw,105.109
-guanabana_dpd_1600,setup_slack_ns,-0.004003
-guanabana_dpd_1600,synth_cells,75369
-guanabana_dpd_1600,timed_endpoints,43530
-guanabana_dpd_1600,wire_length_um,439718
+guanabana_dpd_1600,power_mw,105.799
+guanabana_dpd_1600,setup_slack_ns,0.010293
+guanabana_dpd_1600,synth_cells,75042
+guanabana_dpd_1600,timed_endpoints,43674
+guanabana_dpd_1600,wire_length_um,426352
 guanabana_dpd_eco,bench_latency_cycles,10
 guanabana_dpd_eco,bench_train_cycles,3981
 guanabana_dpd_eco,cell_area_um2,11241
