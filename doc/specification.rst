@@ -725,7 +725,7 @@ The outline is sized so that the routed layout stands at 62% of the core less th
      - 12,298.7 um2
      - 12,526.8 um2
 
-Placement to route adds 782.8 um2 (6.7%), most of it hold cells. For 62% the core less the macros must be 20,205 um2, so with the macros' 5,017.8 um2 the core is 25,223 um2. At 1.6:1 with the 2.16 um margin of the first grade that is a die of about 206.6 x 129.1 um. On the row (0.27 um) and site (0.054 um) grid we take a core of 202.176 x 124.74 um (462 rows) and a die of 206.496 x 129.06 um, 26,650 um2, under the 27,000 um2 ceiling. The taps grow with the core to 125.4 um2. The correlator read register replaces 32 result flip-flops by 66, about 12 um2 more, and the spare query gives 75 to 78 islands as the placement moves.
+Placement to route adds 782.8 um2 (6.7%), most of it hold cells. For 62% the core less the macros must be 20,205 um2, so with the macros' 5,017.8 um2 the core is 25,223 um2. At 1.6:1 with the 2.16 um margin of the first grade that is a die of about 206.6 x 129.1 um. On the row (0.27 um) and site (0.054 um) grid we take a core of 202.176 x 124.74 um (462 rows) and a die of 206.496 x 129.06 um, 26,650 um2, under the 27,000 um2 ceiling. The taps grow with the core to 125.4 um2. The correlator read register replaces 32 result flip-flops by 66, about 12 um2 more, and the spare query gives 75 to 82 islands as the placement moves (77 on the final layout).
 
 The macro row stays along the south edge in release 2.0's order and pairs, placed by the same query, and the channel inside each of the eight pairs widens from 7.83 to 8.80 um. The pins stay on release 2.0's edges, layers, groups and order: playback in the upper 55 to 95% of the west and east edges, capture on the south edge in the FIFO's channel, the register port and the test pins along the north edge. Each pin's place along its edge region in ``flow/pins.def`` is scaled onto the same region of the larger outline and set on the nearest track, and the floorplan stops if the order along any edge changes. The grade's pins are frozen against ``flow/pins_1600.def``, written from its layout at release 3.1's RTL freeze.
 
@@ -815,7 +815,7 @@ The gradient read issues the address in one cycle, and the register file answers
 Spare islands
 -------------
 
-The same query and the one 25 um reach serve the larger outline. The query gives 78 islands on the grade's placement, and ``make spare-query`` plans the example fix on both grades' final layouts.
+The same query and the one 25 um reach serve the larger outline. The query gave 77 islands on the grade's final placement (75 to 82 over the builds of release 3.1), and ``make spare-query`` plans the example fix on both grades' final layouts.
 
 Clock trees
 -----------
