@@ -655,3 +655,17 @@ Not checked:
 * the one-lane syntheses beyond the synthesis layout estimate, with ideal clocks and no placement
 * the spare query and the floorplan check in the new outline
 * the runs in the run record of the release 3.1 RTL, which were read and not repeated
+
+Outcomes, as made in release 3.1:
+
+* V-8: accepted. The Booth trial (``runs/booth_3_1.rst``) found the same: three recoded forms were no faster than the plain products in a one-lane synthesis at 625 ps, within the spread of synthesis seeds, and each took 8 to 13% more logic in the stage. The plain products stay. The stage has an exhaustive check of every operand against every coefficient byte (``make multiplier-stage``, with a self-test on a wrong copy), which CI runs.
+* V-9: accepted in part. No group got a new stage. On release 3.1's RTL the path list after global routing of the first full build left the filter's first sum stage at -5.4 ps, the trainer's engine input at -4.5 ps and the filter's first multiplier stage at -3.4 ps, and repair on extracted wires closed them in every routed build (``runs/closure_3_1.rst``). The final layout meets setup at SS by +4.55 ps in the flow and +10.3 ps in sign-off. No group was sized with a margin for detailed routing ahead of it.
+* V-10: accepted as a risk, not changed. The paths between the engine's multipliers and their neighbours part above the engine's gate, and they met on every routed build. They were not listed as groups of their own.
+* V-11: open. The capture and register port inputs keep their hold delays at the 0 ps minimum input delay, and their setup margins move between builds. Agreeing on minimum input delays with the chip was not done, and no short cap_clk branch was built. Their slacks on the final layout are in the sign-off ``slack`` check.
+* V-12: made. ``flow/pins_1600.def`` was written from the grade's layout at the RTL freeze, and the grade's configuration holds ports, pins, pin order and outline against it (``[frozen]``), which the ``--record`` run passed. The pins are still placed by the scaling query, so a change of the outline fails the frozen check. The die's locked ceiling stays 27,000 um2, since the lock is not the project's to change.
+* V-13: made in the documents. The specification and the integration notes give the block's measured drop as its share of the 3%, and the chip's grid must keep to the rest. A tighter limit in the grade's configuration is refused by sign-off, because the locked limits already set ``ir_drop_pct``.
+* V-14: made. The testbench package expects each grade's own metal revision, chosen by the same define (commit e8bea43).
+* V-15: made. The Risk section keeps the statement of work's wording and defines an attempt as a build through detailed routing with a cause and fix of its own. The risk rule was not needed.
+* V-16: made. The trial's figures name their timer, the area table was written again from the final builds (``runs/build_3_1``), and the read register's area is given from synthesis.
+
+The plan's review rows ST-1 to ST-4 are answered by V-8 to V-16 and these runs: ST-1 by the outline and the final layout's utilization of 62.8% (own check), ST-2 by V-8 and the Booth trial, ST-3 by the path lists of ``runs/trial_3_1`` and ``runs/build_3_1``, and ST-4 by the run record of the release 3.1 RTL and V-14.
