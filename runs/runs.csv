@@ -65,3 +65,8 @@ rtl31_synth_1410,251cd22,synthesis,12,70502,14809,,,,,,,release 3.1 RTL (correla
 rtl31_synth_1600,251cd22,synthesis,12,72168,14955,,,,,,,release 3.1 RTL at 625 ps; 10470 registers; 301 um2 and 3217 cells less than release 3.0's RTL at 625 ps; equivalence-synth equal; runs/rtl_3_1.rst
 booth_trial_plain_1600,30cc8df,synthesis at 1.6 GHz,12,75385,15256,,,,,,,plain first multiplier stage; SLVT 34.2%; runs/booth_3_1.rst
 booth_trial_form_b_1600,ad0b7db,synthesis at 1.6 GHz,12,78743,15610,,,,,,,Booth digits in the first multiplier stage; SLVT 40.5%; not kept (def6171); runs/booth_3_1.rst
+release31_1410_record,d88b2cc,signoff --record PASS,12,81591,11647,64.3,13.7,0,11.7,0,0,30 checks; own checks 48 of 48; layout of the RTL freeze 0d47cac; runs/closure_3_1.rst
+release31_1410_release,d88b2cc,signoff --release PASS,12,81591,11647,64.3,13.7,0,11.7,0,0,31 checks; nothing open; record 18 of 18
+release31_1600_record,d88b2cc,signoff --record PASS,12,88555,12554,62.8,10.3,0,11.1,0,0,30 checks; own outline 206.496 x 129.06 um; own checks 48 of 48; SLVT 30.0%
+release31_1600_release,eb27312,signoff --release PASS,12,88555,12554,62.8,10.3,0,11.1,0,0,31 checks; nothing open; record 18 of 18; frozen against flow/pins_1600.def
+release31_clean_clone,eb27312,make signoff from a clean clone,12,,,,,,,,,both grades SIGNOFF PASS 31 checks and own checks 48 of 48 in 4688 s; final DEFs equal to the working build's
