@@ -1158,6 +1158,28 @@ module guanabana_dpd_tb;
     if (checked < 16) fail($sformatf("%s: only %0d RECORD_DATA words checked in the transform phase", what, checked));
   endtask
 
+  // RECORD_DATA at words of both bands of the record whose band word 0 was registered at west edge c0.
+  task automatic expect_record_words(input int c0, input string what);
+    int streams [6] = '{STREAM_LO, STREAM_HI, STREAM_LO, STREAM_HI, STREAM_LO, STREAM_HI};
+    int words [6] = '{5, 5, 200, 300, 450, 511};
+    logic [31:0] data;
+    logic [23:0] expected;
+    int entry;
+
+    if (c0 < 0) begin
+      fail($sformatf("%s: the readable record was not found in the history", what));
+      return;
+    end
+    for (int k = 0; k < 6; k++) begin
+      read_record_word(streams[k], words[k], data);
+      entry = (c0 + words[k]) & (HISTORY_SIZE - 1);
+      expected = u_filter_check.west_valid[streams[k]][entry] === 1'b1 ? u_filter_check.west_data[streams[k]][entry] : '0;
+      if (data !== {8'd0, expected})
+        fail($sformatf("%s: RECORD_DATA stream %0d word %0d is 0x%08h, the readable record's word is %06h", what,
+                       streams[k], words[k], data, expected));
+    end
+  endtask
+
   function automatic int find_west(input logic [23:0] first, input logic [23:0] second);
     int entry;
     for (int e = core_edge; e > core_edge - HISTORY_SIZE + 8 && e > 1; e--) begin
@@ -1914,6 +1936,8 @@ module guanabana_dpd_tb;
     coefficient_set_t set_b;
     coefficient_set_t zero_set;
     logic [11:0] unmapped [6] = '{12'h01C, 12'h044, 12'h0FC, 12'h200, 12'h7FC, 12'hFFC};
+    logic [31:0] first_words [2];
+    int first_c0;
 
     watchdog_cycles = 60000;
     state = 32'h4E60_0007;
@@ -2044,11 +2068,15 @@ module guanabana_dpd_tb;
     read_record_word(3, 5, data);
     if (data !== 32'h0) fail($sformatf("RECORD_DATA of stream 3 reads 0x%08h", data));
 
-    // An aborted record leaves the readable bank, and the record after it captures into
-    // that bank, so RECORD_DATA is refused while it is busy.
+    // An aborted record ends no record, so RECORD_DATA gives the first record's words
+    // through two aborted records in a row, during their captures and after them.
+    read_record_word(STREAM_LO, 0, first_words[0]);
+    read_record_word(STREAM_LO, 1, first_words[1]);
+    first_c0 = find_west(first_words[0][23:0], first_words[1][23:0]);
     write_register(TRIGGER_ADDR, 32'h1);
     wait_phase(PHASE_CAPTURE, 200, "second record");
-    read_record_word(STREAM_LO, 5, data);
+    wait_core(600);
+    expect_record_words(first_c0, "during the second record");
     write_register(CTRL_ADDR, 32'h0);
     wait_phase(PHASE_IDLE, 200, "abort");
     expect_register(STATUS_ADDR, STATUS_ABORTED, 32'h83, "STATUS after abort");
@@ -2062,10 +2090,11 @@ module guanabana_dpd_tb;
     write_register(CTRL_ADDR, CTRL_ENABLE);
     write_register(TRIGGER_ADDR, 32'h1);
     wait_phase(PHASE_CAPTURE, 200, "third record");
-    read_record_word(STREAM_LO, 5, data, SLVERR);
-    if (data !== 32'h0) fail($sformatf("RECORD_DATA of a busy bank carries 0x%08h", data));
+    wait_core(600);
+    expect_record_words(first_c0, "during the third record");
     write_register(CTRL_ADDR, 32'h0);
     wait_phase(PHASE_IDLE, 200, "abort");
+    expect_record_words(first_c0, "after two aborted records");
     expect_register(RECORD_COUNT_ADDR, 32'h1, 32'hFFFF_FFFF, "RECORD_COUNT after aborts");
 
     // INFO read presented during a cfg reset, accepted at the first possible edge and served in full
