@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reading only, in three directions: ordinary operation, limits and mode changes, and budgets. A second reading of the plan added four cases (R2-1 to R2-4). The specification departs from the plan in its transform (radix 2), its capture alignment (by cap count), its re-arming and its abort, so it was reviewed again in the same way, which added the cases R3-1 to R3-11. Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it. The test names are runs of the top-level testbench (``tb/README.rst``) and cases of the reference model (``model/study.py``, ``tests/test_model.py``).
+The plan was reviewed against the statement of work before design work began, by reading only, in three directions: ordinary operation, limits and mode changes, and budgets. A second reading of the plan added four cases (R2-1 to R2-4). The specification departs from the plan in its transform (radix 2), its capture alignment (by cap count), its re-arming and its abort, so it was reviewed again in the same way, which added the cases R3-1 to R3-11. R3-12 is a case met in release 3.1's RTL after its sign-off and mended in release 3.2. Each row gives the failing case, its severity (S serious, M minor), the fix now in the specification, and the test or run that covers it. The test names are runs of the top-level testbench (``tb/README.rst``) and cases of the reference model (``model/study.py``, ``tests/test_model.py``).
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,11 @@ The plan was reviewed against the statement of work before design work began, by
      - Core reset, TRIGGER, abort during capture, RECORD_DATA read: neither the answer nor the bank was given.
      - An aborted record does not end a record for the window, so the read is answered with SLVERR.
      - Bench run ``train_open``.
+   * - R3-12 two aborted records in a row
+     - S
+     - Record X swapped, record Y aborted in capture, record Z armed and aborted after all 512 band words were written. The bank changed at every start, aborted starts included, so Z captured into X's bank, and RECORD_DATA then answered OKAY with Z's words where X's were due.
+     - An arm from idle takes the bank that is not readable, and a continuous start at a swap or a rejection the bank other than the one that has just ended, so a capture never writes the readable bank, and RECORD_DATA's SLVERR stays only for no record ended since core reset.
+     - Bench run ``registers``: words of both bands of the first record read during each of two aborted captures in a row and after the second abort. An assertion in ``training_control`` that a busy trainer's bank is never the readable bank.
 
 Review of the first hand-off
 ============================

@@ -151,7 +151,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - INFO
      - RO
      - cfg
-     - [7:0] TAPS, [15:8] version 6, [23:16] METAL_REVISION
+     - [7:0] TAPS, [15:8] version 7, [23:16] METAL_REVISION
    * - 0x004
      - CTRL
      - RW
@@ -221,7 +221,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - RECORD_DATA
      - RO
      - core
-     - [23:0] word RECORD_ADDR of the readable bank; SLVERR when that bank is busy or no record has ended since core reset
+     - [23:0] word RECORD_ADDR of the readable bank; SLVERR only while no record has ended since core reset
    * - 0x040
      - OUTPUT_MUTE
      - RW
@@ -248,9 +248,9 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - core
      - the same for the high band
 
-INFO identifies the block. Its version is 6 in release 3.1, in both speed grades, with METAL_REVISION 0. Release 3.0 reads version 5 and release 2.0 version 4. Every later change made in metal and via layers alone raises the METAL_REVISION of the grade that it is made on, so software can tell such revisions of one grade apart. Releases 1.2 and 1.3 read version 3 with METAL_REVISION 0 and 1. INFO is read like any cfg register, also in the first cfg_clk cycle after a cfg reset.
+INFO identifies the block. Its version is 7 in release 3.2, in both speed grades, with METAL_REVISION 0. Release 3.1 reads version 6, release 3.0 version 5 and release 2.0 version 4. Every later change made in metal and via layers alone raises the METAL_REVISION of the grade that it is made on, so software can tell such revisions of one grade apart. Releases 1.2 and 1.3 read version 3 with METAL_REVISION 0 and 1. INFO is read like any cfg register, also in the first cfg_clk cycle after a cfg reset.
 
-Coefficient i is lag ``i - P`` with ``P = TAPS - 1 - floor(TAPS / 2)``. Indices i of TAPS and above read as zero and ignore writes. The readable bank is the bank of the last record that was swapped or rejected. It is busy while a new record is captured or trained in it, which never happens while another record is trained, because records alternate banks.
+Coefficient i is lag ``i - P`` with ``P = TAPS - 1 - floor(TAPS / 2)``. Indices i of TAPS and above read as zero and ignore writes. The readable bank is the bank of the last record that was swapped or rejected.
 
 Register accesses
 =================
@@ -263,7 +263,7 @@ Register accesses
 * The trainer sees a mute set at handshake edge h from core edge h + 1 on, the edge of the first muted east word. A record whose swap falls on edge h + 1 or earlier is swapped, and the record that such a swap starts in continuous mode is aborted. A later record is aborted: STATUS.aborted is set and the trainer is idle at edge h + 1, and the capture stops and the shadow set is restored at edge h + 2.
 * After the mute clears, by a write or by a cfg reset, the trainer holds off every record, long enough for the longest loop that TRIGGER_OFFSET can calibrate (specification, Hold-off after an unmute). A TRIGGER accepted in that time waits, and its record's capture starts 2,051 to 6,146 core cycles after the handshake edge h, with the STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT of that time, so writes during the wait apply to the waiting record. While it waits, STATUS.phase reads 1, a further TRIGGER is ignored and counted, and shadow writes and COEF_SWAP get SLVERR. A mute, a cleared CTRL.enable or a core reset drops it and leaves no trace: STATUS returns to idle with aborted clear and RECORD_COUNT unchanged. A waiting TRIGGER needs a running ADC stream. So software needs no wait after an unmute, and no ADC word of a record saw a muted output, whatever TRIGGER_OFFSET is, but it learns the end of a record from STATUS or RECORD_COUNT and not from a fixed wait.
 * Register writes during a record apply to the next record, because the trainer samples STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT when capture starts. Writes while a TRIGGER waits for the hold-off apply to the waiting record. Clearing CTRL.enable during a record aborts it (see below).
-* A RECORD_DATA read of a busy bank is answered with SLVERR and data zero. An aborted record does not end a record for this rule, so RECORD_DATA answers SLVERR until a record has been swapped or rejected since core reset.
+* RECORD_DATA is answered with SLVERR and data zero only until a record has been swapped or rejected since core reset. An aborted record does not end a record for this rule. The readable bank is never busy, so from then on every RECORD_DATA read gets OKAY with a word of the last swapped or rejected record.
 * A status bit that the trainer sets in the same core cycle as a STATUS write clears it stays set.
 * A read of a write-only register returns zero, and a write to a read-only register is ignored, both with OKAY.
 * s_axil_rdata holds the data of the last read response until the next read response.

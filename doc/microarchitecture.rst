@@ -264,7 +264,7 @@ The sequencer and the core side of the register port. It drives the engine input
 * Band word k of a capture is written one cycle after capture cycle k. The capture ends (done) in cycle a + q + 514, plus one for an odd TRIGGER_OFFSET, and the block frames start 4 cycles later.
 * After a swap the next capture starts in the swap cycle, so capture cycle 0 is the cycle after the swap. After a rejection it starts one cycle after done.
 * STATUS.lo_skipped and hi_skipped are set when a record that is trained ends its capture. ADC_STAMP is written at every done, rejected records included. TRAIN_CYCLES is the swap cycle less the done cycle.
-* The first record after core reset goes to bank 0, and the bank changes at every start, aborted starts included.
+* The first record after core reset goes to bank 0. An arm from idle takes the bank that is not readable, and a continuous start at a swap or a rejection takes the bank other than the one that has just ended, so a capture never writes the readable bank.
 * On an abort STATUS shows idle at once. The engine frame in progress runs out as flush frames with zero data, and run stays high until every frame has left the engine.
 * Gradient reads go out 3 cycles ahead of their engine slot, because the engine input is registered in the sequencer.
 * STATUS.phase is 2 for the block frames and the wait for the correlator, and 3 for the gradient frames, the wait for the update and the swap.

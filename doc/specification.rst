@@ -67,7 +67,7 @@ Record sequence
 ---------------
 
 1. Software writes STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT, sets CTRL.enable and writes TRIGGER.
-2. TRIGGER reaches the core as a one-cycle arm. It is accepted only when the trainer is idle, CTRL.enable is set and the core is out of reset. Otherwise it is ignored and TRIGGER_IGNORED counts it. An accepted arm in core cycle a samples STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT for this record, selects the bank after the last one used, and starts capture.
+2. TRIGGER reaches the core as a one-cycle arm. It is accepted only when the trainer is idle, CTRL.enable is set and the core is out of reset. Otherwise it is ignored and TRIGGER_IGNORED counts it. An accepted arm in core cycle a samples STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT for this record, selects the bank that is not readable, and starts capture.
 3. Capture cycle k is core cycle a + 1 + k. In capture cycles 0 to 511 the band words in the west register are written to band addresses 0 to 511. The ADC stream is recorded from ``q = floor(TRIGGER_OFFSET / 2)`` cycles later: ADC record word k (k = 0 .. 511) is the ADC stream word of capture cycle q + k when TRIGGER_OFFSET is even. When it is odd, ADC record word k takes its earlier sample from the later sample of stream word q + k and its later sample from the earlier sample of stream word q + k + 1, which shifts the pairs by one sample. ADC_STAMP holds the cap count of stream word q.
 4. A record is rejected when any ADC stream word it uses is missing (see the capture FIFO below). A rejected record sets STATUS.fifo_error, is counted in RECORD_COUNT.rejected, and is neither trained on nor swapped.
 5. The transform engine then reads the bank in overlap-save blocks, the correlator accumulates the gradients, the gradients are inverse transformed and the shadow coefficients updated, and the active set takes the shadow set on one edge (the swap).
@@ -499,7 +499,7 @@ Every spare lies within 8 um of its place, well inside the 25 um reach. The regi
 Metal revision
 --------------
 
-INFO[23:16] is METAL_REVISION. It read 0 in release 1.2 and 1 in release 1.3, with version 3 in INFO[15:8]. Release 2.0 changes the base layers, so the version reads 4 and METAL_REVISION restarts at 0. Release 3.0 reads version 5, and release 3.1, which changes the base layers of both grades again, reads version 6. Every later metal-only change raises METAL_REVISION. Each revision bit comes from its own ``metal_revision_bit`` wrapper, which holds a TIEHIx1 and a TIELOx1 and drives the bit from the one that its VALUE parameter names. Synthesis keeps both cells, like the other wrappers, so a metal-only change flips a bit by moving its net from one tie output to the other. Its RTL change sets the grade's METAL_REVISION constant in ``guanabana_pkg`` to match, and the spare plan's ``metal_revision`` with it, which the floorplan check reads.
+INFO[23:16] is METAL_REVISION. It read 0 in release 1.2 and 1 in release 1.3, with version 3 in INFO[15:8]. Release 2.0 changes the base layers, so the version reads 4 and METAL_REVISION restarts at 0. Release 3.0 reads version 5, release 3.1, which changes the base layers of both grades again, reads version 6, and release 3.2, which changes them once more for the record bank rule, reads version 7. Every later metal-only change raises METAL_REVISION. Each revision bit comes from its own ``metal_revision_bit`` wrapper, which holds a TIEHIx1 and a TIELOx1 and drives the bit from the one that its VALUE parameter names. Synthesis keeps both cells, like the other wrappers, so a metal-only change flips a bit by moving its net from one tie output to the other. Its RTL change sets the grade's METAL_REVISION constant in ``guanabana_pkg`` to match, and the spare plan's ``metal_revision`` with it, which the floorplan check reads.
 
 .. list-table::
    :header-rows: 1

@@ -43,7 +43,7 @@ module axil_registers #(
   output logic [1:0]  output_mute
 );
 
-  localparam logic [7:0] VERSION        = 8'd6;
+  localparam logic [7:0] VERSION        = 8'd7;
   localparam logic [1:0] OKAY    = 2'b00;
   localparam logic [1:0] SLVERR  = 2'b10;
 

@@ -263,6 +263,9 @@ module training_control
   assign trigger_held = !trigger_held_n;
 
   // RECORD START
+  // An arm from idle takes the bank that is not readable, and a continuous start
+  // at a swap or a rejection the bank other than the one that has just ended, so
+  // a capture never writes the readable bank.
   logic record_bank;
   logic start_clk;
 
@@ -292,7 +295,7 @@ module training_control
       record_band_width <= '0;
       record_grad_shift <= '0;
     end else if (capture_begin) begin
-      record_bank <= !record_bank;
+      record_bank <= (record_rejected || training_end) ? !record_bank : !readable_bank;
       capture_offset <= trigger_offset;
       record_step <= step;
       record_band_edge <= band_edge;
@@ -605,7 +608,7 @@ module training_control
       rejected_count <= '0;
       adc_stamp <= '0;
       train_cycles <= '0;
-      readable_bank <= 1'b0;
+      readable_bank <= 1'b1;
       record_ready <= 1'b0;
     end else begin
       if (record_end) begin
@@ -670,8 +673,9 @@ module training_control
     end
   end
 
-  // A record read of the bank in use, or before any record ended, is refused.
-  assign record_refused = !record_ready || (!idle && record_bank == readable_bank);
+  // A record read before any record ended is refused. The readable bank is never
+  // the bank in use.
+  assign record_refused = !record_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -726,6 +730,7 @@ module training_control
   assert property (@(posedge clk) disable iff (rst) $past(gradient_read, GRADIENT_LATENCY) |-> gradient_valid);
   assert property (@(posedge clk) disable iff (rst) !(software_write && update_write && updating));
   assert property (@(posedge clk) disable iff (rst) command_valid |-> !window_read && !record_return);
+  capture_bank_not_readable: assert property (@(posedge clk) disable iff (rst) record_ready && !idle |-> record_bank != readable_bank);
 
   // Clock gate enables
   start_gate_covers_load: assert property (@(posedge clk) rst || capture_begin |-> u_start_gate.enable);

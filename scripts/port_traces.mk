@@ -1,14 +1,14 @@
 # PORT TRACES AGAINST RELEASE 2.0
 # Every bench run on release 2.0's RTL and on rtl/, each output port traced at
 # every rising edge of its clock, and the two traces of each run compared, at
-# the grade's period and define. Release 3.1 raises the INFO version from 4
-# to 6, which the answers to INFO reads show in bits 15:8, and which the
+# the grade's period and define. The INFO version has risen from 4 to 7 since
+# release 2.0, which the answers to INFO reads show in bits 15:8, and which the
 # bench's INFO checks report on release 2.0.
 PORT_TRACE_DIR       := $(RESULTS)/port_traces
 PORT_TRACE_REFERENCE := $(PORT_TRACE_DIR)/release_20
 PORT_TRACE_JOBS      := 3
 PORT_TRACE_ALLOW     := s_axil_rdata:0000ff00:000
-PORT_TRACE_REFERENCE_FAILURE := INFO 0x[0-9a-f]{8}, version 4, expected 6$$
+PORT_TRACE_REFERENCE_FAILURE := INFO 0x[0-9a-f]{8}, version 4, expected 7$$
 
 .PHONY: port-traces port-traces-reference port-traces-selftest
 

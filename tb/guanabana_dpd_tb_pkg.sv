@@ -34,7 +34,7 @@ package guanabana_dpd_tb_pkg;
   localparam logic [31:0] STATUS_ABORTED    = 32'h80;
 
   // INFO fields other than TAPS
-  localparam logic [7:0] INFO_VERSION        = 8'd6;
+  localparam logic [7:0] INFO_VERSION        = 8'd7;
   // Each grade's metal revision, as its masks give it. The build defines SPEED_GRADE for the bench as for the RTL.
   localparam logic [7:0] INFO_METAL_REVISION_1410 = 8'd0;
   localparam logic [7:0] INFO_METAL_REVISION_1600 = 8'd0;
