@@ -12,4 +12,4 @@ set pin_file     pins.def
 set route_setup_gate -10
 
 # Spare islands that the query gives on this grade's placement.
-set spare_island_count 78
+set spare_island_count 72

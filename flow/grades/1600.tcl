@@ -23,4 +23,4 @@ set route_setup_gate -10
 set gate_clones {u_engine.u_clock_gate.u_cell {u_engine.g_stage[1].u_multiplier u_engine.g_stage[2].u_multiplier u_engine.g_stage[3].u_multiplier u_engine.g_stage[4].u_multiplier}}
 
 # Spare islands that the query gives on this grade's placement.
-set spare_island_count 77
+set spare_island_count 72
