@@ -118,7 +118,7 @@ A data word holds two 12-bit two's-complement samples, the earlier one in bits 1
 Playback
 ========
 
-Playback ports are sampled on every rising edge of core_clk. A word registered at rising edge n leaves on the east ports after rising edge n + 10, with its valid. Data is zero while valid is low, and an invalid west word enters the filter as zero. There is no back-pressure. While core_rst_n is asserted, and for the cycles that the west word of a reset cycle needs to reach the east, the east ports carry valid low and zero data.
+Playback ports are sampled on every rising edge of core_clk. A word registered at rising edge n leaves on the east ports after rising edge n + 10, with its valid. Data is zero while valid is low, and an invalid west word enters the filter as zero. There is no back-pressure. From the first core_clk rising edge after core_rst_n falls, and for the cycles that the west word of a reset cycle needs to reach the east, the east ports carry valid low and zero data.
 
 Output mute
 -----------
@@ -216,7 +216,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - TRAIN_CYCLES
      - RO
      - core
-     - [15:0] core cycles from the cycle after the last ADC word was written to the swap, of the last swapped record; 0
+     - [15:0] core cycles from capture cycle q + 513 (q + 514 for an odd TRIGGER_OFFSET) to the swap cycle, of the last swapped record; 0
    * - 0x03C
      - RECORD_DATA
      - RO
@@ -250,7 +250,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
 
 INFO identifies the block. Its version is 7 in release 3.2, in both speed grades, with METAL_REVISION 0. Release 3.1 reads version 6, release 3.0 version 5 and release 2.0 version 4. Every later change made in metal and via layers alone raises the METAL_REVISION of the grade that it is made on, so software can tell such revisions of one grade apart. Releases 1.2 and 1.3 read version 3 with METAL_REVISION 0 and 1. INFO is read like any cfg register, also in the first cfg_clk cycle after a cfg reset.
 
-Coefficient i is lag ``i - P`` with ``P = TAPS - 1 - floor(TAPS / 2)``. Indices i of TAPS and above read as zero and ignore writes. The readable bank is the bank of the last record that was swapped or rejected.
+Coefficient i is lag ``i - P`` with ``P = TAPS - 1 - floor(TAPS / 2)``. Indices i of TAPS and above read as zero and ignore writes (with SLVERR while the trainer is busy, as for every shadow write). The readable bank is the bank of the last record that was swapped or rejected.
 
 Register accesses
 =================
@@ -261,12 +261,12 @@ Register accesses
 * Shadow writes and COEF_SWAP are answered with SLVERR, with no effect, while the trainer is capturing, transforming or updating, and while a TRIGGER waits for the hold-off. Software therefore never meets the update engine on a shadow coefficient.
 * While any bit of OUTPUT_MUTE is set, the trainer acts as if CTRL.enable were clear, and CTRL reads back as written. A TRIGGER is answered with OKAY, has no other effect and increments TRIGGER_IGNORED. A record in flight, in capture, transform or update, is aborted as when CTRL.enable clears: no swap, the shadow set is restored from the active set and STATUS.aborted is set. In continuous mode no further record starts, and after the mute is cleared the trainer stays idle until the next TRIGGER. COEF_SWAP and shadow writes behave as without the mute.
 * The trainer sees a mute set at handshake edge h from core edge h + 1 on, the edge of the first muted east word. A record whose swap falls on edge h + 1 or earlier is swapped, and the record that such a swap starts in continuous mode is aborted. A later record is aborted: STATUS.aborted is set and the trainer is idle at edge h + 1, and the capture stops and the shadow set is restored at edge h + 2.
-* After the mute clears, by a write or by a cfg reset, the trainer holds off every record, long enough for the longest loop that TRIGGER_OFFSET can calibrate (specification, Hold-off after an unmute). A TRIGGER accepted in that time waits, and its record's capture starts 2,051 to 6,146 core cycles after the handshake edge h, with the STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT of that time, so writes during the wait apply to the waiting record. While it waits, STATUS.phase reads 1, a further TRIGGER is ignored and counted, and shadow writes and COEF_SWAP get SLVERR. A mute, a cleared CTRL.enable or a core reset drops it and leaves no trace: STATUS returns to idle with aborted clear and RECORD_COUNT unchanged. A waiting TRIGGER needs a running ADC stream. So software needs no wait after an unmute, and no ADC word of a record saw a muted output, whatever TRIGGER_OFFSET is, but it learns the end of a record from STATUS or RECORD_COUNT and not from a fixed wait.
+* After the mute clears, by a write or by a cfg reset, the trainer holds off every record, long enough for the longest loop that TRIGGER_OFFSET can calibrate (specification, Hold-off after an unmute). A TRIGGER accepted in that time waits, and its record's capture starts 2,051 to 6,146 core cycles after the handshake edge h, with the STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT of that time, so writes during the wait apply to the waiting record. While it waits, STATUS.phase reads 1, a further TRIGGER is ignored and counted, and shadow writes and COEF_SWAP get SLVERR. A mute, a cleared CTRL.enable or a core reset drops it and leaves no trace: STATUS returns to idle with aborted clear and RECORD_COUNT unchanged. A waiting TRIGGER also waits while the capture FIFO has not started after a core or cap reset. So software needs no wait after an unmute, and no ADC word of a record saw a muted output, whatever TRIGGER_OFFSET is, but it learns the end of a record from STATUS or RECORD_COUNT and not from a fixed wait.
 * Register writes during a record apply to the next record, because the trainer samples STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT when capture starts. Writes while a TRIGGER waits for the hold-off apply to the waiting record. Clearing CTRL.enable during a record aborts it (see below).
 * RECORD_DATA is answered with SLVERR and data zero only until a record has been swapped or rejected since core reset. An aborted record does not end a record for this rule. The readable bank is never busy, so from then on every RECORD_DATA read gets OKAY with a word of the last swapped or rejected record.
 * A status bit that the trainer sets in the same core cycle as a STATUS write clears it stays set.
-* A read of a write-only register returns zero, and a write to a read-only register is ignored, both with OKAY.
-* s_axil_rdata holds the data of the last read response until the next read response.
+* A read of a write-only register returns zero, and a write to a read-only register is ignored, both with OKAY (core registers get SLVERR during a core reset).
+* s_axil_rdata holds the data of the last read response until the next read response or a cfg reset, which clears it.
 
 Resets
 ======
@@ -279,9 +279,9 @@ Resets
    * - cfg_rst_n
      - cfg registers return to their reset values, so CTRL.enable clears and a busy trainer aborts the record without a swap and restores the shadow set from the active set. OUTPUT_MUTE clears at the first cfg_clk rising edge at which the synchronized reset is high (the first or second edge after cfg_rst_n falls), and the east words from the next core edge on carry data again, while the reset is still asserted. AXI ready and valid outputs are low during the reset, and a response that was pending is lost with the reset. The filter and its active coefficients carry on. A TRIGGER that waits for the hold-off is dropped with CTRL.enable, and a mute that the reset clears starts the hold-off.
    * - core_rst_n
-     - east valid and data low, coefficients zero, trainer idle, FIFO flushed, status and counters zero. OUTPUT_MUTE, a cfg register, keeps its value and applies to the first words after the reset. Core register accesses get SLVERR during the reset, including one that was waiting for the core when it began. Commands in flight are dropped on both sides, so the end of the reset never replays or invents a TRIGGER or COEF_SWAP. A TRIGGER that waits for the hold-off is dropped, and a running hold-off starts again once the ADC stream runs. With cfg_rst_n asserted too, as at power-up, the hold-off ends.
+     - east valid and data low, coefficients zero, trainer idle, FIFO flushed, status and counters zero. OUTPUT_MUTE, a cfg register, keeps its value and applies to the first words after the reset. Core register accesses get SLVERR during the reset, including one that was waiting for the core when it began. Commands in flight are dropped on both sides, so the end of the reset never replays or invents a TRIGGER or COEF_SWAP. A TRIGGER that waits for the hold-off is dropped, and a running hold-off starts again once the ADC stream runs. With a cfg reset that overlaps it, both seen asserted in one core cycle, as at power-up, the hold-off ends.
    * - cap_rst_n
-     - the FIFO is flushed and the cap count restarts at zero with the end of the reset. A record that needed ADC words during the reset or before the elastic start is rejected. A running hold-off starts again once the stream runs, and a waiting TRIGGER keeps waiting.
+     - the FIFO is flushed and the cap count restarts: count 0 belongs to the word sampled at the third cap_clk rising edge after cap_rst_n rises. A record that needed ADC words during the reset or before the elastic start is rejected. A running hold-off starts again once the stream runs, and a waiting TRIGGER keeps waiting.
 
 The first access after a reset ends is served normally: an AXI access in the first cfg_clk cycle after cfg_rst_n is released (as seen by the synchronizer), an OUTPUT_MUTE write among them, a playback word in the first core cycle after core reset, and a cap word in the first cap cycle after cap reset.
 

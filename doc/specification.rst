@@ -24,7 +24,7 @@ Sizing parameter
 
 ``TAPS`` is the number of taps of each cross-band term, 4 to 12. We write ``F = floor(TAPS / 2)`` and ``P = TAPS - 1 - F``, so the taps of band b cover lags ``j = -P .. F`` of the other band. Coefficient index ``i = j + P`` runs from 0 (lag -P, the oldest sample) to TAPS - 1 (lag +F, the newest).
 
-TAPS is set to 12 (F = 6, P = 5, 3.8 ns of leakage span at 2.82 GS/s). Trial syntheses of the whole block gave 59,306 cells at TAPS 8 and 70,519 at TAPS 12, so a tap costs about 2,800 cells (``runs/trial_synthesis.rst``). Even at the top of the range the block stays below the 85,000 cells first planned, so the planned size is corrected to 70,500 cells and nothing is added to reach the old figure.
+TAPS is set to 12 (F = 6, P = 5, 4.3 ns of leakage span at 2.82 GS/s). Trial syntheses of the whole block gave 59,306 cells at TAPS 8 and 70,519 at TAPS 12, so a tap costs about 2,800 cells (``runs/trial_synthesis.rst``). Even at the top of the range the block stays below the 85,000 cells first planned, so the planned size is corrected to 70,500 cells and nothing is added to reach the old figure.
 
 Number formats
 ==============
@@ -71,7 +71,7 @@ Record sequence
 3. Capture cycle k is core cycle a + 1 + k. In capture cycles 0 to 511 the band words in the west register are written to band addresses 0 to 511. The ADC stream is recorded from ``q = floor(TRIGGER_OFFSET / 2)`` cycles later: ADC record word k (k = 0 .. 511) is the ADC stream word of capture cycle q + k when TRIGGER_OFFSET is even. When it is odd, ADC record word k takes its earlier sample from the later sample of stream word q + k and its later sample from the earlier sample of stream word q + k + 1, which shifts the pairs by one sample. ADC_STAMP holds the cap count of stream word q.
 4. A record is rejected when any ADC stream word it uses is missing (see the capture FIFO below). A rejected record sets STATUS.fifo_error, is counted in RECORD_COUNT.rejected, and is neither trained on nor swapped.
 5. The transform engine then reads the bank in overlap-save blocks, the correlator accumulates the gradients, the gradients are inverse transformed and the shadow coefficients updated, and the active set takes the shadow set on one edge (the swap).
-6. With CTRL.continuous and CTRL.enable set, the next capture starts in the cycle after the swap, or after the rejection of a record. So every record is played wholly with the newest coefficient set, and a rejected record does not stop continuous training.
+6. With CTRL.continuous and CTRL.enable set, the next capture starts in the swap cycle, the cycle at whose end the active set changes, or in the cycle after a rejection. So every record is played wholly with the newest coefficient set, and a rejected record does not stop continuous training.
 
 The update of band b is skipped, and STATUS.lo_skipped or STATUS.hi_skipped is set, when band b's west valid was low in any of the 512 capture cycles. The cross term of that band then never reached the DAC, so its gradient says nothing about its coefficients.
 
@@ -90,9 +90,9 @@ A record's ADC words are the loop's response to earlier east words: the DACs, th
 
 * A mute bit set again starts the hold-off again.
 * While the ADC stream does not run, after a core reset or a cap reset until the FIFO's start, a running hold-off stands at its beginning, and it counts in full once the stream runs. The start reloads the count, so the hold-off never counts across it.
-* A core reset and a cfg reset together, as at power-up, end it, so the first record after power-up needs none.
+* A core reset and a cfg reset that overlap, both seen asserted in one core cycle, as at power-up, end it, so the first record after power-up needs none. Resets one after the other do not.
 
-*TRIGGER during the hold-off.* A TRIGGER that the trainer accepts (idle, CTRL.enable set, no mute bit set) during the hold-off waits, and its record starts at e + 1, with STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT as they are in the cycle after e, so writes during the wait apply to the waiting record. While it waits, the trainer answers as in capture: STATUS.phase reads 1, a further TRIGGER is ignored and counted in TRIGGER_IGNORED, and shadow writes and COEF_SWAP get SLVERR without effect. A mute, a cleared CTRL.enable (by a write or by a cfg reset) or a core reset drops the waiting TRIGGER, and the trainer returns to idle with STATUS.aborted unchanged, because no record had started and no shadow coefficient had changed. A TRIGGER outside a hold-off is armed at once, as in release 1.2. A TRIGGER after an unmute is still accepted, but its record may start up to 6,146 cycles after the clearing edge, later than in release 1.2, so software learns the end of a record from STATUS.phase or RECORD_COUNT rather than from a fixed wait, and a further TRIGGER that such a wait times falls into the waiting TRIGGER and is ignored. A waiting TRIGGER that a mute, a cleared CTRL.enable or a core reset drops leaves no trace: STATUS returns to idle with aborted clear, and RECORD_COUNT and the shadow set are unchanged. It also needs a running ADC stream: with cap_clk stopped or cap_rst_n held, it waits until it is dropped, where release 1.2 armed the record and rejected it. In continuous mode every capture after the first starts from a swap or a rejection, never from idle, so the hold-off bears only on the TRIGGER that starts the training.
+*TRIGGER during the hold-off.* A TRIGGER that the trainer accepts (idle, CTRL.enable set, no mute bit set) during the hold-off waits, and its record starts at e + 1, with STEP, BAND_EDGE, TRIGGER_OFFSET and GRAD_SHIFT as they are in the cycle after e, so writes during the wait apply to the waiting record. While it waits, the trainer answers as in capture: STATUS.phase reads 1, a further TRIGGER is ignored and counted in TRIGGER_IGNORED, and shadow writes and COEF_SWAP get SLVERR without effect. A mute, a cleared CTRL.enable (by a write or by a cfg reset) or a core reset drops the waiting TRIGGER, and the trainer returns to idle with STATUS.aborted unchanged, because no record had started and no shadow coefficient had changed. A TRIGGER outside a hold-off is armed at once, as in release 1.2. A TRIGGER after an unmute is still accepted, but its record may start up to 6,146 cycles after the clearing edge, later than in release 1.2, so software learns the end of a record from STATUS.phase or RECORD_COUNT rather than from a fixed wait, and a further TRIGGER that such a wait times falls into the waiting TRIGGER and is ignored. A waiting TRIGGER that a mute, a cleared CTRL.enable or a core reset drops leaves no trace: STATUS returns to idle with aborted clear, and RECORD_COUNT and the shadow set are unchanged. It also waits while the ADC stream has not started, with cap_rst_n held or after a core or cap reset until the FIFO's start. A stopped cap_clk is not seen, so the record arms when the hold-off ends and is rejected. In continuous mode every capture after the first starts from a swap or a rejection, never from idle, so the hold-off bears only on the TRIGGER that starts the training.
 
 *Each reset alone.*
 
@@ -100,7 +100,7 @@ A record's ADC words are the loop's response to earlier east words: the DACs, th
 * core reset: a waiting TRIGGER is dropped and the trainer is idle. The FIFO restarts, so a running hold-off stands at its beginning until the stream runs again and then counts in full. A hold-off that was not running stays so, and a TRIGGER after the reset is armed at once.
 * cap reset: the FIFO restarts. A running hold-off stands at its beginning until the stream runs again and then counts in full, and a waiting TRIGGER keeps waiting.
 
-A core and a cfg reset together are taken as power-up and end the hold-off, so that the first TRIGGER after power-up arms at once, as in release 1.2. If OUTPUT_MUTE was set, the cfg reset clears it, and a record after both resets can take responses to muted words when TRIGGER_OFFSET is below the loop. The core reset moves the ADC stream's alignment too, so software calibrates TRIGGER_OFFSET after it before it trains, and a calibrated offset takes no such response.
+A core and a cfg reset that overlap are taken as power-up and end the hold-off, so that the first TRIGGER after power-up arms at once, as in release 1.2. If OUTPUT_MUTE was set, the cfg reset clears it, and a record after both resets can take responses to muted words when TRIGGER_OFFSET is below the loop. The core reset moves the ADC stream's alignment too, so software calibrates TRIGGER_OFFSET after it before it trains, and a calibrated offset takes no such response.
 
 Blocks
 ------
@@ -178,7 +178,7 @@ Capture FIFO
 
 The cap_clk side keeps a 22-bit count of cap_clk cycles since its reset ended. In every cap_clk cycle with cap_in_valid high it writes the word ``{count, cap_in_data}`` (46 bits, data in bits 23:0) into the 32-word FIFO, unless the FIFO is full, in which case the word is lost. The write and read pointers cross as Gray codes through two-stage synchronizers.
 
-The core side waits after any reset until it sees 14 words. It then reads the fourteenth word and, two cycles later, takes its count less 13 as the expected count, and drops older words that are behind it. With no gaps that is the cycle in which 16 words are visible. Starting by count rather than by occupancy keeps the distance between the two sides the same (19.8 core cycles from the sampling cap edge) when cap_in_valid has gaps during the start. A fixed position is read rather than the newest word, because two words can become visible in one cycle, and the older one would then be due before it could be popped. From then on the expected count rises by one every core cycle, and each core cycle gives one ADC stream word:
+The core side waits after any reset until it sees 14 words. It then reads the fourteenth word and, two cycles later, takes its count less 13 as the expected count, and drops older words that are behind it. With no gaps that is the cycle in which 16 words are visible. Starting by count rather than by occupancy keeps the distance between the two sides the same (19 to 20 core cycles from the sampling cap edge, by the phase of cap_clk) when cap_in_valid has gaps during the start. A fixed position is read rather than the newest word, because two words can become visible in one cycle, and the older one would then be due before it could be popped. From then on the expected count rises by one every core cycle, and each core cycle gives one ADC stream word:
 
 * the head word, popped, when its count equals the expected count,
 * a missing word (data zero) when the FIFO is empty, or when the head word's count is ahead of the expected count (the head word stays),
@@ -186,7 +186,7 @@ The core side waits after any reset until it sees 14 words. It then reads the fo
 
 Ahead and behind are decided by the sign of ``(head count - expected count) mod 2^22`` read as a 22-bit signed number, so the comparison holds across the wrap of the count. A cap_in_valid low cycle, a word lost to a full FIFO and an empty FIFO all show as missing stream words at the place where the sample belongs, so the alignment of the stream to core cycles never moves, and a record that uses a missing word is rejected. A reset of either side flushes both sides. Each side raises a flush request on its own reset and holds it until the other side acknowledges through the reset-status synchronizers, so even a reset shorter than a synchronizer delay flushes both pointers. The core side then waits for 16 words again.
 
-cap_clk is forwarded from the loopback ADC, which runs from the same reference as core_clk, so the two clocks have the same frequency and an unknown, slowly wandering phase. The FIFO absorbs the phase. A lasting frequency offset is a fault: it fills or empties the FIFO, and the records that meet missing words are rejected. The distance between the two sides is set at the elastic start and can differ by one word from one start to the next, depending on the phase at which the pointers cross, so the ADC stream can move by one pair after a core or cap reset. Software calibrates TRIGGER_OFFSET after such a reset.
+cap_clk is forwarded from the loopback ADC, which runs from the same reference as core_clk, so the two clocks have the same frequency and an unknown, slowly wandering phase. The FIFO absorbs the phase: from the phase at the FIFO's start it takes a wander of up to 11 cap_clk periods earlier, which fills it, and 14 periods later, which empties it, without a missing word. These are the margins at the testbench's cap_clk phase, where a run that moved cap_clk by one period a record lost its first words at 12 and at 15 (testbench notes, Capture FIFO steps); over the phases the distance of 19 to 20 cycles can move each by one period. A larger wander behaves as a frequency offset. A lasting frequency offset is a fault: it fills or empties the FIFO, and the records that meet missing words are rejected. The distance between the two sides is set at the elastic start and can differ by one word from one start to the next, depending on the phase at which the pointers cross, so the ADC stream can move by one pair after a core or cap reset. Software calibrates TRIGGER_OFFSET after such a reset.
 
 Clocks and resets
 =================
