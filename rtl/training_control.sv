@@ -267,6 +267,7 @@ module training_control
   // at a swap or a rejection the bank other than the one that has just ended, so
   // a capture never writes the readable bank.
   logic record_bank;
+  logic readable_bank;     // bank of the last record swapped or rejected
   logic start_clk;
 
   always_ff @(posedge clk) begin
@@ -553,7 +554,6 @@ module training_control
   logic [21:0] adc_stamp;
   logic [15:0] train_count;
   logic [15:0] train_cycles;
-  logic        readable_bank;
   logic        record_ready;
   logic        status_clear;
   logic        record_return;
