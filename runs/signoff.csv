@@ -1,36 +1,36 @@
 name,figure,value
 guanabana_dpd,bench_latency_cycles,10
 guanabana_dpd,bench_train_cycles,3981
-guanabana_dpd,cell_area_um2,11647.4
+guanabana_dpd,cell_area_um2,11587.5
 guanabana_dpd,core_area_um2,23304.7
 guanabana_dpd,die_area_um2,24681
 guanabana_dpd,excepted_endpoints,56
 guanabana_dpd,exceptions,13
-guanabana_dpd,hold_slack_ns,0.011704
+guanabana_dpd,hold_slack_ns,0.006747
 guanabana_dpd,latency_spread_cycles,0
 guanabana_dpd,max_delays_ns,0.7
 guanabana_dpd,period_ns,0.7092
-guanabana_dpd,power_mw,90.9659
-guanabana_dpd,setup_slack_ns,0.013654
-guanabana_dpd,synth_cells,70148
+guanabana_dpd,power_mw,90.5459
+guanabana_dpd,setup_slack_ns,0.014791
+guanabana_dpd,synth_cells,70529
 guanabana_dpd,timed_endpoints,43530
-guanabana_dpd,wire_length_um,417306
+guanabana_dpd,wire_length_um,421595
 guanabana_dpd_1600,bench_latency_cycles,10
 guanabana_dpd_1600,bench_train_cycles,3981
-guanabana_dpd_1600,cell_area_um2,12553.7
+guanabana_dpd_1600,cell_area_um2,12068.8
 guanabana_dpd_1600,core_area_um2,25219.4
 guanabana_dpd_1600,die_area_um2,26650.4
 guanabana_dpd_1600,excepted_endpoints,56
 guanabana_dpd_1600,exceptions,13
-guanabana_dpd_1600,hold_slack_ns,0.011134
+guanabana_dpd_1600,hold_slack_ns,0.009215
 guanabana_dpd_1600,latency_spread_cycles,0
 guanabana_dpd_1600,max_delays_ns,0.625
 guanabana_dpd_1600,period_ns,0.625
-guanabana_dpd_1600,power_mw,105.799
-guanabana_dpd_1600,setup_slack_ns,0.010293
-guanabana_dpd_1600,synth_cells,75042
+guanabana_dpd_1600,power_mw,102.957
+guanabana_dpd_1600,setup_slack_ns,0.007444
+guanabana_dpd_1600,synth_cells,71943
 guanabana_dpd_1600,timed_endpoints,43674
-guanabana_dpd_1600,wire_length_um,426352
+guanabana_dpd_1600,wire_length_um,415846
 guanabana_dpd_eco,bench_latency_cycles,10
 guanabana_dpd_eco,bench_train_cycles,3981
 guanabana_dpd_eco,cell_area_um2,11241
