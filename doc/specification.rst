@@ -19,6 +19,8 @@ Release 2.0 is the next base-layer revision. It folds the three patches into the
 
 Release 3.0 builds the same function in two speed grades, 1.41 GHz and 1.6 GHz, from one RTL (1.6 GHz speed grade). Its RTL differs from release 2.0's by INFO's version, 5, and by the checks of the clock gate enables of review finding P-7, and it was frozen at commit 6025a19, after both grades' first full pass.
 
+Release 3.2 changes the record bank rule (Record sequence, step 2) and rebuilds both grades in the base layers, in release 3.1's outlines. Its RTL differs from release 3.1's by that rule, an assertion on it and INFO's version, 7, and stands at commit 7065c4a.
+
 Sizing parameter
 ================
 
@@ -815,7 +817,7 @@ The gradient read issues the address in one cycle, and the register file answers
 Spare islands
 -------------
 
-The same query and the one 25 um reach serve the larger outline. The query gave 77 islands on the grade's final placement (75 to 82 over the builds of release 3.1), and ``make spare-query`` plans the example fix on both grades' final layouts.
+The same query and the one 25 um reach serve the larger outline. The query gives 72 islands on the grade's placement of release 3.2 (75 to 82 over the builds of release 3.1), and ``make spare-query`` plans the example fix on both grades' final layouts.
 
 Clock trees
 -----------

@@ -70,3 +70,8 @@ release31_1410_release,d88b2cc,signoff --release PASS,12,81591,11647,64.3,13.7,0
 release31_1600_record,d88b2cc,signoff --record PASS,12,88555,12554,62.8,10.3,0,11.1,0,0,30 checks; own outline 206.496 x 129.06 um; own checks 48 of 48; SLVT 30.0%
 release31_1600_release,eb27312,signoff --release PASS,12,88555,12554,62.8,10.3,0,11.1,0,0,31 checks; nothing open; record 18 of 18; frozen against flow/pins_1600.def
 release31_clean_clone,eb27312,make signoff from a clean clone,12,,,,,,,,,both grades SIGNOFF PASS 31 checks and own checks 48 of 48 in 4688 s; final DEFs equal to the working build's
+release32_1410_record,7065c4a,signoff --record PASS,12,80396,11588,64.0,14.8,0,6.7,0,0,30 checks; layout of bd0a6ee's flow; own checks 48 of 48; record bank rule mended; 72 islands; runs/release_3_2.rst
+release32_1410_release,7065c4a,signoff --release PASS,12,80396,11588,64.0,14.8,0,6.7,0,0,31 checks; nothing open; record 18 of 18
+release32_1600_record,7065c4a,signoff --record PASS,12,85252,12069,60.4,7.4,0,9.2,0,0,30 checks; own checks 48 of 48; SLVT 30.0%; 72 islands
+release32_1600_release,7065c4a,signoff --release PASS,12,85252,12069,60.4,7.4,0,9.2,0,0,31 checks; nothing open; record 18 of 18; frozen against flow/pins_1600.def
+release32_ci,7065c4a,.ci/run in a fresh clone,12,,,,,,,,,47 of 47 steps in 1295 s; final DEFs equal to the working build's in both grades
