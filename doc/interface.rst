@@ -216,7 +216,7 @@ Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zer
      - TRAIN_CYCLES
      - RO
      - core
-     - [15:0] core cycles from capture cycle q + 513 (q + 514 for an odd TRIGGER_OFFSET) to the swap cycle, of the last swapped record; 0
+     - [15:0] core cycles from capture cycle q + 513 (q + 514 for an odd TRIGGER_OFFSET) to the swap cycle, of the last swapped record, with capture cycles and q = floor(TRIGGER_OFFSET / 2) as in the specification (Record sequence); 0
    * - 0x03C
      - RECORD_DATA
      - RO
