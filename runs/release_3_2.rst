@@ -116,3 +116,4 @@ Other checks
 * ``make port-traces`` (1.41 GHz): 11 of 12 runs equal to release 2.0's at the ports. The registers run differs as the mend intends: release 2.0's RTL fails the locked registers run (SLVERR during the third record, then the aborted record's words), and the traces part at ``s_axil_awready`` in cfg cycle 7,990, once the two runs' RECORD_DATA answers differ.
 * ``make spare-query``: the example fix of 19 cells plans on 19 spares in each grade, the furthest 11.4 um (1.41 GHz) and 11.1 um (1.6 GHz) from its cell, within the 25 um reach.
 * CI: ``.ci/run`` in a fresh clone of commit 7065c4a with an empty HOME, beside the second 1.6 GHz ``--record`` run, passed 47 of 47 steps in 1,295 s, hand-off and its bad-input test included.
+* Clean clone: ``make signoff`` in a fresh clone of commit de4ee2b beside the working checkout, with an empty build folder, rebuilt both grades and gave SIGNOFF PASS with 31 checks in each (sign-off runs of 1,448 s and 1,472 s), own checks 48 of 48 in each, in 3,922 s; both final DEFs are equal byte for byte to the working build's.

@@ -75,3 +75,4 @@ release32_1410_release,7065c4a,signoff --release PASS,12,80396,11588,64.0,14.8,0
 release32_1600_record,7065c4a,signoff --record PASS,12,85252,12069,60.4,7.4,0,9.2,0,0,30 checks; own checks 48 of 48; SLVT 30.0%; 72 islands
 release32_1600_release,7065c4a,signoff --release PASS,12,85252,12069,60.4,7.4,0,9.2,0,0,31 checks; nothing open; record 18 of 18; frozen against flow/pins_1600.def
 release32_ci,7065c4a,.ci/run in a fresh clone,12,,,,,,,,,47 of 47 steps in 1295 s; final DEFs equal to the working build's in both grades
+release32_clean_clone,de4ee2b,make signoff from a clean clone,12,,,,,,,,,both grades SIGNOFF PASS 31 checks and own checks 48 of 48 in 3922 s; final DEFs equal to the working build's

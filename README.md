@@ -15,7 +15,8 @@ Release 3.2 mends the trainer's record bank rule, so that a capture never writes
 - The locked testbench's registers run failed on release 3.1's RTL in both grades, as it must, and passes with the mend; bench 18 of 18 in each grade ([runs/release_3_2.rst](runs/release_3_2.rst)).
 - Equivalence of each grade's final netlist against the RTL passed (`make equivalence SPEED_GRADE=...`). `make enable-proof` passed 14 of 14 tasks, `make enable-proof-faults` 33 of 33 and `make enable-faults` 26 of 26.
 - CI: `.ci/run` in a fresh clone of commit 7065c4a with an empty HOME, beside the second 1.6 GHz `--record` run, passed 47 of 47 steps in 1,295 s, hand-off included. Its final DEFs are equal byte for byte to the working build's in both grades.
-- Not run for release 3.2: `make signoff` from a clean clone, `make release-30`, seeded DRC draws beyond the 52 and 55 windows of each sign-off run.
+- Clean clone: `make signoff` in a fresh clone of commit de4ee2b (beside the working checkout, so that the locked limits lay in its parent folder, with an empty `build/`) rebuilt both grades and signed each off in turn, in 3,922 s: SIGNOFF PASS with 31 checks in each grade (lock, frozen and record 18 of 18 passing, sign-off runs of 1,448 s and 1,472 s), own checks 48 of 48 in each, and final DEFs equal byte for byte to the working build's in both grades.
+- Not run for release 3.2: `make release-30`, seeded DRC draws beyond the 52 and 55 windows of each sign-off run.
 
 ## Targets
 
